@@ -1,0 +1,145 @@
+Paterna-RTU design review
+=========================
+
+The plan was read against the requirements by engineers who had no part in
+it, who worked concrete cases through it step by step and recomputed its
+budgets. Each row is a fault that they showed with its failing case, and
+the Paterna-RTU plan carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With slice 0 in ``MX`` and slice 2 in ``R0``, both box buses of the
+       left column run down on M7 over the same 73.5 um half of slice 0,
+       1,072 wires on about 1,150 tracks (93%) before power, and the right
+       column is the same.
+     - high
+     - Orientations ``MX``, ``R180``, ``MY`` and ``R0`` for slices 0 to 3,
+       so each half of a lower slice carries one bus (536 wires, 47%).
+     - Floorplan check (orientations). Top global route with no overflow
+       over the lower slices.
+   * - R2
+     - Tag rows hold two ways in a macro without a write mask, so two
+       misses to one set, filled in either order, leave one way's tag over
+       the other's data, and two rays that miss one line fill it into two
+       ways.
+     - high
+     - Tags in ``fakeregfile_32x46``, written one way at a time through the
+       bit mask, and a miss table per slice that merges misses to a line
+       already requested.
+     - ``+test=misses``. Assertion that at most one tag way matches.
+   * - R3
+     - A pick in every cycle collides on the single-port node-data macros,
+       which a visit holds for two cycles (picks in cycles 5 and 6 meet in
+       cycle 9).
+     - medium
+     - One issue slot every second cycle, with the pick kept at one cycle.
+     - Assertion that no two node-data accesses collide.
+       ``+test=workload`` (``FIGURE visits_per_cycle``, goal 1.99 or
+       more).
+   * - R4
+     - ``rst_n`` alone in mid-traffic restarts the tag pools at 0 while box
+       tags and an L1 miss are still out, so a new ray takes a stale result
+       or line, and the 141-bit result has no spare bit for an epoch.
+     - high
+     - ``rst_n`` is the reset of the whole core's main clock domain, and
+       the testers, the triangle side and the L1 return queue drop their
+       outstanding work with it (Paterna-RTU interface, section Resets).
+     - ``+test=reset_main``, with box tags and an L1 miss outstanding,
+       checking the next rays' results.
+   * - R5
+     - The ring has no ready, so a packet sent in the first ring cycle
+       after ``ring_rst_n`` rises is lost, as is every packet passing
+       during reset, and the master waits forever.
+     - high
+     - The forwarding register has no reset and keeps forwarding. The node
+       answers only after release, and the master retries an unanswered
+       packet.
+     - ``+test=reset_ring``, with an access in the first cycle after the
+       reset ends.
+   * - R6
+     - With synchronous-reset flops only, reset takes two or three cycles
+       to assert while the readies stay high and accepted transfers are
+       dropped, and a pulse shorter than a cycle resets nothing.
+     - medium
+     - Reset synchronizers of ``DFFASRHQNx1`` (asynchronous clear), off the
+       scan chains and held inactive in shift, with every ready gated by
+       the synchronizer output.
+     - ``+test=reset_main``, with a pulse shorter than a cycle and a
+       transfer offered in the cycle reset asserts.
+   * - R7
+     - Memory gives each ray 64 stack entries, so a 77-entry stack writes
+       its 73rd entry over the next ray's first memory entry, and that ray
+       later walks the wrong subtree.
+     - medium
+     - A stack holds at most 76 entries at ``RAYS`` = 32, and a push beyond
+       that ends the ray with status overflow.
+     - ``+test=deep``, with stacks of 76 and 77 entries.
+   * - R8
+     - A pop that empties the local levels waited for a fill before its
+       child could go, and the fastest page answer already used the whole
+       12-cycle budget, while a fill from memory takes hundreds.
+     - high
+     - The popped child goes ahead at once, the fill is asked for then,
+       and only the ray's next stack turn waits for it.
+     - Assertion of at most 12 cycles from result to next request on a hit,
+       pops that empty the local levels included. ``make model`` for the
+       spill and fill protocol. ``+test=deep``.
+   * - R9
+     - With levels fixed to rows, a push is three reads and three writes on
+       a 1R1W file, so a deep workload runs at one visit in three cycles
+       per slice (1.33 per cycle for the unit).
+     - high
+     - A 2-bit head per ray, with level ``n`` at row ``3 * slot + (head +
+       n) mod 3``, so a push is one write and an emptying pop one read.
+     - ``+test=workload``, deep-stack phase included.
+   * - R10
+     - Valid bits in the tag macro are not cleared by reset, so a lookup's
+       hit is unknown after power-up, and after a tree rebuild the caches
+       keep stale nodes.
+     - high
+     - Valid bits in flops, cleared by reset and by a ring invalidate that
+       is accepted only with no ray in flight.
+     - Four-state simulation (no control output unknown after reset).
+       ``+test=rebuild``.
+   * - R11
+     - ``ray_data`` is exactly the 256-bit ray word, so a completion could
+       not tell the requester which ray finished.
+     - medium
+     - The top numbers accepted rays with a 16-bit count, kept per slot
+       and returned in the completion.
+     - Every bench run matches completions to dispatches by number,
+       ``+test=ooo`` with completions out of dispatch order.
+   * - R12
+     - With the page banks in the spine, about 960 wires (dispatch, leaf
+       and hit buses, node misses and returns) cross at the channel on
+       about 850 remaining tracks.
+     - high
+     - Banks and crossbar move to the lower-right part beside the inner
+       corner, with a register stage for the far column.
+     - Top global route with no overflow in the spine.
+   * - R13
+     - The L was sized from slice cores, so with each slice's core margin
+       the top comes out at about 57%, not 54%.
+     - medium
+     - The L is sized from slice outlines (about 142,000 um2) and set from
+       measured areas at RTL freeze.
+     - Floorplan check (utilization at both levels).
+   * - Not adopted
+     - The locked ``cells`` ceilings are twice the estimates (26,000 and
+       16,000), so a level could grow far past its estimate and still pass
+       the size check.
+     - none
+     - No change. ``cells`` is only the ceiling of the size check, and
+       synthesis settings alone move a count by half. The outline and
+       utilization are held by the die-area goal that joins the limits at
+       RTL freeze and by the floorplan check.
+     - Floorplan check (utilization at both levels). The die-area goal
+       from RTL freeze.
