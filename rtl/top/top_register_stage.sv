@@ -1,0 +1,52 @@
+// Register stage for a valid/ready bus; data and valid are registered, ready is not
+module top_register_stage #(
+  parameter int WIDTH = 8
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic load;
+
+  assign in_ready = !out_valid || out_ready;
+  assign load = in_valid && in_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else if (in_ready) begin
+      out_valid <= in_valid;
+    end
+  end
+
+  generate
+    if (WIDTH >= 16) begin : gated
+      logic data_clock;
+
+      rtu_icg u_gate (
+        .clk(clk),
+        .enable(load),
+        .test_enable(scan_en),
+        .gclk(data_clock)
+      );
+
+      always_ff @(posedge data_clock) begin
+        out_data <= in_data;
+      end
+    end else begin : plain
+      always_ff @(posedge clk) begin
+        if (load) begin
+          out_data <= in_data;
+        end
+      end
+    end
+  endgenerate
+
+endmodule
