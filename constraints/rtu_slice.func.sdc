@@ -1,0 +1,62 @@
+# Traversal slice, functional mode (ps, fF)
+
+# Clock
+create_clock -name clk -period 1142.857 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so their delays carry 10% each way.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x128 */fakeregfile_32x46 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Scan held off
+# Shift paths belong to the shift mode, so the scan enable is held low here.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port drive and load
+# Views for the top are written with sdc_views set, because the timing model would count a driver into every arc.
+if {![info exists ::sdc_views] || !$::sdc_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Box tester
+# These ports carry the top's 455 ps plus 100 ps for the unbuffered M7 run to the top's bottom edge and its port buffer.
+set box_budget 555
+set box_inputs [get_ports {box_req_ready box_rsp_valid box_rsp_data*}]
+set box_outputs [get_ports {box_req_valid box_req_data* box_rsp_ready}]
+set_input_delay {*}$outside -max $box_budget $box_inputs
+set_input_delay {*}$outside -min 0 $box_inputs
+set_output_delay {*}$outside -max $box_budget $box_outputs
+set_output_delay {*}$outside -min 0 $box_outputs
+
+# Top logic
+# Every other port leaves 40% of the period to the top, for its spine wire and the register next to the slice.
+set top_budget 457
+set top_inputs [get_ports {
+    rst slice_id* cfg_root* cfg_invalidate
+    ray_in_valid ray_in_data* leaf_ready hit_valid hit_data*
+    miss_req_ready miss_rsp_valid miss_rsp_data*
+    spill_ready fill_req_ready fill_rsp_valid fill_rsp_data*
+    scan_in*
+}]
+set top_outputs [get_ports {
+    cfg_busy cfg_visit cfg_miss
+    ray_in_ready ray_in_free leaf_valid leaf_data* hit_ready
+    miss_req_valid miss_req_data* miss_rsp_ready
+    spill_valid spill_data* fill_req_valid fill_req_slot*
+    scan_out*
+}]
+set_input_delay {*}$outside -max $top_budget $top_inputs
+set_input_delay {*}$outside -min 0 $top_inputs
+set_output_delay {*}$outside -max $top_budget $top_outputs
+set_output_delay {*}$outside -min 0 $top_outputs
