@@ -35,7 +35,7 @@ Sizes
      - Value
      - Meaning
    * - ``RAYS``
-     - 32
+     - 27
      - ray slots in one slice (package constant ``RAYS``)
    * - ``SLICES``
      - 4
@@ -51,7 +51,7 @@ Sizes
      - per ray, level 0 in flops and levels 1 to 3 in the stack register file
    * - page entries
      - 8
-     - per ray, in the top's page banks (``PAGE_DEPTH``)
+     - per ray, in the top's page banks (``PAGE_DEPTH``); RAYS may be at most 32
    * - memory entries
      - 64
      - per ray, in memory behind the L1 port
@@ -83,16 +83,16 @@ Clocks and resets
    * - ``scan_en``
      - in
      - scan shift enable, low in functional mode
-   * - ``scan_in[45:0]``
+   * - ``scan_in[51:0]``
      - in
      - scan chain inputs, one bit per chain
-   * - ``scan_out[45:0]``
+   * - ``scan_out[51:0]``
      - out
      - scan chain outputs, one bit per chain
 
-Chains 0 to 39 belong to the slices (ten per slice, slice ``s`` holds
-chains ``10s`` to ``10s+9``), chains 40 to 44 to the top's ``clk`` logic
-and chain 45 to the ring node, which is clocked by ``ring_clk``. Chains are
+Chains 0 to 43 belong to the slices (eleven per slice, slice ``s`` holds
+chains ``11s`` to ``11s+10``), chains 44 to 50 to the top's ``clk`` logic
+and chain 51 to the ring node, which is clocked by ``ring_clk``. Chains are
 stitched after placement. In the RTL the scan outputs are driven low and
 the scan inputs are not read.
 
@@ -680,7 +680,7 @@ Slice ports
 
 ``rtu_slice`` is hardened once and placed four times. Its interface to the
 top is internal to the unit and listed here for integration. Slot numbers
-are ``SLOT_W = 5`` bits wide at ``RAYS = 32``.
+are ``SLOT_W = 5`` bits wide at ``RAYS = 27``.
 
 .. list-table::
    :header-rows: 1
@@ -695,7 +695,7 @@ are ``SLOT_W = 5`` bits wide at ``RAYS = 32``.
      - clock and synchronous reset, active high, registered in the top
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 10, 10
+     - 1, 11, 11
      - scan
    * - ``slice_id``
      - in

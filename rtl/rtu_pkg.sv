@@ -1,7 +1,7 @@
 package rtu_pkg;
 
   // Slice size
-  localparam int RAYS = 32;
+  localparam int RAYS = 27;
   localparam int SLOT_W = $clog2(RAYS);
   localparam int SLICES = 4;
 
@@ -17,8 +17,8 @@ package rtu_pkg;
   localparam int MISS_ENTRIES = 16;
 
   // Scan chains
-  localparam int SLICE_CHAINS = 10;
-  localparam int TOP_CHAINS = 6;
+  localparam int SLICE_CHAINS = 11;
+  localparam int TOP_CHAINS = 8;
   localparam int CHAINS = SLICES * SLICE_CHAINS + TOP_CHAINS;
 
   // Port widths

@@ -48,7 +48,8 @@ module stack_pages
 );
 
   localparam int LANES = 4;
-  localparam int ROWS = SLICES * RAYS / LANES;
+  localparam int LANE_RAYS = (RAYS + LANES - 1) / LANES;
+  localparam int ROWS = SLICES * LANE_RAYS;
   localparam int INDEX_W = $clog2(ROWS);
   localparam int COUNT_W = $clog2(MEM_DEPTH + 1);
 
@@ -150,7 +151,7 @@ module stack_pages
     assign lookup_entry[b] = entry_q;
 
     // Depth read and the new depth
-    assign lookup_index = {lookup_slice[b], lookup_slot[b][SLOT_W-1:2]};
+    assign lookup_index = INDEX_W'(lookup_slice[b] * LANE_RAYS) + INDEX_W'(lookup_slot[b][SLOT_W-1:2]);
     assign current = depth[b][lookup_index];
     assign used = lookup_fill[b] ? current - 1'b1 : current;
     assign updated = lookup_fill[b] ? current - 1'b1 : current + 1'b1;
@@ -236,8 +237,8 @@ module stack_pages
 
     // Depth table, a completion clear wins over a write-back
     assign clear_here = clear_valid && clear_slot[1:0] == 2'(b);
-    assign clear_index = {clear_slice, clear_slot[SLOT_W-1:2]};
-    assign access_index = {access_slice[b], access_slot[b][SLOT_W-1:2]};
+    assign clear_index = INDEX_W'(clear_slice * LANE_RAYS) + INDEX_W'(clear_slot[SLOT_W-1:2]);
+    assign access_index = INDEX_W'(access_slice[b] * LANE_RAYS) + INDEX_W'(access_slot[b][SLOT_W-1:2]);
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < ROWS; i++) begin
