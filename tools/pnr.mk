@@ -1,0 +1,109 @@
+# Floorplan, pins, scan swap, taps, grid and placement of both levels (laypnr), and pictures (openroad)
+
+BUILD ?= build
+KIT_DIR ?= $(BUILD)/kit
+PNR_LEVELS := rtu_slice paterna_rtu
+PNR_THREADS ?= 4
+PNR_CORNERS := SS FF TT
+PNR_NETLIST_rtu_slice ?= $(BUILD)/rtu_slice/synth.v
+PNR_NETLIST_paterna_rtu ?= $(BUILD)/paterna_rtu/synth.v
+PNR_SDC_rtu_slice ?= constraints/rtu_slice.func.sdc
+PNR_SDC_paterna_rtu ?= constraints/paterna_rtu.func.sdc
+PNR_BLOCKS_rtu_slice :=
+PNR_BLOCKS_paterna_rtu := $(BUILD)/rtu_slice/rtu_slice
+PNR_PICTURE_RESOLUTION_rtu_slice := 0.25
+PNR_PICTURE_RESOLUTION_paterna_rtu := 0.8
+
+# Stages, each with its script and the files that it reads besides the previous stage's database
+PNR_STAGES := 1_floorplan 2_pins 3_scan 4_taps 5_grid 6_gplace 7_dplace
+PNR_PREVIOUS_2_pins := 1_floorplan
+PNR_PREVIOUS_3_scan := 2_pins
+PNR_PREVIOUS_4_taps := 3_scan
+PNR_PREVIOUS_5_grid := 4_taps
+PNR_PREVIOUS_6_gplace := 5_grid
+PNR_PREVIOUS_7_dplace := 6_gplace
+PNR_SCRIPT_1_floorplan := flow/floorplan.tcl
+PNR_SCRIPT_2_pins := flow/pins.tcl
+PNR_SCRIPT_3_scan := flow/scan_swap.tcl
+PNR_SCRIPT_4_taps := flow/taps.tcl
+PNR_SCRIPT_5_grid := flow/grid.tcl
+PNR_SCRIPT_6_gplace := flow/global_place.tcl
+PNR_SCRIPT_7_dplace := flow/detail_place.tcl
+PNR_READS_1_floorplan = flow/floorplan.py flow/settings.py flow/tracks.tcl $(PNR_NETLIST_$(1)) $(addsuffix .lef,$(PNR_BLOCKS_$(1)))
+PNR_READS_2_pins = flow/pins.py flow/settings.py $(BUILD)/$(1)/floorplan.json
+PNR_READS_5_grid = flow/$(1).grid.tcl
+PNR_READS_6_gplace = flow/scan_stitch.tcl $(PNR_SDC_$(1)) /opt/signoff/sdc.tcl
+PNR_READS_7_dplace = $(PNR_SDC_$(1)) /opt/signoff/sdc.tcl
+
+pnr_env = KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) NUM_CORES=$(PNR_THREADS) \
+    SYNTH_NETLIST_FILES=$(PNR_NETLIST_$(1)) SDC_FILE=$(PNR_SDC_$(1)) BLOCKS="$(PNR_BLOCKS_$(1))"
+
+.PHONY: pnr pnr-force floorplan-check floorplan-check-cases $(addprefix pnr-,$(PNR_LEVELS)) \
+    $(addprefix pnr-gplace-,$(PNR_LEVELS)) $(addprefix floorplan-check-,$(PNR_LEVELS))
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so stages rerun on content and never on file dates.
+define pnr_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+pnr: $(addprefix pnr-,$(PNR_LEVELS))
+
+# One stage of one level: $(1) level, $(2) stage
+define pnr_stage
+$(BUILD)/$(1)/$(2).sha256: pnr-force $(KIT_DIR)/kit.tcl $(if $(PNR_PREVIOUS_$(2)),$(BUILD)/$(1)/$(PNR_PREVIOUS_$(2)).odb) \
+    $(PNR_READS_$(2)) $(addsuffix .lef,$(PNR_BLOCKS_$(1)))
+	$$(call pnr_stamp,$(KIT_DIR)/kit.json flow/setup.tcl flow/$(1).settings.tcl $(PNR_SCRIPT_$(2)) \
+	    $(if $(PNR_PREVIOUS_$(2)),$(BUILD)/$(1)/$(PNR_PREVIOUS_$(2)).odb) $(PNR_READS_$(2)) \
+	    $(foreach views,$(PNR_BLOCKS_$(1)),$(views).lef $(foreach corner,$(PNR_CORNERS),$(views)_$(corner).lib)),$$(shell laypnr -version))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
+	$(call pnr_env,$(1)) laypnr -exit $(PNR_SCRIPT_$(2)) > $(BUILD)/$(1)/$(2).log 2>&1 \
+	    || { tail -n 30 $(BUILD)/$(1)/$(2).log; exit 1; }
+endef
+$(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(level),$(stage)))))
+$(foreach level,$(PNR_LEVELS),$(eval $(BUILD)/$(level)/floorplan.json: $(BUILD)/$(level)/1_floorplan.odb))
+
+# Picture of the placed level
+define pnr_picture
+$(BUILD)/$(1)/7_dplace.png: $(BUILD)/$(1)/7_dplace.odb flow/picture.tcl
+	KIT_TCL=$(KIT_DIR)/kit.tcl BLOCKS="$(PNR_BLOCKS_$(1))" PICTURE_DEF=$(BUILD)/$(1)/7_dplace.def PICTURE_PNG=$$@ \
+	    PICTURE_RESOLUTION=$(PNR_PICTURE_RESOLUTION_$(1)) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads $(PNR_THREADS) -exit flow/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/$(1)/picture.log; exit 1; }
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_picture,$(level))))
+
+# Slice abstract: the LEF, and Liberty from one session a corner
+$(BUILD)/rtu_slice/abstract.sha256: pnr-force $(BUILD)/rtu_slice/7_dplace.odb
+	$(call pnr_stamp,$(KIT_DIR)/kit.json flow/setup.tcl flow/rtu_slice.settings.tcl flow/abstract.tcl \
+	    $(BUILD)/rtu_slice/7_dplace.odb $(PNR_SDC_rtu_slice) /opt/signoff/sdc.tcl,$(shell laypnr -version))
+
+$(BUILD)/rtu_slice/rtu_slice.lef: $(BUILD)/rtu_slice/abstract.sha256
+	$(foreach corner,$(PNR_CORNERS),CORNER=$(corner) $(call pnr_env,rtu_slice) laypnr -exit flow/abstract.tcl \
+	    > $(BUILD)/rtu_slice/abstract_$(corner).log 2>&1 || { tail -n 30 $(BUILD)/rtu_slice/abstract_$(corner).log; exit 1; };)
+
+$(foreach corner,$(PNR_CORNERS),$(BUILD)/rtu_slice/rtu_slice_$(corner).lib): $(BUILD)/rtu_slice/rtu_slice.lef
+
+# Levels to placement, and to global placement alone
+pnr-rtu_slice: $(BUILD)/rtu_slice/7_dplace.png $(BUILD)/rtu_slice/rtu_slice.lef
+pnr-paterna_rtu: $(BUILD)/paterna_rtu/7_dplace.png
+$(foreach level,$(PNR_LEVELS),$(eval pnr-gplace-$(level): $(BUILD)/$(level)/6_gplace.odb))
+
+# Floorplan check of the placed level
+floorplan-check: $(addprefix floorplan-check-,$(PNR_LEVELS))
+
+define pnr_check
+floorplan-check-$(1): $(BUILD)/$(1)/7_dplace.odb scripts/floorplan_check.py
+	python3 scripts/floorplan_check.py $(1) $(BUILD)/$(1)/7_dplace.def --plan $(BUILD)/$(1)/floorplan.json \
+	    --settings flow/$(1).settings.tcl --kit $(KIT_DIR)/kit.json $(addprefix --lef ,$(addsuffix .lef,$(PNR_BLOCKS_$(1)))) \
+	    --chains > $(BUILD)/$(1)/floorplan_check.txt || { cat $(BUILD)/$(1)/floorplan_check.txt; exit 1; }
+	tail -n 1 $(BUILD)/$(1)/floorplan_check.txt
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_check,$(level))))
+
+# The floorplan check on its own bad cases
+floorplan-check-cases: $(KIT_DIR)/kit.tcl
+	bash scripts/floorplan_check_cases.sh $(KIT_DIR)/kit.json
