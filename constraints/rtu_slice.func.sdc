@@ -25,6 +25,10 @@ if {![info exists ::sdc_views] || !$::sdc_views} {
 }
 set_load 5 [all_outputs]
 
+# The box outputs drive the top's unbuffered M7 run of about 170 um to its bottom edge. We load them with 30 fF,
+# the kit's M7 wire capacitance of 0.147 fF/um over 170 um (25 fF) plus the top's 5 fF port load, so the slice sizes their drivers.
+set_load 30 [get_ports {box_req_valid box_req_data* box_rsp_ready}]
+
 # Budgets against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

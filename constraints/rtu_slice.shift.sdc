@@ -25,6 +25,9 @@ if {![info exists ::sdc_views] || !$::sdc_views} {
 }
 set_load 5 [all_outputs]
 
+# The box outputs drive the top's M7 run to its bottom edge, 30 fF as in the functional mode.
+set_load 30 [get_ports {box_req_valid box_req_data* box_rsp_ready}]
+
 # Every port at 40% of the shift period, against the mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

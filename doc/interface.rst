@@ -624,7 +624,7 @@ Resets
        0, and the dispatch number restarts at 0. From the first edge after
        ``rst_n`` falls, ``ray_ready``, ``hit_ready``, ``boxK_rsp_ready``
        and ``l1_rsp_ready`` are low; ``leaf_valid``, ``boxK_req_valid``
-       and ``l1_req_valid`` are low from the third edge. Ring accesses to
+       and ``l1_req_valid`` are low from the fourth edge. Ring accesses to
        main-clock registers are answered with error 2.
    * - ``rst_n`` high again
      - The main clock logic leaves reset on the second rising edge of

@@ -34,9 +34,9 @@ set grid_m9 {1.6 1.6 21.6 2.0}
 
 # Scan chains
 # Each clock's chains by scan input number; they are stitched after global placement.
-# Slice s carries chains 10s to 10s+9 through its own scan ports.
-set scan_chains {clk {40 41 42 43 44} ring_clk {45}}
-set slice_scan_chains 10
+# Slice s carries chains 11s to 11s+10 through its own scan ports.
+set scan_chains {clk {44 45 46 47 48 49 50} ring_clk {51}}
+set slice_scan_chains 11
 
 # Placement
 # The box-tester buses run straight over the lower slices on M7, where no repeater can stand, so the wires between

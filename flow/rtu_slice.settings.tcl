@@ -22,7 +22,7 @@ set grid_m6 {0.288 0.096 5.4 0.513}
 
 # Scan chains
 # Each clock's chains by scan input number; they are stitched after global placement.
-set scan_chains {clk {0 1 2 3 4 5 6 7 8 9}}
+set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10}}
 
 # Placement
 set place_density 0.62

@@ -18,7 +18,7 @@ TARGETS = {
         "pin_layers": {"M3", "M5"},
         "supply_layer": "M6",
         "max_routing_layer": "M6",
-        "chains": 10,
+        "chains": 11,
     },
     "paterna_rtu": {
         "utilization": 54.0,
@@ -30,8 +30,8 @@ TARGETS = {
         "box_layer": "M7",
         "supply_layer": "M9",
         "max_routing_layer": "M7",
-        "chains": 6,
-        "slice_chains": 40,
+        "chains": 8,
+        "slice_chains": 44,
     },
 }
 UTILIZATION_TOLERANCE = 1.0

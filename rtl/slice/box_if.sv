@@ -1,10 +1,13 @@
 // Box tester interface: request beats out, results in
 //
 // A visit leaves as two beats through one port register, and beat 0 takes the
-// low half of the ray word straight from the ray-state macro. The request tag
-// is the slot number, because a ray has at most one visit outstanding and
-// RAYS is no larger than the tag pool. The result ready is dropped while the
-// spill queue might not hold a spill of every result already taken.
+// low half of the ray word straight from the ray-state macro. A spare register
+// beside the port holds a beat that meets a stalled port, so the pipeline's
+// advance is a register output and never waits on the tester's ready. The
+// request tag is the slot number, because a ray has at most one visit
+// outstanding and RAYS is no larger than the tag pool. The result ready is
+// dropped while the spill queue might not hold a spill of every result already
+// taken.
 module box_if
   import rtu_pkg::*;
 (
@@ -38,8 +41,6 @@ module box_if
   output logic                 cfg_visit
 );
 
-  assign advance = !box_req_valid || box_req_ready;
-
   // Ray word bits [255:128] for beat 1
   logic         beat_load;
   logic         high_load;
@@ -61,27 +62,54 @@ module box_if
     ray_high <= ray_word[255:128];
   end
 
-  // Request port register
-  logic [127:0] ray_half;
+  // Request port and spare registers
+  logic [127:0]         ray_half;
+  logic [BOX_REQ_W-1:0] beat_word;
+  logic                 spare_valid;
+  logic [BOX_REQ_W-1:0] spare_data;
+  logic                 port_open;
+  logic                 port_load;
+  logic                 spare_load;
+  logic                 spare_clock;
 
   assign ray_half = beat_index ? ray_high : ray_word[127:0];
+  assign beat_word = {beat_root, beat_index, 5'(beat_slot), ray_half, beat_data};
+  assign advance = !spare_valid;
+  assign port_open = !box_req_valid || box_req_ready;
+  assign port_load = port_open && (spare_valid || beat_load);
+  assign spare_load = !port_open && beat_load;
 
   rtu_icg u_port_gate (
     .clk(clk),
-    .enable(beat_load),
+    .enable(port_load),
     .test_enable(scan_en),
     .gclk(port_clock)
   );
 
   always_ff @(posedge port_clock) begin
-    box_req_data <= {beat_root, beat_index, 5'(beat_slot), ray_half, beat_data};
+    box_req_data <= spare_valid ? spare_data : beat_word;
+  end
+
+  rtu_icg u_spare_gate (
+    .clk(clk),
+    .enable(spare_load),
+    .test_enable(scan_en),
+    .gclk(spare_clock)
+  );
+
+  always_ff @(posedge spare_clock) begin
+    spare_data <= beat_word;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       box_req_valid <= 1'b0;
-    end else if (advance) begin
-      box_req_valid <= beat_valid;
+      spare_valid <= 1'b0;
+    end else if (port_open) begin
+      box_req_valid <= spare_valid || beat_load;
+      spare_valid <= 1'b0;
+    end else if (beat_load) begin
+      spare_valid <= 1'b1;
     end
   end
 

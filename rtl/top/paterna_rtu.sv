@@ -1,9 +1,11 @@
 // Paterna-RTU top level.
 // Four traversal slices share the ray dispatch, the leaf port, the hit
-// routing, the spilled stack pages, the L1 port and the register ring. Buses
-// to the slice column far from their source get one register stage, and each
-// slice gets the synchronized reset through its own register, one more in the
-// far column, so that the slice sees its traffic and its reset in step.
+// routing, the spilled stack pages, the L1 port and the register ring. Every
+// bus from a slice enters the top through a one-entry stage, so each ready
+// back into a slice is a register output. Buses to the slice column far from
+// their source get one register stage, and each slice gets the synchronized
+// reset through its own register, one more in the far column, so that the
+// slice sees its traffic and its reset in step.
 module paterna_rtu
   import rtu_pkg::*;
 (
@@ -149,6 +151,8 @@ module paterna_rtu
   logic [SPILL_W-1:0]    spill_data [SLICES];
   logic [SLICES-1:0]     fill_valid;
   logic [SLICES-1:0]     fill_ready;
+  logic [SLICES-1:0]     fill_offer;
+  logic [SLICES-1:0]     fill_taken;
   logic [SLOT_W-1:0]     fill_slot [SLICES];
   logic [SLICES-1:0]     answer_valid;
   logic [SPILL_W-1:0]    answer_data [SLICES];
@@ -209,8 +213,6 @@ module paterna_rtu
     logic                  cfg_miss;
     logic                  box_rsp_ready_slice;
     logic                  running;
-    logic                  spill_staged;
-    logic                  fill_staged;
 
     // Slice reset, one register more in the far column
     if (EDGE_FAR) begin : far_reset
@@ -289,8 +291,7 @@ module paterna_rtu
 
     // Leaf hand-off
     top_column_stage #(
-      .WIDTH(LEAF_W),
-      .FAR(EDGE_FAR)
+      .WIDTH(LEAF_W)
     ) u_leaf_stage (
       .clk(clk),
       .reset(reset),
@@ -305,8 +306,7 @@ module paterna_rtu
 
     // Node miss and its beats
     top_column_stage #(
-      .WIDTH(MISS_REQ_W),
-      .FAR(CORNER_FAR)
+      .WIDTH(MISS_REQ_W)
     ) u_miss_stage (
       .clk(clk),
       .reset(reset),
@@ -321,8 +321,7 @@ module paterna_rtu
 
     // Spill and fill
     top_column_stage #(
-      .WIDTH(SPILL_W),
-      .FAR(CORNER_FAR)
+      .WIDTH(SPILL_W)
     ) u_spill_stage (
       .clk(clk),
       .reset(reset),
@@ -336,8 +335,7 @@ module paterna_rtu
     );
 
     top_column_stage #(
-      .WIDTH(SLOT_W),
-      .FAR(CORNER_FAR)
+      .WIDTH(SLOT_W)
     ) u_fill_stage (
       .clk(clk),
       .reset(reset),
@@ -346,9 +344,13 @@ module paterna_rtu
       .in_ready(fill_req_ready),
       .in_data(fill_req_slot),
       .out_valid(fill_valid[s]),
-      .out_ready(fill_ready[s]),
+      .out_ready(fill_taken[s]),
       .out_data(fill_slot[s])
     );
+
+    // A fill waits while the slice's spill stage is full, so it never overtakes an older spill of its ray.
+    assign fill_offer[s] = fill_valid[s] && !spill_valid[s];
+    assign fill_taken[s] = fill_ready[s] && !spill_valid[s];
 
     if (CORNER_FAR) begin : far_answer
       logic               valid_q;
@@ -376,17 +378,13 @@ module paterna_rtu
 
       assign fill_rsp_valid = valid_q;
       assign fill_rsp_data = data_q;
-      assign spill_staged = spill_valid[s];
-      assign fill_staged = fill_valid[s];
     end else begin : near_answer
       assign fill_rsp_valid = answer_valid[s];
       assign fill_rsp_data = answer_data[s];
-      assign spill_staged = 1'b0;
-      assign fill_staged = 1'b0;
     end
 
-    // A spill or fill still in the far stage holds back the slice's completions.
-    assign column_busy[s] = spill_staged || fill_staged;
+    // A spill or fill still in its stage holds back the slice's completions.
+    assign column_busy[s] = spill_valid[s] || fill_valid[s];
 
     // Status pulses
     always_ff @(posedge clk) begin
@@ -511,7 +509,7 @@ module paterna_rtu
     .spill_valid(spill_valid),
     .spill_ready(spill_ready),
     .spill_data(spill_data),
-    .fill_valid(fill_valid),
+    .fill_valid(fill_offer),
     .fill_ready(fill_ready),
     .fill_slot(fill_slot),
     .lane_open(lane_open),

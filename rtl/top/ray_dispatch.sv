@@ -36,6 +36,7 @@ module ray_dispatch
   logic                available_next;
   logic [15:0]         number;
   logic                accept;
+  logic                sent;
   logic                out_valid;
   logic [1:0]          out_target;
   logic [RAY_IN_W-1:0] out_data;
@@ -44,10 +45,22 @@ module ray_dispatch
   assign accept = ray_valid && ray_ready;
 
   // Credits
+  // A ray's credit is taken one cycle after its accept, from the stage's
+  // target, to keep the ray port off the credit compare. The stage holds that
+  // ray in the cycle between, so ray_ready is low and the late credit is
+  // never seen.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent <= 1'b0;
+    end else begin
+      sent <= accept;
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       credit_next[s] = credit[s];
-      if (accept && target == 2'(s)) begin
+      if (sent && out_target == 2'(s)) begin
         credit_next[s] = credit_next[s] - 1'b1;
       end
       if (slice_free[s]) begin
@@ -114,7 +127,7 @@ module ray_dispatch
   assign slice_data = out_data;
 
   always_comb begin
-    idle = 1'b1;
+    idle = !sent;
     for (int s = 0; s < SLICES; s++) begin
       if (credit[s] != FULL) begin
         idle = 1'b0;

@@ -1,7 +1,6 @@
-// Register stage for a slice in the far column, a plain connection otherwise
+// One-entry stage on a bus from a slice, whose ready is its own empty flag
 module top_column_stage #(
-  parameter int WIDTH = 8,
-  parameter bit FAR = 1'b0
+  parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             reset,
@@ -14,25 +13,45 @@ module top_column_stage #(
   output logic [WIDTH-1:0] out_data
 );
 
+  // The ready back into the slice is a register output, so no arbitration in
+  // the top reaches into the slice in the same cycle. Taking a beat only when
+  // empty allows one beat every second cycle, the rate of a slice's visits, and
+  // costs one register instead of a skid buffer's two.
+  logic load;
+
+  assign in_ready = !out_valid;
+  assign load = in_valid && !out_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+    end else if (out_valid) begin
+      out_valid <= !out_ready;
+    end else begin
+      out_valid <= in_valid;
+    end
+  end
+
   generate
-    if (FAR) begin : staged
-      top_register_stage #(
-        .WIDTH(WIDTH)
-      ) u_stage (
+    if (WIDTH >= 16) begin : gated
+      logic data_clock;
+
+      rtu_icg u_gate (
         .clk(clk),
-        .reset(reset),
-        .scan_en(scan_en),
-        .in_valid(in_valid),
-        .in_ready(in_ready),
-        .in_data(in_data),
-        .out_valid(out_valid),
-        .out_ready(out_ready),
-        .out_data(out_data)
+        .enable(load),
+        .test_enable(scan_en),
+        .gclk(data_clock)
       );
-    end else begin : direct
-      assign in_ready = out_ready;
-      assign out_valid = in_valid;
-      assign out_data = in_data;
+
+      always_ff @(posedge data_clock) begin
+        out_data <= in_data;
+      end
+    end else begin : plain
+      always_ff @(posedge clk) begin
+        if (load) begin
+          out_data <= in_data;
+        end
+      end
     end
   endgenerate
 
