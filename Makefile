@@ -1,0 +1,57 @@
+# Paterna-RTU: synthesis, layout, checks and sign-off of both levels
+
+BUILD ?= build
+THREADS ?= 4
+LEVELS := rtu_slice paterna_rtu
+SYNTH_DESIGN_rtu_slice := designs/rtu_slice.json
+SYNTH_DESIGN_paterna_rtu := design.json
+SYNTH_BOX_LIBS_paterna_rtu ?=
+
+.PHONY: all ci model cases bench mutants early checks signoff clean
+
+all: pnr
+
+include tools/synth.mk
+include tools/pnr.mk
+
+# Test cases and the bench's expected results
+cases:
+	python3 tests/gen_cases.py tests/cases
+
+# Protocol models, outside CI
+model:
+	bash model/murphi/run_models.sh $(BUILD)/murphi
+
+# Bench on the RTL, each level in its own folder
+bench: $(addprefix bench-,$(LEVELS))
+
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$*.bench
+
+mutants: $(addprefix mutants-,$(LEVELS))
+
+mutants-%:
+	signoff run signoff/$*.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/$*.mutants
+
+# Constraints and taps before routing
+early: early-rtu_slice early-paterna_rtu
+
+early-rtu_slice: $(BUILD)/rtu_slice/6_gplace.odb
+	signoff run signoff/rtu_slice.toml --early $(BUILD)/rtu_slice/6_gplace.def -j $(THREADS) --out $(BUILD)/signoff/rtu_slice.early
+
+early-paterna_rtu: $(BUILD)/paterna_rtu/synth.v
+	signoff run signoff/paterna_rtu.toml --early $(BUILD)/paterna_rtu/synth.v -j $(THREADS) --out $(BUILD)/signoff/paterna_rtu.early
+
+# Own checks: Vt mix, floorplan and their bad cases
+checks: vt-check-cases floorplan-check-cases
+
+# The landing check
+ci: bench checks pnr-gplace-rtu_slice early
+
+# Whole sign-off of both levels, the slice first
+signoff: pnr
+	signoff run signoff/rtu_slice.toml -j $(THREADS)
+	signoff run signoff/paterna_rtu.toml -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD)/rtu_slice $(BUILD)/paterna_rtu $(BUILD)/kit $(BUILD)/signoff

@@ -1,0 +1,48 @@
+include = "signoff/paterna_rtu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/paterna_rtu/synth.v"
+def = "build/paterna_rtu/final.def"
+gds = "build/paterna_rtu/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/paterna_rtu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/paterna_rtu.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "rtu_slice"
+lef = "build/rtu_slice/rtu_slice.lef"
+gds = "build/rtu_slice/final.gds"
+lib = { slow = "build/rtu_slice/rtu_slice_SS.lib", fast = "build/rtu_slice/rtu_slice_FF.lib", typical = "build/rtu_slice/rtu_slice_TT.lib" }
+report = "build/signoff/rtu_slice/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement"
