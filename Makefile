@@ -5,7 +5,8 @@ THREADS ?= 4
 LEVELS := rtu_slice paterna_rtu
 SYNTH_DESIGN_rtu_slice := designs/rtu_slice.json
 SYNTH_DESIGN_paterna_rtu := design.json
-SYNTH_BOX_LIBS_paterna_rtu ?=
+# The top is synthesized against the placed slice's slow view.
+SYNTH_BOX_LIBS_paterna_rtu := $(BUILD)/rtu_slice/rtu_slice_SS.lib
 
 .PHONY: all ci model cases bench mutants early checks signoff clean
 
@@ -13,6 +14,8 @@ all: pnr
 
 include tools/synth.mk
 include tools/pnr.mk
+
+$(BUILD)/paterna_rtu/synth.sha256: $(BUILD)/rtu_slice/rtu_slice_SS.lib
 
 # Test cases and the bench's expected results
 cases:

@@ -68,10 +68,10 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Scan chains, 40% of the chain's clock
-# Chains 0 to 44 run on clk and chain 45 on ring_clk.
+# Chains 0 to 50 run on clk and chain 51 on ring_clk.
 set clk_scan_inputs {}
 set clk_scan_outputs {}
-for {set chain 0} {$chain < 45} {incr chain} {
+for {set chain 0} {$chain < 51} {incr chain} {
     lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend clk_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -79,10 +79,10 @@ set_input_delay {*}$outside -max 457.143 $clk_scan_inputs
 set_input_delay {*}$outside -min 0 $clk_scan_inputs
 set_output_delay {*}$outside -max 457.143 $clk_scan_outputs
 set_output_delay {*}$outside -min 0 $clk_scan_outputs
-set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[45]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[45]}]
-set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[45]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[45]}]
+set_input_delay {*}$ring_outside -max 4000 [get_ports {scan_in[51]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[51]}]
+set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[51]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[51]}]
 
 # Asynchronous resets
 # Both resets assert asynchronously into their two-flop synchronizers, so only their delay is bounded and hold is left out.

@@ -34,7 +34,7 @@ set clk_inputs {}
 set ring_inputs {}
 foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
-    if {[string match ring_in_* $name] || $name eq "scan_in\[45\]"} {
+    if {[string match ring_in_* $name] || $name eq "scan_in\[51\]"} {
         lappend ring_inputs $port
     } elseif {$name ni {scan_en rst_n ring_rst_n}} {
         lappend clk_inputs $port
@@ -44,7 +44,7 @@ set clk_outputs {}
 set ring_outputs {}
 foreach port [all_outputs] {
     set name [get_full_name $port]
-    if {[string match ring_out_* $name] || $name eq "scan_out\[45\]"} {
+    if {[string match ring_out_* $name] || $name eq "scan_out\[51\]"} {
         lappend ring_outputs $port
     } else {
         lappend clk_outputs $port
