@@ -137,7 +137,8 @@ accepted since reset, modulo 65,536, so the first ray after reset is 0.
 The number comes back in the ray's completion. The top sends the ray to
 the slice with the most free slots, the lowest slice index on a tie.
 ``ray_ready`` is high when some slice has a free slot, no cache
-invalidate is pending and the unit is out of reset.
+invalidate is pending and the unit is out of reset. A slot counts as free
+from the cycle after its ray's completion has been taken at the leaf port.
 
 A ray starts at the root node given by register ``ROOT`` when the slice
 takes it. ``ROOT`` may only be written while no ray is in flight.
@@ -705,10 +706,6 @@ are ``SLOT_W = 5`` bits wide at ``RAYS = 27``.
      - in, out, in
      - 272
      - ``{dispatch number, ray word}``
-   * - ``ray_in_free``
-     - out
-     - 1
-     - pulse: a slot became free
    * - ``box_req_*``, ``box_rsp_*``
      -
      - 391, 141

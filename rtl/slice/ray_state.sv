@@ -15,7 +15,6 @@ module ray_state
   input  logic                ray_in_valid,
   output logic                ray_in_ready,
   input  logic [RAY_IN_W-1:0] ray_in_data,
-  output logic                ray_in_free,
   output logic                intake_valid,
   output logic [SLOT_W-1:0]   intake_slot,
   output logic                cfg_busy,
@@ -84,11 +83,9 @@ module ray_state
     if (rst) begin
       busy <= '0;
       cfg_busy <= 1'b0;
-      ray_in_free <= 1'b0;
     end else begin
       busy <= busy_after;
       cfg_busy <= busy_after != '0;
-      ray_in_free <= release_valid;
     end
   end
 

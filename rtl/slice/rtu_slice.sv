@@ -19,7 +19,6 @@ module rtu_slice
   input  logic                   ray_in_valid,
   output logic                   ray_in_ready,
   input  logic [RAY_IN_W-1:0]    ray_in_data,
-  output logic                   ray_in_free,
 
   output logic                   box_req_valid,
   input  logic                   box_req_ready,
@@ -291,7 +290,6 @@ module rtu_slice
     .ray_in_valid(ray_in_valid),
     .ray_in_ready(ray_in_ready),
     .ray_in_data(ray_in_data),
-    .ray_in_free(ray_in_free),
     .intake_valid(intake_valid),
     .intake_slot(intake_slot),
     .cfg_busy(cfg_busy),

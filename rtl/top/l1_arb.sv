@@ -26,6 +26,7 @@ module l1_arb
   input  logic [7:0]            stack_tag,
   input  logic [ENTRY_W-1:0]    stack_entry,
   output logic                  memory_write_ack,
+  output logic [5:0]            memory_ack_tag,
   output logic                  memory_read_valid,
   output logic [L1_DATA_W-1:0]  memory_read_data,
 
@@ -198,6 +199,7 @@ module l1_arb
 
   assign fetch_data = {response_tag[4:0], response_data};
   assign memory_write_ack = response_valid && response_tag[7:6] == 2'b10;
+  assign memory_ack_tag = response_tag[5:0];
   assign memory_read_valid = response_valid && response_tag[7:6] == 2'b11;
   assign memory_read_data = response_data;
 

@@ -27,7 +27,8 @@ module leaf_arb
   output logic              clear_valid,
   output logic [1:0]        clear_slice,
   output logic [SLOT_W-1:0] clear_slot,
-  output logic              done
+  output logic              done,
+  output logic [SLICES-1:0] freed
 );
 
   logic [SLICES-1:0] request;
@@ -97,5 +98,11 @@ module leaf_arb
   );
 
   assign done = leaf_valid && leaf_ready && leaf_data[120];
+
+  // A slot counts as free only once its completion has left the port.
+  always_comb begin
+    freed = '0;
+    freed[leaf_data[119:118]] = done;
+  end
 
 endmodule

@@ -169,6 +169,7 @@ module paterna_rtu
 
   // Slice status, registered once
   logic [SLICES-1:0] slice_free;
+  logic [SLICES-1:0] freed;
   logic [SLICES-1:0] slice_busy;
   logic [SLICES-1:0] slice_visit;
   logic [SLICES-1:0] slice_miss;
@@ -187,7 +188,6 @@ module paterna_rtu
     logic                  ray_in_valid;
     logic                  ray_in_ready;
     logic [RAY_IN_W-1:0]   ray_in_data;
-    logic                  ray_in_free;
     logic                  leaf_valid_out;
     logic                  leaf_ready_in;
     logic [LEAF_W-1:0]     leaf_data_out;
@@ -242,7 +242,6 @@ module paterna_rtu
       .ray_in_valid(ray_in_valid),
       .ray_in_ready(ray_in_ready),
       .ray_in_data(ray_in_data),
-      .ray_in_free(ray_in_free),
       .box_req_valid(box_req_valid[s]),
       .box_req_ready(box_req_ready[s]),
       .box_req_data(box_req_data[s]),
@@ -394,7 +393,7 @@ module paterna_rtu
         slice_visit[s] <= 1'b0;
         slice_miss[s] <= 1'b0;
       end else begin
-        slice_free[s] <= ray_in_free && running;
+        slice_free[s] <= freed[s] && running;
         slice_busy[s] <= cfg_busy && running;
         slice_visit[s] <= cfg_visit && running;
         slice_miss[s] <= cfg_miss && running;
@@ -463,7 +462,8 @@ module paterna_rtu
     .clear_valid(clear_valid),
     .clear_slice(clear_slice),
     .clear_slot(clear_slot),
-    .done(done)
+    .done(done),
+    .freed(freed)
   );
 
   // Hit routing
@@ -532,6 +532,7 @@ module paterna_rtu
   logic [7:0]           stack_tag;
   logic [ENTRY_W-1:0]   stack_entry;
   logic                 memory_write_ack;
+  logic [5:0]           memory_ack_tag;
   logic                 memory_read_valid;
   logic [L1_DATA_W-1:0] memory_read_data;
 
@@ -563,6 +564,7 @@ module paterna_rtu
     .stack_tag(stack_tag),
     .stack_entry(stack_entry),
     .memory_write_ack(memory_write_ack),
+    .memory_ack_tag(memory_ack_tag),
     .memory_read_valid(memory_read_valid),
     .memory_read_data(memory_read_data)
   );
@@ -585,6 +587,7 @@ module paterna_rtu
     .stack_tag(stack_tag),
     .stack_entry(stack_entry),
     .memory_write_ack(memory_write_ack),
+    .memory_ack_tag(memory_ack_tag),
     .memory_read_valid(memory_read_valid),
     .memory_read_data(memory_read_data),
     .l1_req_valid(l1_req_valid),

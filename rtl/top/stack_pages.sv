@@ -43,6 +43,7 @@ module stack_pages
   output logic [7:0]         stack_tag,
   output logic [ENTRY_W-1:0] stack_entry,
   input  logic               memory_write_ack,
+  input  logic [5:0]         memory_ack_tag,
   input  logic               memory_read_valid,
   input  logic [L1_DATA_W-1:0] memory_read_data
 );
@@ -51,7 +52,6 @@ module stack_pages
   localparam int LANE_RAYS = (RAYS + LANES - 1) / LANES;
   localparam int ROWS = SLICES * LANE_RAYS;
   localparam int INDEX_W = $clog2(ROWS);
-  localparam int COUNT_W = $clog2(MEM_DEPTH + 1);
 
   // Depth read stage
   logic [LANES-1:0]    lookup_valid;
@@ -83,7 +83,7 @@ module stack_pages
   logic [LANES-1:0]    access_commit;
 
   // Memory bookkeeping
-  logic [COUNT_W-1:0]  writes_out;
+  logic [63:0]         writes_out;
   logic [5:0]          write_sequence;
   logic                memory_read_out;
   logic [1:0]          memory_read_slice;
@@ -292,9 +292,10 @@ module stack_pages
     end
   end
 
-  // A waiting read blocks new writes so that the write count can drain.
+  // A waiting read blocks new writes so that the outstanding writes can drain.
+  // A write waits while its sequence tag is still out, so no two writes in flight share a tag.
   assign read_allowed = writes_out == '0 && !memory_read_out;
-  assign write_allowed = writes_out != COUNT_W'(MEM_DEPTH) && !read_waiting;
+  assign write_allowed = !writes_out[write_sequence] && !read_waiting;
 
   always_comb begin
     for (int b = 0; b < LANES; b++) begin
@@ -335,7 +336,7 @@ module stack_pages
     end
   end
 
-  // Write count and write_sequence
+  // Outstanding writes by sequence tag
   always_ff @(posedge clk) begin
     if (reset) begin
       writes_out <= '0;
@@ -343,11 +344,10 @@ module stack_pages
     end else begin
       if (stack_valid && stack_ready && stack_write) begin
         write_sequence <= write_sequence + 1'b1;
-        if (!memory_write_ack) begin
-          writes_out <= writes_out + 1'b1;
-        end
-      end else if (memory_write_ack) begin
-        writes_out <= writes_out - 1'b1;
+        writes_out[write_sequence] <= 1'b1;
+      end
+      if (memory_write_ack) begin
+        writes_out[memory_ack_tag] <= 1'b0;
       end
     end
   end
