@@ -1,0 +1,4 @@
+tb/rtu_tb_pkg.sv
+tb/box_tester.sv
+tb/l1_model.sv
+tb/rtu_tb.sv

@@ -1,0 +1,2 @@
+tb/cells/ICGx1_ASAP7_75t_R.sv
+tb/cells/DFFASRHQNx1_ASAP7_75t_R.sv

@@ -1,0 +1,285 @@
+// L1 model: node image, stack area, random latency and answers out of order
+`timescale 1ns / 1ps
+module l1_model
+  import rtu_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [31:0]  stack_base,
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic         req_write,
+  input  logic [31:0]  req_addr,
+  input  logic [31:0]  req_be,
+  input  logic [7:0]   req_tag,
+  input  logic [255:0] req_wdata,
+  output logic         rsp_valid,
+  input  logic         rsp_ready,
+  output logic [7:0]   rsp_tag,
+  output logic [255:0] rsp_data
+);
+
+  localparam longint STACK_BYTES = 256 * 64 * 8;
+
+  typedef struct {
+    logic [7:0]   tag;
+    logic [255:0] data;
+    longint       due;
+    bit           write;
+    bit           stack_read;
+  } response_t;
+
+  typedef struct packed {
+    bit           write;
+    logic [31:0]  addr;
+    logic [31:0]  be;
+    logic [7:0]   tag;
+    logic [255:0] wdata;
+  } request_t;
+
+  response_t    waiting [$];
+  logic [255:0] stack_memory [logic [31:0]];
+  logic [3:0]   stack_written [logic [31:0]];
+  bit           tag_busy [256];
+  logic [31:0]  line_of_entry [64];
+  int           entry_requests [64];
+  int           entry_answers [64];
+  int           writes_open;
+  int           stack_reads_open;
+  int           stall;
+  bit           reset_seen;
+  bit           last_valid;
+  bit           last_ready;
+  request_t     last_request;
+  request_t     request;
+  int           chosen;
+  logic [5:0]   write_sequence;
+  int           line_reads;
+  int           line_reads_epoch;
+  int           node_reads_open;
+  int           stack_writes;
+  int           stack_reads;
+  int           outstanding;
+  int           same_set_pairs;
+  logic [31:0]  recent_line [4];
+  longint       recent_cycle [4];
+
+  int           reset_edges;
+  int           fall_edges;
+
+  // The unit leaves reset on the second edge after rst_n rises, and so do the models
+  always @(negedge rst_n) begin
+    reset_seen = 1;
+    reset_edges = 0;
+    fall_edges = 0;
+  end
+
+  // Oldest due entry or a random one, so nothing waits for long
+  function automatic int pick_due();
+    int due [$];
+    foreach (waiting[i]) if (waiting[i].due <= cycle) due.push_back(i);
+    if (due.size() == 0) return -1;
+    if (chance(50)) return due[0];
+    return due[random_range(0, due.size() - 1)];
+  endfunction
+
+  initial begin
+    req_ready = 0;
+    rsp_valid = 0;
+    rsp_tag = '0;
+    rsp_data = '0;
+    stall = 0;
+    last_valid = 0;
+    line_reads = 0;
+    same_set_pairs = 0;
+    foreach (recent_cycle[i]) recent_cycle[i] = -100;
+    stack_writes = 0;
+    stack_reads = 0;
+    clear();
+  end
+
+  function automatic void clear();
+    waiting.delete();
+    foreach (tag_busy[i]) tag_busy[i] = 0;
+    foreach (entry_requests[i]) entry_requests[i] = 0;
+    foreach (entry_answers[i]) entry_answers[i] = 0;
+    writes_open = 0;
+    stack_reads_open = 0;
+    write_sequence = '0;
+    outstanding = 0;
+    line_reads_epoch = 0;
+    node_reads_open = 0;
+  endfunction
+
+  function automatic logic [255:0] node_beat(logic [31:0] addr);
+    logic [31:0] line;
+    line = {addr[31:6], 6'd0};
+    if (!node_at.exists({frame[0], line}))
+      fail($sformatf("node read of 0x%08h, where the image holds no node", addr));
+    return addr[5] ? node_file[node_at[{frame[0], line}]][511:256]
+                   : node_file[node_at[{frame[0], line}]][255:0];
+  endfunction
+
+  function automatic void take(request_t r);
+    response_t   answer;
+    logic [31:0] offset;
+    logic [31:0] lane_be;
+    int          entry;
+    if (r.addr[4:0] != 0) fail($sformatf("L1 request address 0x%08h not beat aligned", r.addr));
+    if (tag_busy[r.tag]) fail($sformatf("L1 tag 0x%02h used twice while outstanding", r.tag));
+    answer.tag = r.tag;
+    answer.write = r.write;
+    answer.stack_read = 0;
+    answer.due = cycle + longint'(random_range(l1_latency_min, l1_latency_max));
+    answer.data = {8{random32()}};
+    if (!r.write && r.tag[7] == 1'b0) begin
+      // Node line, beat 0 first
+      if (r.be != '1) fail("node read without every byte enable");
+      if (r.tag[0] != r.addr[5])
+        fail($sformatf("node read tag 0x%02h names beat %0d of address 0x%08h", r.tag, r.tag[0],
+                       r.addr));
+      entry = int'(r.tag[6:1]);
+      if (!r.tag[0]) begin
+        if (entry_requests[entry] != 0)
+          fail($sformatf("miss entry %0d of slice %0d reads a line while its last is open",
+                         entry % 16, entry / 16));
+        for (int other = 0; other < 64; other++) begin
+          if (other / 16 == entry / 16 && entry_requests[other] != 0
+              && line_of_entry[other] == {r.addr[31:6], 6'd0})
+            fail($sformatf("slice %0d reads line 0x%08h twice (entries %0d and %0d)", entry / 16,
+                           r.addr, other % 16, entry % 16));
+        end
+        // Two lines of one set missed close together in one slice
+        if (cycle - recent_cycle[entry / 16] <= 4 && recent_line[entry / 16][10:6] == r.addr[10:6]
+            && recent_line[entry / 16] != {r.addr[31:6], 6'd0})
+          same_set_pairs++;
+        recent_line[entry / 16] = {r.addr[31:6], 6'd0};
+        recent_cycle[entry / 16] = cycle;
+        line_of_entry[entry] = {r.addr[31:6], 6'd0};
+        entry_requests[entry] = 1;
+        line_reads++;
+        line_reads_epoch++;
+      end else begin
+        if (entry_requests[entry] != 1 || line_of_entry[entry] != {r.addr[31:6], 6'd0})
+          fail($sformatf("node beat 1 of 0x%08h without its beat 0 (tag 0x%02h)", r.addr, r.tag));
+        entry_requests[entry] = 2;
+      end
+      answer.data = node_beat(r.addr);
+      node_reads_open++;
+    end else begin
+      // Stack entries
+      offset = r.addr - stack_base;
+      if (longint'(offset) >= STACK_BYTES)
+        fail($sformatf("stack access of 0x%08h outside the area at 0x%08h", r.addr, stack_base));
+      if (r.write) begin
+        if (r.tag[7:6] != 2'b10 || r.tag[5:0] != write_sequence)
+          fail($sformatf("stack write tag 0x%02h, expected sequence %0d", r.tag, write_sequence));
+        write_sequence++;
+        lane_be = '0;
+        for (int lane = 0; lane < 4; lane++) if (r.be == (32'hFF << (8 * lane))) lane_be = r.be;
+        if (lane_be == 0) fail($sformatf("stack write byte enables 0x%08h are not one lane", r.be));
+        if (!stack_memory.exists(r.addr)) begin
+          stack_memory[r.addr] = '0;
+          stack_written[r.addr] = '0;
+        end
+        for (int b = 0; b < 32; b++)
+          if (r.be[b]) stack_memory[r.addr][8 * b +: 8] = r.wdata[8 * b +: 8];
+        for (int lane = 0; lane < 4; lane++)
+          if (r.be[8 * lane]) stack_written[r.addr][lane] = 1'b1;
+        writes_open++;
+        stack_writes++;
+      end else begin
+        if (r.tag[7:6] != 2'b11) fail($sformatf("read tag 0x%02h of no kind", r.tag));
+        if (r.be != '1) fail("stack read without every byte enable");
+        if (writes_open != 0)
+          fail($sformatf("stack read of 0x%08h while %0d stack writes are not acknowledged",
+                         r.addr, writes_open));
+        if (stack_reads_open != 0) fail("second stack read while one is outstanding");
+        if (!stack_memory.exists(r.addr))
+          fail($sformatf("stack read of 0x%08h, which was never written", r.addr));
+        answer.data = stack_memory[r.addr];
+        answer.stack_read = 1;
+        stack_reads_open++;
+        stack_reads++;
+      end
+    end
+    tag_busy[r.tag] = 1;
+    outstanding++;
+    waiting.push_back(answer);
+  endfunction
+
+  function automatic void answered(logic [7:0] tag, bit write, bit stack_read);
+    tag_busy[tag] = 0;
+    outstanding--;
+    if (write) writes_open--;
+    if (stack_read) stack_reads_open--;
+    if (!write && tag[7] == 1'b0) begin
+      int entry;
+      node_reads_open--;
+      entry = int'(tag[6:1]);
+      entry_answers[entry]++;
+      if (entry_answers[entry] == 2) begin
+        entry_requests[entry] = 0;
+        entry_answers[entry] = 0;
+      end
+    end
+  endfunction
+
+  bit current_write;
+  bit current_stack_read;
+
+  always @(posedge clk) begin
+    if (!rst_n || reset_seen) begin
+      clear();
+      last_valid = 0;
+      req_ready <= 0;
+      rsp_valid <= 0;
+      if (rst_n) reset_edges++;
+      fall_edges++;
+      if (reset_edges >= 2 && fall_edges >= 4) reset_seen = 0;
+    end else begin
+      // Responses
+      if (rsp_valid && rsp_ready) begin
+        answered(rsp_tag, current_write, current_stack_read);
+        rsp_valid <= 0;
+      end
+      if (!rsp_valid || rsp_ready) begin
+        chosen = pick_due();
+        if (chosen >= 0) begin
+          rsp_valid <= 1;
+          rsp_tag <= waiting[chosen].tag;
+          rsp_data <= waiting[chosen].data;
+          current_write = waiting[chosen].write;
+          current_stack_read = waiting[chosen].stack_read;
+          waiting.delete(chosen);
+        end else begin
+          rsp_valid <= 0;
+        end
+      end
+
+      // Requests
+      request = '{req_write, req_addr, req_be, req_tag, req_wdata};
+      if (last_valid && !last_ready && (!req_valid || request != last_request))
+        fail("L1 request dropped or changed before it was taken");
+      if ($isunknown(req_valid) || (req_valid && ($isunknown(req_write) || $isunknown(req_addr)
+          || $isunknown(req_tag) || $isunknown(req_be))))
+        fail("L1 request valid, address, tag or byte enables unknown");
+      if (req_valid && req_ready) take(request);
+      last_valid = req_valid;
+      last_ready = req_ready;
+      last_request = request;
+
+      // Back-pressure
+      if (stall > 0) begin
+        stall--;
+        req_ready <= 0;
+      end else if (chance(l1_stall_pct)) begin
+        stall = random_range(1, l1_stall_max);
+        req_ready <= 0;
+      end else begin
+        req_ready <= chance(l1_ready_pct);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1111 @@
+// Self-checking top-level testbench of paterna_rtu
+`timescale 1ns / 1ps
+
+module rtu_tb;
+  import rtu_tb_pkg::*;
+
+  localparam logic [31:0] RING_ID = 32'h5254_5501;
+  localparam logic [23:0] REG_ID = 24'h000;
+  localparam logic [23:0] REG_SCRATCH = 24'h004;
+  localparam logic [23:0] REG_STATUS = 24'h008;
+  localparam logic [23:0] REG_ROOT = 24'h100;
+  localparam logic [23:0] REG_STACK_BASE = 24'h104;
+  localparam logic [23:0] REG_CONTROL = 24'h108;
+  localparam logic [23:0] REG_RAYS_DONE = 24'h10C;
+  localparam logic [23:0] REG_VISITS = 24'h110;
+  localparam logic [23:0] REG_MISSES = 24'h114;
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_WRITE = 2'd1;
+  localparam logic [1:0] KIND_ANSWER = 2'd2;
+  localparam logic [1:0] KIND_ERROR = 2'd3;
+  localparam int WINDOW = 4000;
+  localparam real RING_PERIOD = 10.0;
+
+  real   period_ns = 1.142857;
+  string test = "random";
+  int    seed = 1;
+
+  // Ports
+  logic         clk = 0;
+  logic         rst_n = 1;
+  logic         ring_clk = 0;
+  logic         ring_rst_n = 1;
+  logic         scan_en = 0;
+  logic [rtu_pkg::CHAINS-1:0] scan_in = '0;
+  logic [rtu_pkg::CHAINS-1:0] scan_out;
+  logic         ray_valid = 0;
+  logic         ray_ready;
+  logic [255:0] ray_data = '0;
+  logic [3:0]   box_req_valid;
+  logic [3:0]   box_req_ready;
+  logic [390:0] box_req_data [4];
+  logic [3:0]   box_rsp_valid;
+  logic [3:0]   box_rsp_ready;
+  logic [140:0] box_rsp_data [4];
+  logic         leaf_valid;
+  logic         leaf_ready = 0;
+  logic [127:0] leaf_data;
+  logic         hit_valid = 0;
+  logic         hit_ready;
+  logic [95:0]  hit_data = '0;
+  logic         l1_req_valid;
+  logic         l1_req_ready;
+  logic         l1_req_write;
+  logic [31:0]  l1_req_addr;
+  logic [31:0]  l1_req_be;
+  logic [7:0]   l1_req_tag;
+  logic [255:0] l1_req_wdata;
+  logic         l1_rsp_valid;
+  logic         l1_rsp_ready;
+  logic [7:0]   l1_rsp_tag;
+  logic [255:0] l1_rsp_data;
+  logic         ring_in_valid = 0;
+  logic [31:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+
+  paterna_rtu dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .ray_valid      (ray_valid),
+    .ray_ready      (ray_ready),
+    .ray_data       (ray_data),
+    .box0_req_valid (box_req_valid[0]),
+    .box0_req_ready (box_req_ready[0]),
+    .box0_req_data  (box_req_data[0]),
+    .box0_rsp_valid (box_rsp_valid[0]),
+    .box0_rsp_ready (box_rsp_ready[0]),
+    .box0_rsp_data  (box_rsp_data[0]),
+    .box1_req_valid (box_req_valid[1]),
+    .box1_req_ready (box_req_ready[1]),
+    .box1_req_data  (box_req_data[1]),
+    .box1_rsp_valid (box_rsp_valid[1]),
+    .box1_rsp_ready (box_rsp_ready[1]),
+    .box1_rsp_data  (box_rsp_data[1]),
+    .box2_req_valid (box_req_valid[2]),
+    .box2_req_ready (box_req_ready[2]),
+    .box2_req_data  (box_req_data[2]),
+    .box2_rsp_valid (box_rsp_valid[2]),
+    .box2_rsp_ready (box_rsp_ready[2]),
+    .box2_rsp_data  (box_rsp_data[2]),
+    .box3_req_valid (box_req_valid[3]),
+    .box3_req_ready (box_req_ready[3]),
+    .box3_req_data  (box_req_data[3]),
+    .box3_rsp_valid (box_rsp_valid[3]),
+    .box3_rsp_ready (box_rsp_ready[3]),
+    .box3_rsp_data  (box_rsp_data[3]),
+    .leaf_valid     (leaf_valid),
+    .leaf_ready     (leaf_ready),
+    .leaf_data      (leaf_data),
+    .hit_valid      (hit_valid),
+    .hit_ready      (hit_ready),
+    .hit_data       (hit_data),
+    .l1_req_valid   (l1_req_valid),
+    .l1_req_ready   (l1_req_ready),
+    .l1_req_write   (l1_req_write),
+    .l1_req_addr    (l1_req_addr),
+    .l1_req_be      (l1_req_be),
+    .l1_req_tag     (l1_req_tag),
+    .l1_req_wdata   (l1_req_wdata),
+    .l1_rsp_valid   (l1_rsp_valid),
+    .l1_rsp_ready   (l1_rsp_ready),
+    .l1_rsp_tag     (l1_rsp_tag),
+    .l1_rsp_data    (l1_rsp_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // Models
+  box_tester u_box0 (
+    .port      (2'd0),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (box_req_valid[0]),
+    .req_ready (box_req_ready[0]),
+    .req_data  (box_req_data[0]),
+    .rsp_valid (box_rsp_valid[0]),
+    .rsp_ready (box_rsp_ready[0]),
+    .rsp_data  (box_rsp_data[0])
+  );
+
+  box_tester u_box1 (
+    .port      (2'd1),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (box_req_valid[1]),
+    .req_ready (box_req_ready[1]),
+    .req_data  (box_req_data[1]),
+    .rsp_valid (box_rsp_valid[1]),
+    .rsp_ready (box_rsp_ready[1]),
+    .rsp_data  (box_rsp_data[1])
+  );
+
+  box_tester u_box2 (
+    .port      (2'd2),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (box_req_valid[2]),
+    .req_ready (box_req_ready[2]),
+    .req_data  (box_req_data[2]),
+    .rsp_valid (box_rsp_valid[2]),
+    .rsp_ready (box_rsp_ready[2]),
+    .rsp_data  (box_rsp_data[2])
+  );
+
+  box_tester u_box3 (
+    .port      (2'd3),
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (box_req_valid[3]),
+    .req_ready (box_req_ready[3]),
+    .req_data  (box_req_data[3]),
+    .rsp_valid (box_rsp_valid[3]),
+    .rsp_ready (box_rsp_ready[3]),
+    .rsp_data  (box_rsp_data[3])
+  );
+
+  logic [31:0] stack_base_value = '0;
+  logic [31:0] root_value = '0;
+
+  l1_model u_l1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .stack_base (stack_base_value),
+    .req_valid  (l1_req_valid),
+    .req_ready  (l1_req_ready),
+    .req_write  (l1_req_write),
+    .req_addr   (l1_req_addr),
+    .req_be     (l1_req_be),
+    .req_tag    (l1_req_tag),
+    .req_wdata  (l1_req_wdata),
+    .rsp_valid  (l1_rsp_valid),
+    .rsp_ready  (l1_rsp_ready),
+    .rsp_tag    (l1_rsp_tag),
+    .rsp_data   (l1_rsp_data)
+  );
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+  end
+
+  always @(posedge clk) cycle++;
+
+  // Main reset window
+  bit main_window = 1;
+  int edges_after_fall = 0;
+  int edges_after_rise = -1;
+  bit reset_seen_main = 0;
+
+  always @(negedge rst_n) begin
+    main_window = 1;
+    edges_after_fall = 0;
+    edges_after_rise = -1;
+    reset_seen_main = 1;
+  end
+
+  always @(posedge rst_n) edges_after_rise = 0;
+
+  always @(posedge clk) begin
+    if (!main_window && edges_after_fall < 4) begin
+      edges_after_fall++;
+      if (edges_after_fall == 4
+          && (leaf_valid !== 1'b0 || box_req_valid !== 4'b0 || l1_req_valid !== 1'b0))
+        fail($sformatf("a valid is not low at edge 4 after a short main reset (%s)",
+                       $sformatf("leaf %b box %b l1 %b", leaf_valid, box_req_valid,
+                                 l1_req_valid)));
+    end
+    if (main_window) begin
+      edges_after_fall++;
+      if (rst_n && edges_after_rise >= 0) edges_after_rise++;
+      if (ray_ready !== 1'b0 || hit_ready !== 1'b0 || box_rsp_ready !== 4'b0
+          || l1_rsp_ready !== 1'b0)
+        fail($sformatf("a ready is not low at edge %0d of the main reset (%s)", edges_after_fall,
+                       $sformatf("ray %b hit %b box %b l1 %b", ray_ready, hit_ready,
+                                 box_rsp_ready, l1_rsp_ready)));
+      if (edges_after_fall >= 4
+          && (leaf_valid !== 1'b0 || box_req_valid !== 4'b0 || l1_req_valid !== 1'b0))
+        fail($sformatf("a valid is not low at edge %0d of the main reset (leaf %b box %b l1 %b)",
+                       edges_after_fall, leaf_valid, box_req_valid, l1_req_valid));
+      if (edges_after_rise == 2) main_window = 0;
+    end else if ($isunknown({ray_ready, hit_ready, box_rsp_ready, l1_rsp_ready, leaf_valid,
+                             box_req_valid, l1_req_valid})) begin
+      fail({"a valid or ready of the unit is unknown out of reset: ",
+            $sformatf("readies of ray %b hit %b box %b l1 %b, ", ray_ready, hit_ready,
+                      box_rsp_ready, l1_rsp_ready),
+            $sformatf("valids of leaf %b box %b l1 %b", leaf_valid, box_req_valid,
+                      l1_req_valid)});
+    end
+  end
+
+  // Epoch of the scoreboard
+  always @(posedge clk) begin
+    if (reset_seen_main) begin
+      new_epoch();
+      root_value = '0;
+      stack_base_value = '0;
+      if (rst_n) reset_seen_main = 0;
+    end
+  end
+
+  // Ray dispatch
+  int  dispatch_next = 0;
+  int  dispatch_end = 0;
+  int  offered_ray = -1;
+  int  stalled_cycles = 0;
+  bit  invalidate_pending = 0;
+  bit  invalidate_strict = 0;
+  longint first_dispatch_cycle = -1;
+  longint last_completion_cycle = 0;
+
+  always @(posedge clk) begin
+    if (ray_valid && ray_ready) begin
+      if (invalidate_strict) fail("ray taken while an invalidate waits for rays in flight");
+      if (first_dispatch_cycle < 0) first_dispatch_cycle = cycle;
+      if (live >= 4 * SLOTS)
+        $display("all slots held: leaf port valid %b ready %b completion %b dispatch %0d",
+                 leaf_valid, leaf_ready, leaf_data[120], leaf_data[111:96]);
+      ray_taken(offered_ray);
+      offered_ray = -1;
+    end
+    if (!ray_valid || ray_ready) begin
+      if (dispatch_next < dispatch_end) begin
+        ray_valid <= 1;
+        ray_data <= ray_file[dispatch_next];
+        offered_ray = dispatch_next;
+        dispatch_next++;
+      end else begin
+        ray_valid <= 0;
+      end
+    end
+    if (ray_valid && !ray_ready && !main_window && live < 4 * SLOTS && !invalidate_pending)
+      stalled_cycles++;
+    else
+      stalled_cycles = 0;
+    if (stalled_cycles > 200)
+      fail($sformatf("ray_ready low for 200 cycles with %0d of %0d slots held", live, 4 * SLOTS));
+  end
+
+  // Leaf port and triangle side
+  typedef struct {
+    logic [95:0] data;
+    longint      due;
+    int          index;
+    bit          stray;
+  } update_t;
+
+  update_t     updates [$];
+  bit          current_stray;
+  int          current_index;
+  int          leaf_stall = 0;
+  bit          reset_seen_leaf = 0;
+  bit          leaf_last_valid = 0;
+  bit          leaf_last_ready = 0;
+  logic [127:0] leaf_last_data;
+  int          last_progress = 0;
+  longint      progress_cycle = 0;
+
+  int          leaf_reset_edges = 0;
+
+  always @(negedge rst_n) begin
+    reset_seen_leaf = 1;
+    leaf_reset_edges = 0;
+  end
+
+  // Oldest due entry or a random one, so nothing waits for long
+  function automatic int pick_due_update();
+    int due [$];
+    foreach (updates[i]) if (updates[i].due <= cycle) due.push_back(i);
+    if (due.size() == 0) return -1;
+    if (chance(50)) return due[0];
+    return due[random_range(0, due.size() - 1)];
+  endfunction
+
+  function automatic update_t stray_update();
+    update_t     stray;
+    int          index;
+    logic [7:0]  number;
+    logic [15:0] dispatch;
+    number = 8'(random32());
+    number[5] = 1'b0;
+    dispatch = 16'(random32());
+    index = by_number[number];
+    if (index >= 0) dispatch = inst[index].dispatch ^ 16'h8000;
+    else dispatch[15] = 1'b1;
+    stray.data = {6'd0, 1'b1, 1'b1, number, dispatch, random32(), 32'h0000_1000};
+    stray.due = cycle;
+    stray.index = -1;
+    stray.stray = 1;
+    return stray;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n || reset_seen_leaf) begin
+      updates.delete();
+      hit_valid <= 0;
+      leaf_ready <= 0;
+      leaf_last_valid = 0;
+      if (rst_n) leaf_reset_edges++;
+      if (leaf_reset_edges >= 2) reset_seen_leaf = 0;
+    end else begin
+      // Hit updates
+      if (hit_valid && hit_ready) begin
+        if (!current_stray) hit_applied(current_index, hit_data);
+        hit_valid <= 0;
+      end
+      if (!hit_valid || hit_ready) begin
+        int chosen;
+        chosen = pick_due_update();
+        if (chance(stray_pct)) begin
+          update_t stray;
+          stray = stray_update();
+          hit_valid <= 1;
+          hit_data <= stray.data;
+          current_stray = 1;
+        end else if (chosen >= 0) begin
+          hit_valid <= 1;
+          hit_data <= updates[chosen].data;
+          current_stray = 0;
+          current_index = updates[chosen].index;
+          updates.delete(chosen);
+        end else begin
+          hit_valid <= 0;
+        end
+      end
+
+      // Leaves and completions
+      if (leaf_last_valid && !leaf_last_ready && (!leaf_valid || leaf_data != leaf_last_data))
+        fail("leaf port word dropped or changed before it was taken");
+      if (leaf_valid && $isunknown(leaf_data)) fail("leaf port data unknown");
+      if (leaf_valid && leaf_ready) begin
+        if (leaf_data[120]) begin
+          completion_taken(leaf_data);
+          last_completion_cycle = cycle;
+        end else begin
+          update_t   update;
+          triangle_t answer;
+          int        index;
+          index = leaf_taken(leaf_data);
+          answer = triangle_answer(leaf_data[31:0], leaf_data[63:32], leaf_data[95:64]);
+          update.data = {6'd0, answer.terminate, answer.hit, leaf_data[119:112],
+                         leaf_data[111:96], answer.hit_primitive, answer.distance};
+          update.due = cycle + longint'(random_range(hit_delay_min, hit_delay_max));
+          update.index = index;
+          update.stray = 0;
+          updates.push_back(update);
+        end
+      end
+      leaf_last_valid = leaf_valid;
+      leaf_last_ready = leaf_ready;
+      leaf_last_data = leaf_data;
+      if (leaf_stall > 0) begin
+        leaf_stall--;
+        leaf_ready <= 0;
+      end else if (chance(leaf_stall_pct)) begin
+        leaf_stall = random_range(1, leaf_stall_max);
+        leaf_ready <= 0;
+      end else begin
+        leaf_ready <= chance(leaf_ready_pct);
+      end
+    end
+
+    // Progress watchdog
+    if (visits_epoch + leaves_epoch + completions != last_progress || live == 0
+        || main_window) begin
+      last_progress = visits_epoch + leaves_epoch + completions;
+      progress_cycle = cycle;
+    end else if (cycle - progress_cycle > 20000) begin
+      for (int i = 0; i < instances; i++)
+        if (inst[i].live)
+          $display("in flight: dispatch %0d ray %0d slice %0d number %0d %s", inst[i].dispatch,
+                   inst[i].ray, inst[i].slice, inst[i].number,
+                   $sformatf("visits %0d leaves %0d parked %0b", inst[i].visits,
+                             inst[i].leaves, inst[i].parked));
+      fail($sformatf("no progress for 20000 cycles with %0d rays in flight", live));
+    end
+  end
+
+  // Node visits for the throughput figure
+  int visit_transfers = 0;
+
+  always @(posedge clk) begin
+    for (int k = 0; k < 4; k++)
+      if (box_req_valid[k] && box_req_ready[k] && !box_req_data[k][389]) visit_transfers++;
+  end
+
+  // Ring checker: every word passes one cycle later unless the node answers it
+  localparam int NODE_RESET = 0;
+  localparam int NODE_WAKING = 1;
+  localparam int NODE_ANSWERS = 2;
+
+  int          ring_resets = 0;
+  bit          ring_low_seen = 1;
+  int          ring_edges_after_release = 0;
+  int          node_state = NODE_RESET;
+  bit          last_in_valid = 0;
+  logic [31:0] last_in_data = '0;
+  bit          last_in_header = 0;
+  int          last_in_state = NODE_RESET;
+  bit          in_packet = 0;
+  bit          answer_data_free = 0;
+  int          ring_edges = 0;
+
+  always @(negedge ring_rst_n) begin
+    ring_low_seen = 1;
+    ring_resets++;
+  end
+
+  bit ring_trace = 0;
+
+  always @(posedge ring_clk) begin
+    bit addressed;
+    bit answered;
+    bit passed;
+    ring_edges++;
+    if (ring_trace)
+      $display("ring %0d: in %b %08h out %b %08h", ring_edges, ring_in_valid, ring_in_data,
+               ring_out_valid, ring_out_data);
+
+    // Node state at this edge
+    if (!ring_rst_n) begin
+      node_state = NODE_RESET;
+      ring_edges_after_release = 0;
+    end else if (ring_low_seen) begin
+      ring_low_seen = 0;
+      ring_edges_after_release = 1;
+      node_state = NODE_WAKING;
+    end else begin
+      ring_edges_after_release++;
+      node_state = ring_edges_after_release <= 2 ? NODE_WAKING : NODE_ANSWERS;
+    end
+
+
+    if (ring_edges > 2) begin
+      if (ring_out_valid !== last_in_valid)
+        fail($sformatf("ring word valid %b left as %b", last_in_valid, ring_out_valid));
+      if (last_in_valid && last_in_header) begin
+        addressed = last_in_data[29:24] == 6'd5 && !last_in_data[31];
+        answered = ring_out_data[31] && ring_out_data[29:0] == last_in_data[29:0];
+        passed = ring_out_data === last_in_data;
+        // A header that meets a reset edge on its way through may go either way
+        if (addressed && last_in_state == NODE_ANSWERS && node_state == NODE_ANSWERS && !answered)
+          fail($sformatf("ring header %08h for the node left unanswered as %08h", last_in_data,
+                         ring_out_data));
+        if (addressed && last_in_state == NODE_RESET && node_state == NODE_RESET && !passed)
+          fail($sformatf("ring header %08h changed to %08h while the node is in reset",
+                         last_in_data, ring_out_data));
+        if (addressed && !passed && !answered)
+          fail($sformatf("ring header %08h left as %08h", last_in_data, ring_out_data));
+        if (!addressed && !passed)
+          fail($sformatf("ring word %08h for another node changed to %08h", last_in_data,
+                         ring_out_data));
+        answer_data_free = addressed && answered && !passed;
+      end else if (last_in_valid) begin
+        if (!answer_data_free && ring_out_data !== last_in_data)
+          fail($sformatf("ring data word %08h changed to %08h", last_in_data, ring_out_data));
+        answer_data_free = 0;
+      end
+    end
+
+    last_in_header = ring_in_valid && !in_packet;
+    in_packet = ring_in_valid && !in_packet;
+    last_in_valid = ring_in_valid;
+    last_in_data = ring_in_data;
+    last_in_state = node_state;
+  end
+
+  // Ring master
+  // Drives on the falling edge and samples on the rising edge, as the next node would
+  task automatic ring_packet(input logic [31:0] header, input logic [31:0] data,
+                             output logic [31:0] answer_header, output logic [31:0] answer_data,
+                             output bit clean);
+    int resets_before;
+    resets_before = ring_resets;
+    @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = header;
+    @(negedge ring_clk);
+    ring_in_data = data;
+    @(posedge ring_clk);
+    answer_header = ring_out_data;
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_data = random32();
+    @(posedge ring_clk);
+    answer_data = ring_out_data;
+    clean = ring_resets == resets_before && ring_rst_n;
+    if (ring_trace)
+      $display("ring packet %08h %08h answered %08h %08h, clean %0b", header, data,
+               answer_header, answer_data, clean);
+  endtask
+
+  function automatic logic [31:0] ring_header(logic [1:0] kind, logic [23:0] address);
+    return {kind, 6'd5, address};
+  endfunction
+
+  // Sends until answered; busy answers are counted and retried
+  task automatic ring_access(input logic [1:0] kind, input logic [23:0] address,
+                             input logic [31:0] data, output logic [1:0] answer_kind,
+                             output logic [31:0] answer_data, output int busy);
+    logic [31:0] header;
+    logic [31:0] answer_header;
+    bit          clean;
+    int          tries;
+    header = ring_header(kind, address);
+    busy = 0;
+    tries = 0;
+    forever begin
+      ring_packet(header, data, answer_header, answer_data, clean);
+      tries++;
+      if (tries > 400) fail($sformatf("ring access to 0x%03h never answered", address));
+      if (clean && answer_header[31]) begin
+        answer_kind = answer_header[31:30];
+        if (answer_kind == KIND_ERROR && answer_data == 32'd1) begin
+          busy++;
+          repeat (random_range(0, 2)) @(negedge ring_clk);
+        end else begin
+          if (kind == KIND_WRITE && answer_kind == KIND_ANSWER && answer_data != data)
+            fail($sformatf("ring write to 0x%03h answered with data %08h", address, answer_data));
+          break;
+        end
+      end
+    end
+  endtask
+
+  function automatic bit main_register(logic [23:0] address);
+    return address >= REG_ROOT && address <= REG_MISSES;
+  endfunction
+
+  task automatic ring_read(input logic [23:0] address, output logic [31:0] value);
+    logic [1:0] kind;
+    int         busy;
+    ring_access(KIND_READ, address, random32(), kind, value, busy);
+    if (kind != KIND_ANSWER)
+      fail($sformatf("ring read of 0x%03h answered with kind %0d code %0d", address, kind, value));
+    if (main_register(address) && busy == 0)
+      fail($sformatf("ring read of main register 0x%03h answered without busy first", address));
+    if (!main_register(address) && busy != 0)
+      fail($sformatf("ring read of ring register 0x%03h answered busy", address));
+  endtask
+
+  task automatic ring_write(input logic [23:0] address, input logic [31:0] value);
+    logic [1:0]  kind;
+    logic [31:0] answer;
+    int          busy;
+    ring_access(KIND_WRITE, address, value, kind, answer, busy);
+    if (kind != KIND_ANSWER || answer != value)
+      fail($sformatf("ring write of 0x%03h answered with kind %0d data %08h", address, kind,
+                     answer));
+    if (main_register(address) && busy == 0)
+      fail($sformatf("ring write of main register 0x%03h answered without busy first", address));
+    if (address == REG_ROOT) root_value = value;
+    if (address == REG_STACK_BASE) stack_base_value = value;
+  endtask
+
+  task automatic ring_expect(input logic [23:0] address, input logic [31:0] value);
+    logic [31:0] got;
+    ring_read(address, got);
+    if (got != value)
+      fail($sformatf("register 0x%03h reads %08h, expected %08h", address, got, value));
+  endtask
+
+  task automatic ring_expect_error(input logic [1:0] kind, input logic [23:0] address,
+                                   input logic [31:0] data, input logic [31:0] code);
+    logic [1:0]  answer_kind;
+    logic [31:0] answer;
+    int          busy;
+    ring_access(kind, address, data, answer_kind, answer, busy);
+    if (answer_kind != KIND_ERROR || answer != code)
+      fail($sformatf("ring access kind %0d to 0x%03h answered with kind %0d data %08h, %s",
+                     kind, address, answer_kind, answer, $sformatf("expected error %0d", code)));
+    if (code == 2 && busy != 0) fail("main-clock access in reset answered busy");
+  endtask
+
+  function automatic int counter_now(logic [23:0] address);
+    return address == REG_VISITS ? visits_epoch : completions_epoch;
+  endfunction
+
+  // Reads a counter while it moves: the value lies between the counts before and after
+  task automatic ring_expect_between(input logic [23:0] address);
+    int          count_before;
+    logic [31:0] got;
+    count_before = counter_now(address);
+    ring_read(address, got);
+    if (int'(got) < count_before || int'(got) > counter_now(address))
+      fail($sformatf("register 0x%03h reads %0d, outside %0d..%0d", address, got, count_before,
+                     counter_now(address)));
+  endtask
+
+  // Sequences
+  task automatic configure();
+    ring_write(REG_STACK_BASE, case_info[1]);
+    ring_write(REG_ROOT, case_info[0]);
+    ring_expect(REG_STACK_BASE, case_info[1]);
+    ring_expect(REG_ROOT, case_info[0]);
+  endtask
+
+  // Resets fall just after time 0, so the asynchronous clears see an edge
+  task automatic power_up();
+    #(0.1);
+    rst_n = 0;
+    ring_rst_n = 0;
+    #(23.7);
+    ring_rst_n = 1;
+    #(5.3);
+    rst_n = 1;
+    repeat (4) @(posedge ring_clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic dispatch(input int first, input int last);
+    dispatch_next = first;
+    dispatch_end = last;
+  endtask
+
+  task automatic wait_done(input string what);
+    longint start_cycle;
+    start_cycle = cycle;
+    while (dispatch_next < dispatch_end || ray_valid || live > 0) begin
+      @(posedge clk);
+      if (cycle - start_cycle > 400000) fail({"timeout waiting for ", what});
+    end
+    repeat (10) @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Holds rst_n low for a time, starting between two edges
+  task automatic main_reset(input real low_ns, input real offset);
+    @(posedge clk);
+    #(period_ns * offset);
+    rst_n = 0;
+    #(low_ns);
+    rst_n = 1;
+  endtask
+
+  task automatic ring_reset(input int cycles);
+    @(posedge ring_clk);
+    #(RING_PERIOD * 0.4);
+    ring_rst_n = 0;
+    repeat (cycles) @(posedge ring_clk);
+    #(RING_PERIOD * 0.3);
+    ring_rst_n = 1;
+  endtask
+
+  // The node sees the main reset through a synchronizer, so it may answer error 2 a little longer
+  task automatic wait_main_awake();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      ring_read(REG_STATUS, status);
+      polls++;
+      if (polls > 20) fail("STATUS shows the main reset long after it ended");
+    end while (status[0]);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] misses;
+    ring_expect(REG_RAYS_DONE, completions_epoch);
+    ring_expect(REG_VISITS, visits_epoch);
+    ring_read(REG_MISSES, misses);
+    if (int'(misses) < u_l1.line_reads_epoch || int'(misses) > visits_epoch)
+      fail($sformatf("MISSES reads %0d with %0d line reads and %0d visits", misses,
+                     u_l1.line_reads_epoch, visits_epoch));
+  endtask
+
+  task automatic run_workload();
+    longint start_cycle;
+    int     visits_before;
+    int     fewest;
+    real    rate;
+    box_latency_min = 3;
+    box_latency_max = 10;
+    l1_latency_min = 10;
+    l1_latency_max = 30;
+    hit_delay_min = 2;
+    hit_delay_max = 8;
+    configure();
+    dispatch(0, ray_count());
+    while (live != 4 * SLOTS) @(posedge clk);
+    wait_cycles(1000);
+    while (live != 4 * SLOTS) @(posedge clk);
+    start_cycle = cycle;
+    visits_before = visit_transfers;
+    fewest = live;
+    repeat (WINDOW) begin
+      @(posedge clk);
+      if (live < fewest) fewest = live;
+    end
+    if (dispatch_next >= dispatch_end)
+      fail("the workload ran out of rays before the measurement window closed");
+    rate = real'(visit_transfers - visits_before) / real'(WINDOW);
+    $display("workload window: cycles %0d..%0d, %0d visits, fewest rays in flight %0d", start_cycle,
+             cycle, visit_transfers - visits_before, fewest);
+    wait_done("workload");
+    check_counters();
+    $display("FIGURE visits_per_cycle %0.3f", rate);
+    $display("FIGURE cycles %0d", last_completion_cycle - first_dispatch_cycle);
+  endtask
+
+  task automatic run_misses();
+    l1_latency_min = 30;
+    l1_latency_max = 90;
+    l1_ready_pct = 80;
+    configure();
+    dispatch(0, ray_count());
+    wait_done("misses");
+    check_counters();
+    $display("misses: %0d line reads for %0d visits, %0d same-set misses close together",
+             u_l1.line_reads_epoch, visits_epoch, u_l1.same_set_pairs);
+    if (u_l1.same_set_pairs == 0) fail("no two misses to one set came close together");
+  endtask
+
+  task automatic run_deep();
+    int loop_rays;
+    loop_rays = int'(case_info[7]);
+    l1_latency_min = 4;
+    l1_latency_max = 60;
+    l1_ready_pct = 85;
+    configure();
+    dispatch(0, loop_rays);
+    wait_done("deep");
+    $display("deep: %0d stack writes, %0d stack reads", u_l1.stack_writes, u_l1.stack_reads);
+    if (u_l1.stack_writes == 0 || u_l1.stack_reads == 0)
+      fail("deep stacks never reached memory");
+
+    // Loop latency of a lone ray whose nodes are cached, with pops that empty the local levels
+    box_latency_min = 1;
+    box_latency_max = 1;
+    dispatch(loop_rays, loop_rays + 1);
+    wait_done("first loop ray");
+    loop_measure = 1;
+    loop_latency_max = 0;
+    dispatch(loop_rays + 1, loop_rays + 2);
+    wait_done("second loop ray");
+    loop_measure = 0;
+    $display("deep: loop latency %0d cycles from box result to next request", loop_latency_max);
+    if (loop_latency_max > 12 || loop_latency_max == 0)
+      fail($sformatf("loop latency %0d cycles, the budget is 12", loop_latency_max));
+  endtask
+
+  task automatic run_out_of_order();
+    box_latency_min = 1;
+    box_latency_max = 80;
+    box_ready_pct = 60;
+    box_stall_pct = 1;
+    box_stall_max = 150;
+    l1_latency_min = 1;
+    l1_latency_max = 120;
+    l1_ready_pct = 50;
+    l1_stall_pct = 1;
+    l1_stall_max = 200;
+    leaf_ready_pct = 50;
+    leaf_stall_pct = 1;
+    leaf_stall_max = 150;
+    hit_delay_min = 0;
+    hit_delay_max = 60;
+    stray_pct = 5;
+    configure();
+    dispatch(0, ray_count());
+    wait_done("out-of-order run");
+    check_counters();
+  endtask
+
+  task automatic run_reset_main();
+    logic [31:0] status;
+    int          total;
+    total = ray_count();
+    l1_latency_min = 10;
+    l1_latency_max = 40;
+    box_latency_min = 10;
+    box_latency_max = 40;
+    configure();
+    dispatch(0, total - 64);
+
+    // Long reset with box tags and a node line outstanding
+    while (u_box0.outstanding_count + u_box1.outstanding_count + u_box2.outstanding_count
+           + u_box3.outstanding_count < 8 || u_l1.node_reads_open == 0)
+      @(posedge clk);
+    $display("main reset at cycle %0d: %0d box tags and %0d L1 requests outstanding", cycle,
+             u_box0.outstanding_count + u_box1.outstanding_count + u_box2.outstanding_count
+             + u_box3.outstanding_count, u_l1.outstanding);
+    fork
+      main_reset(200.0, 0.37);
+      begin
+        repeat (3) @(posedge ring_clk);
+        ring_read(REG_STATUS, status);
+        if (!status[0]) fail("STATUS does not show the main reset");
+        ring_expect_error(KIND_READ, REG_ROOT, 0, 2);
+      end
+    join
+    if (dispatch_count != 0 || live != 0) fail("scoreboard did not start a new epoch");
+    wait_main_awake();
+
+    // The offered ray is taken from the first cycle after reset, with ROOT at 0
+    ring_expect(REG_ROOT, 0);
+    ring_expect(REG_STACK_BASE, 0);
+    ring_expect(REG_CONTROL, 0);
+    ring_expect_between(REG_RAYS_DONE);
+    dispatch(dispatch_next, dispatch_next + 24);
+    while (completions_epoch < 20) @(posedge clk);
+
+    // Pulse shorter than a cycle in the cycle a ray is first offered
+    while (ray_valid || u_box0.outstanding_count == 0 || u_l1.outstanding == 0) @(posedge clk);
+    dispatch(dispatch_next, dispatch_next + 1);
+    $display("short main reset at cycle %0d with %0d rays in flight", cycle, live);
+    main_reset(period_ns * 0.3, 0.2);
+    wait_cycles(3);
+    if (dispatch_count > 1) fail("rays taken across a short reset");
+    wait_main_awake();
+    ring_expect(REG_STACK_BASE, 0);
+    dispatch(dispatch_next, total);
+    wait_done("rays after the resets");
+    check_counters();
+  endtask
+
+  task automatic run_reset_ring();
+    logic [1:0]  kind;
+    logic [31:0] value;
+    logic [31:0] header;
+    logic [31:0] answer_header;
+    logic [31:0] answer_data;
+    bit          clean;
+    int          busy;
+    configure();
+    ring_write(REG_SCRATCH, 32'hC0DE_0042);
+    dispatch(0, ray_count());
+    while (completions < 10) @(posedge clk);
+
+    // Reset while an access is under way, with packets passing during it
+    header = ring_header(KIND_READ, REG_ROOT);
+    ring_packet(header, 0, answer_header, answer_data, clean);
+    if (!(answer_header[31:30] == KIND_ERROR && answer_data == 1))
+      fail("first ROOT read was not answered busy");
+    fork
+      ring_reset(6);
+      begin
+        ring_packet(ring_header(KIND_READ, REG_ID), 0, answer_header, answer_data, clean);
+        ring_packet({KIND_WRITE, 6'd9, 24'h044}, 32'h1234_5678, answer_header, answer_data,
+                    clean);
+      end
+    join
+
+    // Access in the first cycle after the release
+    ring_read(REG_ID, value);
+    if (value != RING_ID) fail($sformatf("ID reads %08h after the ring reset", value));
+    ring_expect(REG_SCRATCH, 0);
+    ring_access(KIND_READ, REG_ROOT, 0, kind, value, busy);
+    if (kind != KIND_ANSWER || value != root_value || busy == 0)
+      fail($sformatf("ROOT after the ring reset: kind %0d value %08h busy %0d", kind, value, busy));
+    ring_expect(REG_STACK_BASE, stack_base_value);
+
+    // Reset with a held result
+    ring_packet(ring_header(KIND_READ, REG_STACK_BASE), 0, answer_header, answer_data, clean);
+    repeat (40) @(posedge ring_clk);
+    ring_reset(3);
+    ring_access(KIND_READ, REG_STACK_BASE, 0, kind, value, busy);
+    if (kind != KIND_ANSWER || value != stack_base_value || busy == 0)
+      fail("held result survived the ring reset");
+
+    // Pulse shorter than a ring cycle
+    @(posedge ring_clk);
+    #(RING_PERIOD * 0.25);
+    ring_rst_n = 0;
+    #(RING_PERIOD * 0.2);
+    ring_rst_n = 1;
+    ring_expect(REG_ID, RING_ID);
+    ring_expect(REG_ROOT, root_value);
+    wait_done("rays across the ring resets");
+    check_counters();
+  endtask
+
+  task automatic run_ring();
+    logic [31:0] answer_header;
+    logic [31:0] answer_data;
+    logic [31:0] other_root;
+    bit          clean;
+    logic [1:0]  kind;
+    logic [31:0] value;
+    int          busy;
+
+    // Reset values and ring registers
+    ring_expect(REG_ID, RING_ID);
+    ring_expect(REG_SCRATCH, 0);
+    ring_expect(REG_STATUS, 0);
+    ring_expect(REG_ROOT, 0);
+    ring_expect(REG_STACK_BASE, 0);
+    ring_expect(REG_CONTROL, 0);
+    ring_expect(REG_RAYS_DONE, 0);
+    ring_expect(REG_VISITS, 0);
+    ring_expect(REG_MISSES, 0);
+    ring_write(REG_SCRATCH, 32'hA5A5_1234);
+    ring_expect(REG_SCRATCH, 32'hA5A5_1234);
+
+    // Errors
+    ring_expect_error(KIND_READ, 24'h200, 0, 3);
+    ring_expect_error(KIND_READ, 24'h118, 0, 3);
+    ring_expect_error(KIND_WRITE, REG_ID, 32'h1, 3);
+    ring_expect_error(KIND_WRITE, REG_STATUS, 32'h1, 3);
+    ring_expect_error(KIND_WRITE, REG_RAYS_DONE, 32'h55, 3);
+    ring_expect_error(KIND_WRITE, REG_VISITS, 32'h55, 3);
+    ring_expect_error(KIND_WRITE, REG_CONTROL, 32'h2, 3);
+    ring_expect(REG_CONTROL, 0);
+    ring_expect(REG_RAYS_DONE, 0);
+    ring_expect(REG_ID, RING_ID);
+
+    // Busy: a second request waits, a different request drops the held result
+    ring_packet(ring_header(KIND_READ, REG_ROOT), 0, answer_header, answer_data, clean);
+    if (answer_header[31:30] != KIND_ERROR || answer_data != 1) fail("ROOT read not busy");
+    ring_packet(ring_header(KIND_READ, REG_STACK_BASE), 0, answer_header, answer_data, clean);
+    if (answer_header[31:30] != KIND_ERROR || answer_data != 1)
+      fail("second main request not busy while an access is under way");
+    repeat (40) @(posedge ring_clk);
+    ring_access(KIND_READ, REG_STACK_BASE, 0, kind, value, busy);
+    if (kind != KIND_ANSWER || value != 0 || busy == 0)
+      fail($sformatf("STACK_BASE after a held ROOT result: kind %0d value %08h busy %0d", kind,
+                     value, busy));
+    ring_access(KIND_READ, REG_ROOT, 0, kind, value, busy);
+    if (busy == 0) fail("dropped ROOT result answered without a new access");
+
+    // Same header, other data: a new write
+    other_root = 32'h0BAD_0100;
+    ring_packet(ring_header(KIND_WRITE, REG_ROOT), other_root, answer_header, answer_data, clean);
+    repeat (40) @(posedge ring_clk);
+    ring_write(REG_ROOT, 32'h0000_0000);
+    ring_expect(REG_ROOT, 0);
+
+    // Packets for other nodes, and answers, pass unchanged
+    ring_packet({KIND_READ, 6'd7, REG_ROOT}, 32'h1111_2222, answer_header, answer_data, clean);
+    ring_packet({KIND_ANSWER, 6'd5, REG_ROOT}, 32'h3333_4444, answer_header, answer_data, clean);
+    ring_packet({KIND_ERROR, 6'd5, REG_ID}, 32'h0000_0001, answer_header, answer_data, clean);
+    ring_packet({KIND_WRITE, 6'd4, REG_SCRATCH}, 32'h5555_6666, answer_header, answer_data, clean);
+    ring_expect(REG_SCRATCH, 32'hA5A5_1234);
+
+    // Counters while rays run, then at rest
+    configure();
+    dispatch(0, ray_count());
+    while (completions_epoch < 5) @(posedge clk);
+    ring_expect_between(REG_RAYS_DONE);
+    ring_expect_between(REG_VISITS);
+    ring_read(REG_STATUS, value);
+    if (value[0]) fail("STATUS shows the main reset");
+    wait_done("ring run");
+    check_counters();
+    ring_expect(REG_STATUS, 0);
+  endtask
+
+  task automatic run_rebuild();
+    logic [31:0] control;
+    int          split;
+    int          polls;
+    split = int'(case_info[6]);
+    l1_latency_min = 5;
+    l1_latency_max = 40;
+    configure();
+    dispatch(0, split);
+    while (dispatch_next != split || completions_epoch < 4) @(posedge clk);
+    if (live == 0) fail("frame 1 ended before the invalidate");
+
+    // Invalidate with rays in flight; frame 2 is offered at once
+    invalidate_pending = 1;
+    ring_write(REG_CONTROL, 1);
+    invalidate_strict = live > 0;
+    dispatch(split, ray_count());
+    while (live > 0) @(posedge clk);
+    invalidate_strict = 0;
+    frame = 1;
+    polls = 0;
+    do begin
+      ring_read(REG_CONTROL, control);
+      polls++;
+      if (polls > 50) fail("invalidate never done");
+    end while (control[0]);
+    invalidate_pending = 0;
+    wait_done("frame 2");
+    check_counters();
+
+    // Invalidate at rest
+    ring_write(REG_CONTROL, 1);
+    ring_expect(REG_CONTROL, 0);
+  endtask
+
+  task automatic run_random();
+    box_latency_min = random_range(1, 4);
+    box_latency_max = box_latency_min + random_range(0, 40);
+    box_ready_pct = random_range(40, 100);
+    box_stall_pct = random_range(0, 1);
+    box_stall_max = random_range(1, 60);
+    l1_latency_min = random_range(1, 20);
+    l1_latency_max = l1_latency_min + random_range(0, 80);
+    l1_ready_pct = random_range(40, 100);
+    l1_stall_pct = random_range(0, 1);
+    l1_stall_max = random_range(1, 60);
+    leaf_ready_pct = random_range(40, 100);
+    hit_delay_min = random_range(0, 5);
+    hit_delay_max = hit_delay_min + random_range(0, 30);
+    stray_pct = random_range(0, 3);
+    configure();
+    dispatch(0, ray_count());
+    wait_done("random run");
+    check_counters();
+  endtask
+
+  // Main
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace=%d", trace_ident));
+    ring_trace = $test$plusargs("ring_trace");
+    seed_random(seed);
+    new_epoch();
+    case (test)
+      "workload": load_case("workload");
+      "misses": load_case("misses");
+      "deep": load_case("deep");
+      "rebuild": load_case("rebuild");
+      "random": load_case($sformatf("random_%0d", seed));
+      default: load_case("mixed");
+    endcase
+    $display("test %s, seed %0d, clk period %0.6f ns", test, seed, period_ns);
+    power_up();
+    case (test)
+      "workload": run_workload();
+      "misses": run_misses();
+      "deep": run_deep();
+      "ooo": run_out_of_order();
+      "reset_main": run_reset_main();
+      "reset_ring": run_reset_ring();
+      "ring": run_ring();
+      "rebuild": run_rebuild();
+      "random": run_random();
+      default: fail({"unknown test ", test});
+    endcase
+    $display("%0d rays completed, %0d visits, %0d cycles", completions, visits_epoch, cycle);
+    if (failed) fail("an earlier check failed");
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(1.5ms);
+    fail("watchdog: the run did not finish");
+  end
+
+endmodule
