@@ -81,7 +81,8 @@
       "+test=ring",
       "+test=rebuild",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,7 +70,17 @@
     "seconds": 40,
     "instance": "dut.slice[0].u_slice",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=misses",
+      "+test=deep",
+      "+test=ooo",
+      "+test=reset_main",
+      "+test=reset_ring",
+      "+test=ring",
+      "+test=rebuild",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
@@ -80,7 +90,8 @@
     "fakeram7_64x256",
     "fakeram_256x128",
     "fakeregfile_32x46",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

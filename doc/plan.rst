@@ -21,7 +21,7 @@ Traversal of a deep tree is latency-bound, because each step depends on the
 box result of the step before. The article "Raytracing on AMD's RDNA 2/3,
 and Nvidia's Turing and Pascal" (sections Cyberpunk 2077 and Final Words)
 follows paths of up to 19 dependent node hops and concludes that a deep BVH
-needs many rays in flight to hide cache latency. We therefore keep 32 rays
+needs many rays in flight to hide cache latency. We therefore keep 27 rays
 in every slice and pick a ready one for each free issue slot. The same
 reason keeps the top of every ray's stack on chip. "Raytracing on Meteor
 Lake's iGPU" (section Traversal Algorithm) describes a short stack of four
@@ -32,8 +32,10 @@ banks and then to memory.
 
 Every slice visits one node every second cycle on cache hits, and the unit
 two nodes per cycle. The number of rays per slice, ``RAYS``, is a package
-constant. It is 32 in this plan and may be set between 24 and 40 after the
-first synthesis, so that a slice comes nearest 26,000 cells.
+constant. The plan started from 32 and allowed 24 to 40. The first
+synthesis gave 28,517 cells at 32 and 25,452 at 27, the nearest to 26,000,
+so ``RAYS`` is 27 (see the run record First synthesis and the choice of
+RAYS).
 
 Slice
 -----
@@ -241,8 +243,9 @@ Top
      - configuration and counters on the ring, with handshake crossings
        into the main clock
 
-Dispatch counts the slices' ``ray_in_free`` pulses as credits and offers a
-ray only to a slice with a free slot. The dispatch number travels with the
+Dispatch keeps a credit per free slot of each slice, takes one when it
+sends a ray and returns it when the ray's completion leaves the leaf port.
+It offers a ray only to a slice with a free slot. The dispatch number travels with the
 ray and comes back in the completion, where the requester uses it to match
 the completion to its ray.
 
@@ -560,8 +563,31 @@ the M5 straps and for pins on every second track.
 Measured
 ~~~~~~~~
 
-The measured areas, flop counts and pin counts join this plan at RTL
+The first synthesis at ``RAYS`` = 27 (commit ``5838b4e``) replaces the
+estimates above. These are synthesis figures, before scan flops, taps and
+placement repair, and the outlines are fixed from the placed figures at RTL
 freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Registers
+     - Cell and macro area (um2)
+   * - ``rtu_slice``
+     - 27,078
+     - 8,133
+     - 9,046.0
+   * - ``paterna_rtu`` (slices as black boxes)
+     - 17,301
+     - 5,620
+     - 44,851.8 (slices at their outline)
+
+A slice has eleven scan chains and the top eight (seven on ``clk``, one on
+``ring_clk``), so that every chain stays under 800 flops. After placement
+the slice core is 53.2% used and the top's L 54.5%, both within the flow's
+allowance over the 52% and 54% that size the cores.
 
 Floorplan
 ---------
