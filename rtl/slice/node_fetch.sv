@@ -5,6 +5,8 @@
 // beat 0, and stage 3 reads beat 1 while beat 0 goes to the box interface. A
 // miss joins the miss-table entry for its line or takes a free entry and a
 // victim way, and the ray sleeps until both beats of the line are written.
+// A new node address also reads the tags in a cycle the pick leaves free, so
+// most misses are found before the ray turns ready and cost no issue slot.
 module node_fetch
   import rtu_pkg::*;
 (
@@ -24,6 +26,8 @@ module node_fetch
   input  logic              address_valid,
   input  logic [SLOT_W-1:0] address_slot,
   input  logic [31:0]       address,
+  input  logic              address_visit,
+  output logic              address_wait,
 
   // Node register reads
   input  logic [SLOT_W-1:0] word_slot,
@@ -116,10 +120,17 @@ module node_fetch
   logic [LINE_W-1:0] pick_line;
   logic [4:0]        pick_set;
   logic              tag_read;
+  logic              probe_fire;
+  logic [SLOT_W-1:0] probe_slot;
+  logic [LINE_W-1:0] probe_line;
+  logic              tag_enable;
+  logic [4:0]        tag_address;
 
   assign pick_line = at_root[pick_slot] ? cfg_root[31:6] : node_word[pick_slot][31:6];
   assign pick_set = pick_line[4:0];
   assign tag_read = pick_valid && advance;
+  assign tag_enable = tag_read || probe_fire;
+  assign tag_address = tag_read ? pick_set : probe_line[4:0];
 
   logic [45:0] tag_low;
   logic [45:0] tag_high;
@@ -136,8 +147,8 @@ module node_fetch
     .write_address(tag_write_set),
     .write_data(tag_write_data),
     .write_mask(tag_write_mask),
-    .read_enable(tag_read),
-    .read_address(pick_set),
+    .read_enable(tag_enable),
+    .read_address(tag_address),
     .read_data(tag_low)
   );
 
@@ -148,12 +159,13 @@ module node_fetch
     .write_address(tag_write_set),
     .write_data(tag_write_data),
     .write_mask(tag_write_mask),
-    .read_enable(tag_read),
-    .read_address(pick_set),
+    .read_enable(tag_enable),
+    .read_address(tag_address),
     .read_data(tag_high)
   );
 
   logic              stage2_valid;
+  logic              stage2_probe;
   logic [SLOT_W-1:0] stage2_slot;
   logic [LINE_W-1:0] stage2_line;
   logic              stage2_root;
@@ -167,10 +179,22 @@ module node_fetch
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      stage2_probe <= 1'b0;
+    end else begin
+      stage2_probe <= probe_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (tag_read) begin
       stage2_slot <= pick_slot;
       stage2_line <= pick_line;
       stage2_root <= at_root[pick_slot];
+    end else if (probe_fire) begin
+      stage2_slot <= probe_slot;
+      stage2_line <= probe_line;
+      stage2_root <= 1'b0;
     end
   end
 
@@ -200,8 +224,11 @@ module node_fetch
   assign hit_way = {way_match[3] || way_match[2], way_match[3] || way_match[1]};
 
   always_ff @(posedge clk) begin
-    if (!rst && stage2_valid) begin
+    if (!rst && (stage2_valid || stage2_probe)) begin
       assert ((way_match & (way_match - 4'd1)) == 4'd0);
+    end
+    if (!rst) begin
+      assert (!(stage2_valid && stage2_probe));
     end
   end
 
@@ -213,7 +240,7 @@ module node_fetch
   assign ray_read = beat0_read;
   assign ray_read_slot = stage2_slot;
   assign lookup_next = (pick_valid && advance) || (stage2_valid && !advance);
-  assign lookup_miss = lookup_done && !lookup_hit;
+  assign lookup_miss = (lookup_done || stage2_probe) && !lookup_hit;
   assign lookup_slot = stage2_slot;
 
   // Miss table
@@ -234,6 +261,58 @@ module node_fetch
       if (entry_valid[entry] && entry_line[entry][4:0] == stage2_set) begin
         way_busy[entry_way[entry]] = 1'b1;
       end
+    end
+  end
+
+  // A next node whose line is already being filled waits for that fill at
+  // once, so the ray does not spend an issue slot on a lookup that must miss
+  logic [MISS_ENTRIES-1:0] early_match;
+  logic [3:0]              early_entry;
+
+  always_comb begin
+    early_entry = '0;
+    for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
+      early_match[entry] = entry_valid[entry] && !entry_done[entry] && entry_line[entry] == address[31:6];
+      if (early_match[entry]) begin
+        early_entry = 4'(entry);
+      end
+    end
+  end
+
+  assign address_wait = address_valid && address_visit && early_match != '0;
+
+  // Probe: a new node address reads the tags in a cycle that the pick leaves
+  // free, so a miss is found without an issue slot. An address that meets a
+  // busy tag port waits one cycle in a register, and if the port is busy
+  // again its ray turns ready without a probe and is looked up at the pick.
+  logic              probe_new;
+  logic              probe_free;
+  logic              held_valid;
+  logic [SLOT_W-1:0] held_slot;
+  logic [LINE_W-1:0] held_line;
+  logic              held_load;
+  logic              held_skip;
+
+  assign probe_new = address_valid && address_visit && !address_wait;
+  assign probe_free = advance && !pick_valid;
+  assign probe_fire = probe_free && (held_valid || probe_new);
+  assign probe_slot = held_valid ? held_slot : address_slot;
+  assign probe_line = held_valid ? held_line : address[31:6];
+  assign held_load = probe_new && (held_valid || !probe_free);
+  assign held_skip = held_valid && !probe_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= held_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held_load) begin
+      held_slot <= address_slot;
+      held_line <= address[31:6];
     end
   end
 
@@ -333,12 +412,24 @@ module node_fetch
     end
   end
 
-  // A fill beat waits for a cycle in which no visit reads or holds the data macros
-  logic data_busy;
+  // A fill beat waits for a cycle in which no visit reads or holds the data
+  // macros. We hold the pick only in a cycle whose pick would take the next
+  // free macro cycle, so a beat costs one issue cycle. A beat that still waits
+  // after three cycles (port stalls) holds every pick until it is written.
+  logic       data_busy;
+  logic [1:0] fill_wait;
 
   assign data_busy = beat0_read || stage3_valid || (stage4_valid && !advance);
   assign fill_write = fill_valid && !data_busy;
-  assign hold_pick = fill_valid;
+  assign hold_pick = fill_valid && (stage2_valid || fill_wait == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (rst || !fill_valid || fill_write) begin
+      fill_wait <= 2'd0;
+    end else if (fill_wait != 2'd3) begin
+      fill_wait <= fill_wait + 2'd1;
+    end
+  end
 
   logic [1:0]  fill_way;
   logic [4:0]  fill_set;
@@ -440,8 +531,10 @@ module node_fetch
 
   // Valid and pseudo-LRU bits
   //
-  // A lookup updates them one cycle late, off the compare path. That is exact,
-  // because the next lookup comes two cycles later at the earliest.
+  // A lookup updates them one cycle late, off the compare path. A probe can
+  // follow a lookup in the next cycle and still see the victim of an
+  // allocation as valid. That is harmless, because the victim's data stays in
+  // place until the fill writes it, and the miss table keeps its way busy.
   logic       touch;
   logic       touch_clear;
   logic [4:0] touch_set;
@@ -515,6 +608,8 @@ module node_fetch
       for (int ray = 0; ray < RAYS; ray++) begin
         if ((merge || allocate) && stage2_slot == SLOT_W'(ray)) begin
           waiting[ray] <= 1'b1;
+        end else if (address_wait && address_slot == SLOT_W'(ray)) begin
+          waiting[ray] <= 1'b1;
         end else if (wake[ray]) begin
           waiting[ray] <= 1'b0;
         end
@@ -526,14 +621,19 @@ module node_fetch
     for (int ray = 0; ray < RAYS; ray++) begin
       if ((merge || allocate) && stage2_slot == SLOT_W'(ray)) begin
         wait_entry[ray] <= merge ? match_entry : free_entry;
+      end else if (address_wait && address_slot == SLOT_W'(ray)) begin
+        wait_entry[ray] <= early_entry;
       end
     end
   end
 
   always_comb begin
     ready_set = wake;
-    if (retry) begin
+    if (retry || (stage2_probe && lookup_hit)) begin
       ready_set[stage2_slot] = 1'b1;
+    end
+    if (held_skip) begin
+      ready_set[held_slot] = 1'b1;
     end
   end
 

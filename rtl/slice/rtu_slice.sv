@@ -4,7 +4,7 @@
 // node_fetch and leaves for the box tester through box_if. The result comes
 // back through child_sort to the stack turn in trav_stack, which gives the
 // next node, a leaf for leaf_if, or the end of the ray. A box result that
-// gives a visit on a cache hit reaches the tester port again 8 cycles
+// gives a visit on a cache hit reaches the tester port again 9 cycles
 // after the result was taken, if no other ray is picked in between.
 module rtu_slice
   import rtu_pkg::*;
@@ -75,6 +75,7 @@ module rtu_slice
   logic [RAYS-1:0]   fetch_ready_set;
   logic              fetch_hold;
   logic              update_hold;
+  logic              address_wait;
   logic              next_valid;
   logic [SLOT_W-1:0] next_slot;
   logic              next_visit;
@@ -84,9 +85,6 @@ module rtu_slice
     ready_set = fetch_ready_set;
     if (intake_valid) begin
       ready_set[intake_slot] = 1'b1;
-    end
-    if (next_valid && next_visit) begin
-      ready_set[next_slot] = 1'b1;
     end
   end
 
@@ -135,6 +133,8 @@ module rtu_slice
     .address_valid(next_valid && !next_end),
     .address_slot(next_slot),
     .address(next_address),
+    .address_visit(next_visit),
+    .address_wait(address_wait),
     .word_slot(word_slot),
     .word(word),
     .leaf_slot(report_slot),
@@ -378,7 +378,8 @@ module rtu_slice
         end else if (loop_track[ray]) begin
           if ((turn_park && turn_slot == SLOT_W'(ray))
               || (next_valid && !next_visit && next_slot == SLOT_W'(ray))
-              || (lookup_miss && lookup_slot == SLOT_W'(ray))) begin
+              || (lookup_miss && lookup_slot == SLOT_W'(ray))
+              || (address_wait && next_slot == SLOT_W'(ray))) begin
             loop_track[ray] <= 1'b0;
           end else if (box_req_valid && !box_req_data[389] && box_req_data[388:384] == 5'(ray)) begin
             assert (loop_cycles[ray] <= 5'(LOOP_LIMIT));
