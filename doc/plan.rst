@@ -138,6 +138,16 @@ The loop takes 10 of the 12 cycles and leaves two cycles of margin. A stage
 that timing needs later comes out of this margin, and the table is updated
 here when that happens.
 
+As built, the slice spends the margin differently. The sort ranks the
+children with 28 pairwise compares and a count instead of a network, and
+the stack turn prefetches the level below. A new node address also probes
+the tags in a cycle that the pick leaves free, so that a miss allocates or
+joins a miss-table entry before the ray takes an issue slot, and a ray
+whose line is already being fetched waits for the fill instead of becoming
+ready (see the run record Slice issue slots in the workload). The bench measures 10 cycles
+from the result to beat 0 of the next request at the port for a lone ray
+on a hit, and the RTL asserts that the loop closes within 12.
+
 A visit holds the single-port node-data macros for two cycles, one for each
 beat. The scheduler therefore starts a visit at most every second cycle,
 while the pick itself stays at one cycle. Four slices at one visit per two

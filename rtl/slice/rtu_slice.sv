@@ -4,7 +4,7 @@
 // node_fetch and leaves for the box tester through box_if. The result comes
 // back through child_sort to the stack turn in trav_stack, which gives the
 // next node, a leaf for leaf_if, or the end of the ray. A box result that
-// gives a visit on a cache hit reaches the tester port again 9 cycles
+// gives a visit on a cache hit reaches the tester port again 10 cycles
 // after the result was taken, if no other ray is picked in between.
 module rtu_slice
   import rtu_pkg::*;
