@@ -660,12 +660,28 @@ Requests that meet
    * - A hit update and a visit of the same ray
      - Cannot meet: a ray with a leaf outstanding is parked.
    * - A spill and a fill of the same ray
-     - Cannot meet: a fill is asked for only after the local levels are
-       empty, and the ray's next stack turn waits for the fill.
+     - The fill waits while a spill of that ray is queued in the slice or
+       held in the top's stage, so it never overtakes the spill. The ray's
+       next stack turn waits for the fill.
    * - Two slices on one page bank
      - Round-robin between slices, one access per bank per cycle.
    * - Stack write and read of one memory address
      - The read waits until every stack write has been acknowledged.
+   * - Two stack writes to one memory address
+     - The L1 must complete them in the order they were issued (a finished
+       ray's last write and the next ray's first write in that slot).
+   * - Two stack writes with one sequence number
+     - Cannot meet: a write waits while its sequence number is still
+       outstanding.
+   * - A completion and a spill or fill of its ray
+     - The completion waits until every spill of the ray has been taken and
+       its fill answered, and while a request of the ray is in the top's
+       stage or page pipeline, so the depth clear comes last.
+   * - Two requests of one ray in the page pipeline
+     - The request waits while the ray is between the depth read and its
+       write-back.
+   * - A page answer and a memory answer for one slice
+     - Cannot meet: a slice has at most one fill in the page pipeline.
    * - Leaves and completions of four slices
      - Round-robin onto the leaf port; a slice's own order is kept.
    * - Node misses and stack traffic on the L1 port

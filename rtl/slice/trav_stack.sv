@@ -424,16 +424,31 @@ module trav_stack
     end
   end
 
+  // Spill queue, ahead of the fill request that waits on it
+  logic [SPILL_DEPTH-1:0]              queue_valid;
+  logic [SPILL_DEPTH-1:0][SPILL_W-1:0] queue_data;
+
   // Fill request register
+  // A ray's fill waits while one of its spills is still queued, so the fill never overtakes it.
   logic              fill_req_found;
   logic [SLOT_W-1:0] fill_req_next;
   logic              fill_req_load;
+  logic [RAYS-1:0]   spill_queued;
+
+  always_comb begin
+    spill_queued = '0;
+    for (int position = 0; position < SPILL_DEPTH; position++) begin
+      if (queue_valid[position]) begin
+        spill_queued[queue_data[position][SPILL_W-1:ENTRY_W]] = 1'b1;
+      end
+    end
+  end
 
   always_comb begin
     fill_req_found = 1'b0;
     fill_req_next = '0;
     for (int ray = RAYS - 1; ray >= 0; ray--) begin
-      if (fill_wanted[ray]) begin
+      if (fill_wanted[ray] && !spill_queued[ray]) begin
         fill_req_found = 1'b1;
         fill_req_next = SLOT_W'(ray);
       end
@@ -508,8 +523,6 @@ module trav_stack
   end
 
   // Spill queue, head first so the port is driven by a register
-  logic [SPILL_DEPTH-1:0]              queue_valid;
-  logic [SPILL_DEPTH-1:0][SPILL_W-1:0] queue_data;
   logic                                queue_pop;
   logic [SPILL_DEPTH-1:0]              queue_shift_valid;
   logic [SPILL_W-1:0]                  spill_entry;
