@@ -8,12 +8,13 @@ SYNTH_DESIGN_paterna_rtu := design.json
 # The top is synthesized against the placed slice's slow view.
 SYNTH_BOX_LIBS_paterna_rtu := $(BUILD)/rtu_slice/rtu_slice_SS.lib
 
-.PHONY: all ci model cases bench mutants early checks signoff clean
+.PHONY: all ci ci-function ci-layout model cases bench mutants early checks signoff clean
 
 all: pnr
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/equiv.mk
 
 $(BUILD)/paterna_rtu/synth.sha256: $(BUILD)/rtu_slice/rtu_slice_SS.lib
 
@@ -34,7 +35,9 @@ bench-%:
 mutants: $(addprefix mutants-,$(LEVELS))
 
 mutants-%:
-	signoff run signoff/$*.toml --only mutants -j $(THREADS) --out $(BUILD)/signoff/$*.mutants
+	signoff run signoff/$*.toml --only mutants -j $(MUTANT_THREADS) --out $(BUILD)/signoff/$*.mutants
+
+MUTANT_THREADS ?= 6
 
 # Constraints and taps before routing
 early: early-rtu_slice early-paterna_rtu
@@ -48,8 +51,21 @@ early-paterna_rtu: $(BUILD)/paterna_rtu/synth.v
 # Own checks: Vt mix, floorplan and their bad cases
 checks: vt-check-cases floorplan-check-cases
 
-# The landing check
-ci: bench checks pnr-gplace-rtu_slice early
+# The landing check: the function checks beside the slice's layout checks
+# A failed own check passes only where signoff/pending lists it with its reason.
+ci:
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) bench
+	$(MAKE) mutants
+
+ci-layout:
+	$(MAKE) checks
+	$(MAKE) pnr-rtu_slice floorplan-check-rtu_slice
+	$(MAKE) early-rtu_slice
+	$(MAKE) equiv-rtu_slice || python3 scripts/listed_miss.py equiv_rtu_slice
+	$(MAKE) early-paterna_rtu
 
 # Whole sign-off of both levels, the slice first
 signoff: pnr
