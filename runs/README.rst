@@ -1,0 +1,135 @@
+Runs
+====
+
+Every run that decided something, newest last. Times are slacks at the SS
+corner in the functional mode, with the flow's estimated wires and ideal
+clocks until the clock tree is built. Area is standard cells, taps and
+macros (slices by their outline at the top). A dash means the stage was not
+reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - synth-rays
+     - ``ffa2d00``
+     - rtu_slice
+     - synthesis at RAYS 24 to 32
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``first_synthesis.rst``
+   * - place-1
+     - ``dbd7955``
+     - rtu_slice
+     - detailed placement
+     - +67.3
+     - 0
+     - not run
+     - none (global route estimate)
+     - 
+     - 53.1%
+     - ``top_timing.rst``
+   * - place-1
+     - ``dbd7955``
+     - paterna_rtu
+     - detailed placement
+     - -311.1
+     - -4,588.5
+     - not run
+     - none (global route estimate)
+     - 
+     - 54.4%
+     - ``top_timing.rst``
+   * - place-2
+     - ``9ae1506``
+     - paterna_rtu
+     - detailed placement
+     - -3,274.4
+     - -6,287.8
+     - not run
+     - 
+     - 
+     - 54.5%
+     - ``scan_ports.rst``
+   * - place-3
+     - ``5838b4e``
+     - rtu_slice
+     - detailed placement
+     - +72.0
+     - 0
+     - not run
+     - 
+     - 
+     - 53.2%
+     - this table
+   * - place-3
+     - ``5838b4e``
+     - paterna_rtu
+     - detailed placement
+     - +10.7
+     - 0
+     - not run
+     - 
+     - 
+     - 54.5%
+     - this table
+
+   * - throughput
+     - ``4171b07``
+     - rtu_slice
+     - detailed placement
+     - +91.5
+     - 0
+     - not run
+     - 
+     - 
+     - 53.2%
+     - ``throughput.rst``
+   * - place-4
+     - ``373887c``
+     - rtu_slice
+     - detailed placement
+     - +81.2
+     - 0
+     - not run
+     - 
+     - 
+     - 53.1%
+     - ``equivalence.rst``
+   * - place-4
+     - ``373887c``
+     - paterna_rtu
+     - detailed placement
+     - +64.6
+     - 0
+     - not run
+     - 
+     - 
+     - 54.3%
+     - this table
+
+Overflow and DRC columns stay empty until the flow routes. The bench
+figures (all eleven runs pass at both levels; workload 1.954 visits per
+cycle before the throughput change and 1.992 after) come from
+``signoff run --only lock,design,bench`` and the Verilator runs named in
+``throughput.rst``. Mutants: the top's run caught enough of both draws with
+four survivors and the slice's with seven (``signoff run --only mutants`` at
+commit ``c2d86ec``).
+
+The pictures ``rtu_slice_placed.png`` and ``paterna_rtu_placed.png`` are
+from runs place-3 (slice) and place-4 (top), drawn by ``make pnr`` (``flow/picture.tcl``); the slice's
+was scaled to half size with ImageMagick before it was committed.
