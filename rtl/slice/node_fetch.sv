@@ -126,11 +126,21 @@ module node_fetch
   logic              tag_enable;
   logic [4:0]        tag_address;
 
+  logic              tag_reread;
+  logic              stage2_valid;
+  logic [LINE_W-1:0] stage2_line;
+
   assign pick_line = at_root[pick_slot] ? cfg_root[31:6] : node_word[pick_slot][31:6];
   assign pick_set = pick_line[4:0];
   assign tag_read = pick_valid && advance;
-  assign tag_enable = tag_read || probe_fire;
-  assign tag_address = tag_read ? pick_set : probe_line[4:0];
+
+  // A lookup held in stage 2 reads its set's tags again in every stalled
+  // cycle. A fill can complete during the stall, and its way must not be
+  // compared as valid against the tag read before the fill wrote it (an
+  // unwritten or evicted tag).
+  assign tag_reread = stage2_valid && !advance;
+  assign tag_enable = tag_read || probe_fire || tag_reread;
+  assign tag_address = tag_read ? pick_set : probe_fire ? probe_line[4:0] : stage2_line[4:0];
 
   logic [45:0] tag_low;
   logic [45:0] tag_high;
@@ -164,10 +174,8 @@ module node_fetch
     .read_data(tag_high)
   );
 
-  logic              stage2_valid;
   logic              stage2_probe;
   logic [SLOT_W-1:0] stage2_slot;
-  logic [LINE_W-1:0] stage2_line;
   logic              stage2_root;
 
   always_ff @(posedge clk) begin
@@ -316,13 +324,17 @@ module node_fetch
     end
   end
 
-  // Victim: the first invalid way that no fill holds, else the pseudo-LRU way
-  logic [SETS-1:0][2:0] lru;
-  logic [2:0]           set_lru;
-  logic [1:0]           lru_way;
-  logic [WAYS-1:0]      open_way;
-  logic                 victim_found;
-  logic [1:0]           victim_way;
+  // Victim: the first invalid way that no fill holds, else the pseudo-LRU way.
+  // A filled way stays fresh until a lookup hits it and is not a victim while
+  // fresh, so rays retrying on a full set cannot evict a line before a ray
+  // woken by its fill has read it. That keeps a full set from livelocking.
+  logic [SETS-1:0][WAYS-1:0] line_fresh;
+  logic [SETS-1:0][2:0]      lru;
+  logic [2:0]                set_lru;
+  logic [1:0]                lru_way;
+  logic [WAYS-1:0]           open_way;
+  logic                      victim_found;
+  logic [1:0]                victim_way;
 
   assign set_lru = lru[stage2_set];
   assign lru_way = set_lru[0] ? {1'b1, set_lru[2]} : {1'b0, set_lru[1]};
@@ -337,7 +349,7 @@ module node_fetch
         victim_way = 2'(way);
       end
     end
-    if (!victim_found && !way_busy[lru_way]) begin
+    if (!victim_found && !way_busy[lru_way] && !line_fresh[stage2_set][lru_way]) begin
       victim_found = 1'b1;
     end
   end
@@ -529,7 +541,7 @@ module node_fetch
     end
   end
 
-  // Valid and pseudo-LRU bits
+  // Valid, fresh and pseudo-LRU bits
   //
   // A lookup updates them one cycle late, off the compare path. A probe can
   // follow a lookup in the next cycle and still see the victim of an
@@ -571,13 +583,18 @@ module node_fetch
   always_ff @(posedge clk) begin
     if (rst || invalidate) begin
       line_valid <= '0;
+      line_fresh <= '0;
       lru <= '0;
     end else begin
       if (touch_clear) begin
         line_valid[touch_set][touch_way] <= 1'b0;
       end
+      if (touch && !touch_clear) begin
+        line_fresh[touch_set][touch_way] <= 1'b0;
+      end
       if (complete) begin
         line_valid[entry_line[complete_entry][4:0]][entry_way[complete_entry]] <= 1'b1;
+        line_fresh[entry_line[complete_entry][4:0]][entry_way[complete_entry]] <= 1'b1;
       end
       if (touch) begin
         lru[touch_set][0] <= !touch_way[1];
@@ -627,9 +644,35 @@ module node_fetch
     end
   end
 
+  // A retried ray parks until the valid, fresh, LRU or miss-table state can
+  // have changed, which only a completion, a touch or an invalidate does. The
+  // oldest rays would otherwise retry in every issue slot and starve the rays
+  // that must hit a fresh way before it can be evicted.
+  logic            resume;
+  logic [RAYS-1:0] parked;
+
+  assign resume = complete || touch || invalidate;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked <= '0;
+    end else begin
+      for (int ray = 0; ray < RAYS; ray++) begin
+        if (retry && !resume && stage2_slot == SLOT_W'(ray)) begin
+          parked[ray] <= 1'b1;
+        end else if (resume) begin
+          parked[ray] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     ready_set = wake;
-    if (retry || (stage2_probe && lookup_hit)) begin
+    if (resume) begin
+      ready_set = ready_set | parked;
+    end
+    if ((retry && resume) || (stage2_probe && lookup_hit)) begin
       ready_set[stage2_slot] = 1'b1;
     end
     if (held_skip) begin
