@@ -220,6 +220,18 @@ in any order. The waiting rays then become ready and look the line up
 again. Valid and pseudo-LRU bits are flops, cleared by reset and by the
 invalidate command.
 
+Two rules keep the cache making progress when more rays want one set than
+it has ways. A filled way is marked fresh until a lookup hits it, and a
+fresh way is never chosen as a victim, so every fill is read at least once
+before it can be evicted. A ray whose lookup found no free miss entry or
+victim is parked until a fill completes, a line is touched or the caches
+are invalidated, because only these can change its answer. Without them a
+bench run with 148 rays on few sets stopped making progress: each fill was
+taken as a victim by a retrying ray before the woken ray looked it up. A
+lookup held in its stage by a stalled tester port reads its set's tags again
+in every stalled cycle, so a fill that completes meanwhile is compared with
+its own tag.
+
 Top
 ---
 
