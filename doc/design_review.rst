@@ -79,7 +79,8 @@ the Paterna-RTU plan carries every fix.
        its 73rd entry over the next ray's first memory entry, and that ray
        later walks the wrong subtree.
      - medium
-     - A stack holds at most 76 entries at ``RAYS`` = 32, and a push beyond
+     - A stack holds at most 76 entries (4 local, 8 in the pages and 64 in
+       memory), and a push beyond
        that ends the ray with status overflow.
      - ``+test=deep``, with stacks of 76 and 77 entries.
    * - R8
