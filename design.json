@@ -100,8 +100,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/paterna_rtu.func.sdc",
-      "constraints/paterna_rtu.shift.sdc"
+      "constraints/paterna_rtu.func.sdc"
     ]
   },
   "goal": {

@@ -55,7 +55,7 @@ set top_inputs [get_ports {
 }]
 set top_outputs [get_ports {
     cfg_busy cfg_visit cfg_miss
-    ray_in_ready ray_in_free leaf_valid leaf_data* hit_ready
+    ray_in_ready leaf_valid leaf_data* hit_ready
     miss_req_valid miss_req_data* miss_rsp_ready
     spill_valid spill_data* fill_req_valid fill_req_slot*
     scan_out*

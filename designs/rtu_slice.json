@@ -97,8 +97,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/rtu_slice.func.sdc",
-      "constraints/rtu_slice.shift.sdc"
+      "constraints/rtu_slice.func.sdc"
     ]
   },
   "goal": {
