@@ -61,6 +61,8 @@ module l1_model
   int           stack_reads;
   int           outstanding;
   int           same_set_pairs;
+  int           open_lines [4];
+  int           open_lines_max [4];
   logic [31:0]  recent_line [4];
   longint       recent_cycle [4];
 
@@ -95,6 +97,7 @@ module l1_model
     foreach (recent_cycle[i]) recent_cycle[i] = -100;
     stack_writes = 0;
     stack_reads = 0;
+    foreach (open_lines_max[i]) open_lines_max[i] = 0;
     clear();
   end
 
@@ -109,6 +112,7 @@ module l1_model
     outstanding = 0;
     line_reads_epoch = 0;
     node_reads_open = 0;
+    foreach (open_lines[i]) open_lines[i] = 0;
   endfunction
 
   function automatic logic [255:0] node_beat(logic [31:0] addr);
@@ -157,6 +161,9 @@ module l1_model
         recent_cycle[entry / 16] = cycle;
         line_of_entry[entry] = {r.addr[31:6], 6'd0};
         entry_requests[entry] = 1;
+        open_lines[entry / 16]++;
+        if (open_lines[entry / 16] > open_lines_max[entry / 16])
+          open_lines_max[entry / 16] = open_lines[entry / 16];
         line_reads++;
         line_reads_epoch++;
       end else begin
@@ -221,6 +228,7 @@ module l1_model
       if (entry_answers[entry] == 2) begin
         entry_requests[entry] = 0;
         entry_answers[entry] = 0;
+        open_lines[entry / 16]--;
       end
     end
   endfunction

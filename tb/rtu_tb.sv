@@ -299,6 +299,17 @@ module rtu_tb;
       fail($sformatf("ray_ready low for 200 cycles with %0d of %0d slots held", live, 4 * SLOTS));
   end
 
+  // An invalidate shows as ray_ready low in a cycle that no accept explains
+  bit invalidate_watch = 0;
+  bit invalidate_shown = 0;
+  bit accept_last = 0;
+
+  always @(posedge clk) begin
+    if (invalidate_watch && ray_ready === 1'b0 && !accept_last && !main_window)
+      invalidate_shown = 1;
+    accept_last = ray_valid && ray_ready;
+  end
+
   // Leaf port and triangle side
   typedef struct {
     logic [95:0] data;
@@ -729,6 +740,14 @@ module rtu_tb;
                      u_l1.line_reads_epoch, visits_epoch));
   endtask
 
+  // Second case of a run: caches cleared at rest, dispatch numbers run on
+  task automatic next_case(input string name);
+    ring_write(REG_CONTROL, 1);
+    ring_expect(REG_CONTROL, 0);
+    load_case(name);
+    configure();
+  endtask
+
   task automatic run_workload();
     longint start_cycle;
     int     visits_before;
@@ -774,6 +793,21 @@ module rtu_tb;
     $display("misses: %0d line reads for %0d visits, %0d same-set misses close together",
              u_l1.line_reads_epoch, visits_epoch, u_l1.same_set_pairs);
     if (u_l1.same_set_pairs == 0) fail("no two misses to one set came close together");
+
+    // Every slice walks 27 distinct lines in step, so its miss table fills
+    l1_latency_min = 400;
+    l1_latency_max = 400;
+    l1_ready_pct = 100;
+    next_case("fanout");
+    dispatch(0, int'(case_info[7]));
+    wait_done("fanout");
+    check_counters();
+    for (int s = 0; s < 4; s++) begin
+      $display("misses: slice %0d had up to %0d lines outstanding", s, u_l1.open_lines_max[s]);
+      if (u_l1.open_lines_max[s] < 16)
+        fail($sformatf("slice %0d had at most %0d lines outstanding, its miss table holds 16", s,
+                       u_l1.open_lines_max[s]));
+    end
   endtask
 
   task automatic run_deep();
@@ -1043,6 +1077,34 @@ module rtu_tb;
     // Invalidate at rest
     ring_write(REG_CONTROL, 1);
     ring_expect(REG_CONTROL, 0);
+
+    // One lone ray offered 11 to 20 cycles after the write's first header, from
+    // each of the four phases of ring_clk against clk, so that some trial has
+    // the ray taken in the very cycle that the CONTROL write lands
+    next_case("fanout");
+    for (int trial = 0; trial < ray_count() - int'(case_info[7]); trial++) begin
+      int ray;
+      int delay;
+      ray = int'(case_info[7]) + trial;
+      delay = 11 + trial / 4;
+      invalidate_shown = 0;
+      invalidate_watch = 1;
+      do @(posedge ring_clk); while (ring_edges % 4 != trial % 4);
+      fork
+        ring_write(REG_CONTROL, 1);
+        begin
+          @(posedge ring_in_valid);
+          repeat (delay) @(posedge clk);
+          dispatch(ray, ray + 1);
+        end
+      join
+      wait_done("invalidate trial");
+      ring_expect(REG_CONTROL, 0);
+      invalidate_watch = 0;
+      if (!invalidate_shown)
+        fail($sformatf("CONTROL write of trial %0d done without ray_ready low for it", trial));
+    end
+    check_counters();
   endtask
 
   task automatic run_random();

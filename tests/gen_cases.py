@@ -394,6 +394,36 @@ def make_rebuild(rng):
     return Case("rebuild", root_address, 0x00200000, frames, first + second, frame_split=48)
 
 
+def make_fanout(rng):
+    """Eight-way root, eight-way level 1, then 64 nodes with two children each.
+
+    Origin y selects one child per level (bits 0 to 7, 8 to 15 and 16 to 17),
+    and ray n of the first 108 goes to slice n mod 4, so every slice walks 8,
+    16 and then 27 distinct lines in step. Further rays serve the invalidate
+    trials one at a time.
+    """
+    base = 0x51000000
+    layout = Layout(rng, base, 65536, scatter=True)
+    middle = []
+    for a in range(8):
+        below = []
+        for b in range(8):
+            group = Group([Node(), Node()])
+            fields = [(model.MODE_SELECT, 0x40, 16 + c) for c in range(2)] + [(0, 0, 0)] * 6
+            below.append(Node(group, fields))
+        middle.append(Node(Group(below), [(model.MODE_SELECT, 0x40, 8 + b) for b in range(8)]))
+    root = Node(Group(middle), [(model.MODE_SELECT, 0x40, a) for a in range(8)])
+    root_address = layout.place_root(root)
+    rays = []
+    for n in range(108 + 40):
+        slice_index, rank = n % 4, (n // 4) % 27
+        node = slice_index * 16 + rank % 16
+        a, b, c = node % 8, node // 8, rank // 16
+        select = (1 << a) | (1 << (8 + b)) | (1 << (16 + c))
+        rays.append(new_ray(rng, 0xA00 + n, select=select))
+    return Case("fanout", root_address, 0x00600000, [layout.memory], rays, reserved=40)
+
+
 def make_random(rng, seed):
     span = rng.choice([65536, 131072])
     base = rng.randrange(1 << 12) << 20
@@ -421,6 +451,7 @@ def main():
         make_deep(random.Random(13)),
         make_mixed(random.Random(14)),
         make_rebuild(random.Random(15)),
+        make_fanout(random.Random(16)),
     ]
     cases += [make_random(random.Random(100 + seed), seed) for seed in (1, 2, 3)]
     for case in cases:
