@@ -144,3 +144,49 @@ the Paterna-RTU plan carries every fix.
        RTL freeze and by the floorplan check.
      - Floorplan check (utilization at both levels). The die-area goal
        from RTL freeze.
+
+Later changes
+-------------
+
+These changes to the plan came from the protocol models and the bench after
+the review above. They were not put through a separate review by engineers
+outside the work; each is covered by the model or run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 33 8 33 26
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A fill overtakes a spill of its own ray that still waits in the
+       slice's queue or the top's stage, and reads the wrong depth.
+     - high
+     - The fill request waits while a spill of its ray is queued or held
+       (Paterna-RTU interface, section Requests that meet).
+     - ``make model`` (each rule switched off gives its counterexample).
+       ``+test=deep``.
+   * - Stack write tags count modulo 64 and are acknowledged out of order,
+       so a tag is reused while its first use is outstanding.
+     - medium
+     - One busy bit per sequence number; a write waits while its number is
+       busy.
+     - ``make model`` (wide run). ``+test=ooo``.
+   * - More rays than ways want one set: each fill is taken as a victim by a
+       retrying ray before the woken ray looks it up, and the slice stops
+       making progress.
+     - high
+     - A filled way stays fresh until a lookup hits it, and retried rays wait
+       until the cache changes (Paterna-RTU plan, section Misses).
+     - ``+test=misses`` with the fan-out phase.
+   * - A lookup held by a stalled tester port compares a fill's new valid bit
+       with a tag read before the fill and can hit on the wrong line.
+     - high
+     - A held lookup reads its set's tags again in every stalled cycle.
+     - Four-state runs of the bench. ``+test=ooo``.
+   * - A ray is taken while every slot's completion still waits in the top,
+       so more rays are in flight than the slots allow.
+     - medium
+     - Credits return when a completion leaves the leaf port.
+     - ``+test=ooo``.
