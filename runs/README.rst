@@ -123,12 +123,13 @@ reached.
      - this table
 
 Overflow and DRC columns stay empty until the flow routes. The bench
-figures (all eleven runs pass at both levels; workload 1.954 visits per
-cycle before the throughput change and 1.992 after) come from
-``signoff run --only lock,design,bench`` and the Verilator runs named in
-``throughput.rst``. Mutants: the top's run caught enough of both draws with
-four survivors and the slice's with seven (``signoff run --only mutants`` at
-commit ``c2d86ec``).
+figures come from ``signoff run --only lock,design,bench``, which passes
+all eleven runs at both levels; the workload gave 1.954 visits per cycle
+before the throughput change and 1.992 after it (``throughput.rst``).
+Mutants at commit ``08a9c29``: the top's draw caught 27 of 30 over all
+modules and 19 of 20 in control logic, and the slice's run passed with four
+survivors. ``tb/README.rst`` lists every survivor with its test or the
+reason that no port shows it.
 
 The pictures ``rtu_slice_placed.png`` and ``paterna_rtu_placed.png`` are
 from runs place-3 (slice) and place-4 (top), drawn by ``make pnr`` (``flow/picture.tcl``); the slice's
