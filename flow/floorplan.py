@@ -14,6 +14,8 @@ SITE = 54
 ROW = 270
 PIN_PERIOD = 144
 PIN_TRACK = 9
+# SRAM pins sit 12 nm past each 48 nm step from the macro origin, as do the M4 tracks from the die origin.
+M4_PITCH = 48
 
 
 def um(value):
@@ -109,7 +111,8 @@ def slice_plan(config, masters, macros):
     places = []
 
     def place(macro, x, y, orientation):
-        places.append({"name": macro["name"], "master": macro["master"], "x": down(x, SITE), "y": down(y, ROW),
+        places.append({"name": macro["name"], "master": macro["master"], "x": down(x, SITE),
+                       "y": down(down(y, ROW), M4_PITCH),
                        "width": macro["width"], "height": macro["height"], "orientation": orientation})
 
     channel = um(config["node_data_channel"])
@@ -201,7 +204,7 @@ def top_plan(config, masters, macros):
 
     # Page banks in facing pairs under the notch, beside the inner corner
     bank_width, bank_height = banks[0]["width"], banks[0]["height"]
-    bank_y = down(bottom + notch_y - bank_offset[1] - bank_height, ROW)
+    bank_y = down(down(bottom + notch_y - bank_offset[1] - bank_height, ROW), M4_PITCH)
     x = left + notch_x + bank_offset[0]
     for pair in range(2):
         for side, orientation in enumerate(("MY", "R0")):

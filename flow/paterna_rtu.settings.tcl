@@ -44,6 +44,16 @@ set slice_scan_chains 11
 set place_density 0.6
 set unbuffered_nets {box*}
 
+# Clock tree
+set cts_max_skew 25
+set cts_max_sink_slew 60
+
+# Timing repair
+set setup_margin 10
+set hold_margin 5
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
+set min_clock_layer M4
+set routing_adjustment 0.15

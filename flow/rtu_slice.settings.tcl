@@ -27,6 +27,22 @@ set scan_chains {clk {0 1 2 3 4 5 6 7 8 9 10}}
 # Placement
 set place_density 0.62
 
+# Clock tree
+# Skew is held under the sign-off's port skew of 30 ps. The sink slew limit is the sign-off's 60 ps at the typical
+# corner, and the tree builder aims at four fifths of it at the slow corner.
+set cts_max_skew 25
+set cts_max_sink_slew 60
+
+# Timing repair
+# The top sees hold inside a slice a few picoseconds worse than the slice alone, so the slice keeps 10 ps in hand.
+set setup_margin 10
+set hold_margin 10
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+set min_clock_layer M4
+# Share of each layer's tracks that global routing leaves to the detailed router. With the platform's 0.25, and still
+# with 0.15, a few edges ended one track over, all on free tracks, and the detailed router cleared them, so we leave
+# it 0.1.
+set routing_adjustment 0.1

@@ -121,6 +121,28 @@ reached.
      - 
      - 54.3%
      - this table
+   * - route-1
+     - uncommitted, on ``8166d3b``
+     - rtu_slice
+     - GDS (detailed route and fill)
+     - +43.9
+     - 0
+     - +4.6 (FF)
+     - none
+     - 0
+     - 55.8%
+     - ``route.rst``
+   * - route-1
+     - uncommitted, on ``8166d3b``
+     - paterna_rtu
+     - global route, stopped on overflow
+     - -72.4
+     - -3,705.6
+     - -3.1 (FF)
+     - 10 gcell edges
+     - 
+     - 54.5% (clock tree)
+     - ``route.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes

@@ -1,0 +1,65 @@
+# Global route, the congestion report, and timing repair on the routed wires
+source [file join [file dirname [info script]] setup.tcl]
+read_db $results/8_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $kit_platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+
+set_dont_use {SDF* DFF* DHL* DLL* ICG* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
+if {[info exists unbuffered_nets]} {
+    set_dont_touch [get_nets $unbuffered_nets]
+}
+
+# Overflow
+# The router ends a crowded route with a warning only, so its congestion report is read instead: one entry for each
+# gcell edge over its adjusted capacity, and no file at all for a clean route. Any overflow stops the flow here.
+proc check_overflow {results congestion} {
+    set edges 0
+    if {[file exists $congestion]} {
+        set file [open $congestion]
+        set edges [regexp -all -line {^violation type:} [read $file]]
+        close $file
+    }
+    puts "global_route: overflow on $edges gcell edges"
+    if {$edges > 0} {
+        write_db $results/9_groute_failed.odb
+        write_def $results/9_groute_failed.def
+        puts "global_route: stopped, see [file tail $congestion]"
+        exit 1
+    }
+}
+
+set congestion $results/9_groute_congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -congestion_iterations 100 -verbose
+
+set report $results/9_groute_timing.rpt
+file delete $report
+estimate_parasitics -global_routing
+set stage "global route"
+source $flow_dir/timing_report.tcl
+check_overflow $results $congestion
+
+# Repair on global-route wires, and the touched nets routed again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+file delete $congestion
+global_route -end_incremental -congestion_report_file $congestion
+check_overflow $results $congestion
+check_placement -verbose
+
+write_db $results/9_groute.odb
+write_def $results/9_groute.def
+write_guides $results/9_groute.guide
+
+estimate_parasitics -global_routing
+set stage "global route repaired"
+source $flow_dir/timing_report.tcl
+report_wire_length -summary -global_route >> $report
+report_design_area >> $report
