@@ -10,7 +10,7 @@ SYNTH_BOX_LIBS_paterna_rtu := $(BUILD)/rtu_slice/rtu_slice_SS.lib
 
 .PHONY: all ci ci-function ci-layout model cases bench mutants early checks signoff clean
 
-all: pnr
+all: route-rtu_slice pnr-paterna_rtu
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -68,8 +68,10 @@ ci-layout:
 	$(MAKE) early-paterna_rtu
 
 # Whole sign-off of both levels, the slice first
-signoff: pnr
+# The top does not route yet (global route overflows), so its run reports the missing layout.
+signoff: route-rtu_slice
 	signoff run signoff/rtu_slice.toml -j $(THREADS)
+	-$(MAKE) route-paterna_rtu
 	signoff run signoff/paterna_rtu.toml -j $(THREADS)
 
 clean:
