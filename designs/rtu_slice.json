@@ -80,7 +80,8 @@
       "+test=rebuild",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=stack"
     ],
     "timescale": "1ns/1ps"
   },

@@ -264,46 +264,67 @@ write latency. The models show that the wait always ends. Its cost to
 Bench tests
 -----------
 
-Each counterexample becomes a testbench case. The L1 model needs control of
-answer order and delay per tag.
+Each counterexample became a phase of the testbench run ``+test=stack``, which
+uses case ``stack`` (two deep combs under one root, so that entries of
+different rays differ). The L1 model can hold the acknowledgement of chosen
+stack writes and delay stack read answers, and it does a write when it
+acknowledges it, doing any older write to the same beat first. The bench
+checks only the top's ports: an entry returned to the wrong ray shows as a
+wrong leaf or completion, because the two combs differ.
 
 .. list-table::
    :header-rows: 1
 
    * - Test
      - Case
+     - Where
    * - ``stack_fill_behind_spill``
      - A memory fill waits for an acknowledgement that the L1 model holds
        back, while a ray of another slot spills onto the stalled pipeline and
        pops its local levels empty. Its fill must return the entry it spilled.
+     - Phases tag wrap and busy mix, where spills wait behind memory fills for
+       thousands of cycles. The phases do not force the order, and the case
+       does not always reach it.
    * - ``stack_terminate_during_fill``
      - A ray's pop empties the local levels with spilled entries in memory,
        the popped child is a leaf, the L1 model delays the stack read, and the
        hit update terminates the ray. The completion must wait for the fill,
        and the next ray in the slot must start with an empty stack.
+     - Phase termination, four rays, each followed by a ray in the same slot.
    * - ``stack_overflow_reuse``
      - A ray overflows with its last spill taken one cycle before its
        completion is taken. The next ray in the slot spills into memory depth
        and fills back, and every fill must return its own entry.
+     - Phase overflow, at two L1 latencies. The cycle between the last spill
+       and the completion is not forced.
    * - ``stack_late_write``
-     - A ray overflows while the L1 model holds back the acknowledgement of
-       its deepest write. The next ray in the slot spills to the same memory
-       depth, the L1 model does the new write first, and the new ray's fill
-       must return its own entry.
+     - The interface now requires the L1 to do writes to one address in issue
+       order. A ray terminates while the L1 model holds back the
+       acknowledgement of its deepest write, and the next ray in the slot
+       writes the same entry, which is acknowledged first. The L1 model must
+       keep the issue order, and the new ray's fill must return its own entry.
+     - Phase late write.
    * - ``stack_tag_wrap``
      - More than 64 stack writes with the first write's acknowledgement held
-       back. The bench checks that no two outstanding requests share a tag.
+       back. No two outstanding requests may share a tag.
+     - Phase tag wrap. It fails unless the next sequence number is seen busy.
    * - ``stack_fill_collision``
      - Two rays of one slice fill at once, one from memory and one from a
        page, with the L1 model timing the read answer to the cycle of the page
        fill. Both rays must get their own entries.
+     - Not made. The page fill's cycle is inside the unit, and the L1 model
+       does not time its answer to it. The busy mix has both kinds of fill in
+       every slice, but nothing shows that they meet.
    * - ``stack_back_to_back_spill``
      - The page pipeline is stalled behind a memory fill, and one ray pushes
        twice onto full local levels. Both entries must come back in order.
+     - Phase busy mix, which counts spills of one ray taken within two cycles
+       after a wait. The count is small and not required.
    * - ``stack_read_after_write``
      - A ray spills into memory and fills back at once, with the L1 model
        holding the write's acknowledgement. The read must not be issued
        before the acknowledgement.
+     - Phase read after write, two rays.
 
 Run
 ---

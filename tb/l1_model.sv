@@ -65,6 +65,14 @@ module l1_model
   int           open_lines_max [4];
   logic [31:0]  recent_line [4];
   longint       recent_cycle [4];
+  request_t     open_write [64];
+  longint       write_issue [64];
+  bit           write_pending [64];
+  longint       writes_issued;
+  int           held_writes;
+  int           writes_out_of_order;
+  int           sequence_blocked;
+  int           stack_read_number;
 
   int           reset_edges;
   int           fall_edges;
@@ -97,6 +105,10 @@ module l1_model
     foreach (recent_cycle[i]) recent_cycle[i] = -100;
     stack_writes = 0;
     stack_reads = 0;
+    writes_issued = 0;
+    held_writes = 0;
+    writes_out_of_order = 0;
+    sequence_blocked = 0;
     foreach (open_lines_max[i]) open_lines_max[i] = 0;
     clear();
   end
@@ -109,6 +121,8 @@ module l1_model
     writes_open = 0;
     stack_reads_open = 0;
     write_sequence = '0;
+    foreach (write_pending[i]) write_pending[i] = 0;
+    stack_read_number = -1;
     outstanding = 0;
     line_reads_epoch = 0;
     node_reads_open = 0;
@@ -129,6 +143,7 @@ module l1_model
     logic [31:0] offset;
     logic [31:0] lane_be;
     int          entry;
+    int          depth;
     if (r.addr[4:0] != 0) fail($sformatf("L1 request address 0x%08h not beat aligned", r.addr));
     if (tag_busy[r.tag]) fail($sformatf("L1 tag 0x%02h used twice while outstanding", r.tag));
     answer.tag = r.tag;
@@ -183,16 +198,20 @@ module l1_model
           fail($sformatf("stack write tag 0x%02h, expected sequence %0d", r.tag, write_sequence));
         write_sequence++;
         lane_be = '0;
-        for (int lane = 0; lane < 4; lane++) if (r.be == (32'hFF << (8 * lane))) lane_be = r.be;
-        if (lane_be == 0) fail($sformatf("stack write byte enables 0x%08h are not one lane", r.be));
-        if (!stack_memory.exists(r.addr)) begin
-          stack_memory[r.addr] = '0;
-          stack_written[r.addr] = '0;
-        end
-        for (int b = 0; b < 32; b++)
-          if (r.be[b]) stack_memory[r.addr][8 * b +: 8] = r.wdata[8 * b +: 8];
         for (int lane = 0; lane < 4; lane++)
-          if (r.be[8 * lane]) stack_written[r.addr][lane] = 1'b1;
+          if (r.be == (32'hFF << (8 * lane))) begin
+            lane_be = r.be;
+            depth = int'(offset[8:5]) * 4 + lane;
+          end
+        if (lane_be == 0) fail($sformatf("stack write byte enables 0x%08h are not one lane", r.be));
+        open_write[r.tag[5:0]] = r;
+        write_issue[r.tag[5:0]] = writes_issued++;
+        write_pending[r.tag[5:0]] = 1;
+        if (l1_hold_writes > 0 && (l1_hold_depth < 0 || depth == l1_hold_depth)) begin
+          answer.due = cycle + longint'(l1_hold_cycles);
+          l1_hold_writes--;
+          held_writes++;
+        end
         writes_open++;
         stack_writes++;
       end else begin
@@ -206,6 +225,8 @@ module l1_model
           fail($sformatf("stack read of 0x%08h, which was never written", r.addr));
         answer.data = stack_memory[r.addr];
         answer.stack_read = 1;
+        answer.due += longint'(l1_read_delay);
+        stack_read_number = int'(offset[16:9]);
         stack_reads_open++;
         stack_reads++;
       end
@@ -215,11 +236,52 @@ module l1_model
     waiting.push_back(answer);
   endfunction
 
+  function automatic void store(int number);
+    request_t r;
+    r = open_write[number];
+    if (!stack_memory.exists(r.addr)) begin
+      stack_memory[r.addr] = '0;
+      stack_written[r.addr] = '0;
+    end
+    for (int b = 0; b < 32; b++)
+      if (r.be[b]) stack_memory[r.addr][8 * b +: 8] = r.wdata[8 * b +: 8];
+    for (int lane = 0; lane < 4; lane++)
+      if (r.be[8 * lane]) stack_written[r.addr][lane] = 1'b1;
+    write_pending[number] = 0;
+  endfunction
+
+  // A write is done when it is acknowledged, and an acknowledgement that overtakes an
+  // older write to the same beat does that write first, so writes to one address keep
+  // their issue order as the interface requires of the L1.
+  function automatic void complete_write(int number);
+    int older;
+    if (!write_pending[number]) return;
+    forever begin
+      older = -1;
+      for (int other = 0; other < 64; other++)
+        if (write_pending[other] && other != number
+            && open_write[other].addr == open_write[number].addr
+            && write_issue[other] < write_issue[number]
+            && (older < 0 || write_issue[other] < write_issue[older]))
+          older = other;
+      if (older < 0) break;
+      store(older);
+      writes_out_of_order++;
+    end
+    store(number);
+  endfunction
+
   function automatic void answered(logic [7:0] tag, bit write, bit stack_read);
     tag_busy[tag] = 0;
     outstanding--;
-    if (write) writes_open--;
-    if (stack_read) stack_reads_open--;
+    if (write) begin
+      complete_write(int'(tag[5:0]));
+      writes_open--;
+    end
+    if (stack_read) begin
+      stack_reads_open--;
+      stack_read_number = -1;
+    end
     if (!write && tag[7] == 1'b0) begin
       int entry;
       node_reads_open--;
@@ -264,6 +326,8 @@ module l1_model
           rsp_valid <= 0;
         end
       end
+
+      if (tag_busy[{2'b10, write_sequence}]) sequence_blocked++;
 
       // Requests
       request = '{req_write, req_addr, req_be, req_tag, req_wdata};

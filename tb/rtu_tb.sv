@@ -403,6 +403,9 @@ module rtu_tb;
       if (leaf_valid && $isunknown(leaf_data)) fail("leaf port data unknown");
       if (leaf_valid && leaf_ready) begin
         if (leaf_data[120]) begin
+          if (u_l1.stack_read_number == int'(leaf_data[119:112]))
+            fail($sformatf("completion of ray number 0x%02h while its stack read is outstanding",
+                           leaf_data[119:112]));
           completion_taken(leaf_data);
           last_completion_cycle = cycle;
         end else begin
@@ -456,6 +459,7 @@ module rtu_tb;
     for (int k = 0; k < 4; k++)
       if (box_req_valid[k] && box_req_ready[k] && !box_req_data[k][389]) visit_transfers++;
   end
+
 
   // Ring checker: every word passes one cycle later unless the node answers it
   localparam int NODE_RESET = 0;
@@ -1128,6 +1132,107 @@ module rtu_tb;
     check_counters();
   endtask
 
+  // Stack protocol cases: one ray at a time unless stated, so that a slot's next ray follows its last
+  task automatic lone_ray(input int ray, output int number);
+    dispatch(ray, ray + 1);
+    wait_done($sformatf("stack ray %0d", ray));
+    number = inst[instances - 1].number;
+  endtask
+
+  task automatic same_slot(input int ray, input int first_number, input string what);
+    int number;
+    lone_ray(ray, number);
+    if (number != first_number)
+      fail($sformatf("%s: ray %0d took ray number 0x%02h, not 0x%02h of the ray before", what, ray,
+                     number, first_number));
+  endtask
+
+  task automatic run_stack();
+    int     start [9];
+    int     number;
+    int     reads_before;
+    int     memory_fills_before;
+    longint phase_start;
+    start[0] = 0;
+    for (int g = 1; g < 8; g++) start[g] = int'(case_info[7 + g]);
+    start[8] = ray_count();
+    box_latency_min = 1;
+    box_latency_max = 3;
+    l1_latency_min = 2;
+    l1_latency_max = 6;
+    hit_delay_min = 1;
+    hit_delay_max = 3;
+    configure();
+
+    // Read after write: the only memory write is held, and the fill from it must wait
+    for (int ray = start[0]; ray < start[1]; ray++) begin
+      l1_hold_writes = 1;
+      l1_hold_depth = 0;
+      l1_hold_cycles = 300;
+      reads_before = u_l1.stack_reads;
+      phase_start = cycle;
+      lone_ray(ray, number);
+      if (u_l1.stack_reads == reads_before || l1_hold_writes != 0 || cycle - phase_start < 300)
+        fail($sformatf("stack read after write: ray %0d did not fill behind its held write", ray));
+    end
+    l1_hold_writes = 0;
+
+    // Terminated while a fill from memory is delayed, then the slot's next ray
+    l1_read_delay = 200;
+    for (int ray = start[1]; ray < start[2]; ray++) begin
+      memory_fills_before = u_l1.stack_reads;
+      lone_ray(ray, number);
+      if (u_l1.stack_reads == memory_fills_before)
+        fail($sformatf("terminated ray %0d had no fill from memory", ray));
+      l1_read_delay = 0;
+      same_slot(start[2] + (ray - start[1]) % (start[3] - start[2]), number,
+                "ray after a termination");
+      l1_read_delay = 200;
+    end
+    l1_read_delay = 0;
+
+    // Overflow, then the slot's next ray fills from memory, at two L1 latencies
+    for (int ray = start[3]; ray < start[4]; ray++) begin
+      l1_latency_min = ray == start[3] ? 1 : 20;
+      l1_latency_max = ray == start[3] ? 2 : 60;
+      lone_ray(ray, number);
+      same_slot(start[4] + ray - start[3], number, "ray after an overflow");
+    end
+    l1_latency_min = 2;
+    l1_latency_max = 6;
+
+    // Late write: the ended ray's deepest write is held while the next ray writes the same entry
+    l1_hold_writes = 1;
+    l1_hold_depth = 17;
+    l1_hold_cycles = 3000;
+    lone_ray(start[5], number);
+    same_slot(start[5] + 1, number, "ray after a held write");
+    $display("stack: %0d writes acknowledged ahead of an older write to the same beat",
+             u_l1.writes_out_of_order);
+    if (u_l1.writes_out_of_order == 0)
+      fail("no write was acknowledged ahead of an older write to the same beat");
+    l1_hold_writes = 0;
+    l1_hold_depth = -1;
+
+    // Write tags wrap while the first write is held
+    l1_hold_writes = 1;
+    l1_hold_cycles = 2500;
+    dispatch(start[6], start[7]);
+    wait_done("tag wrap");
+    l1_hold_writes = 0;
+    $display("stack: the next write sequence number was busy for %0d cycles", u_l1.sequence_blocked);
+    if (u_l1.sequence_blocked == 0) fail("the write sequence numbers never wrapped onto a held write");
+
+    // Busy mix with every write held, so page traffic stalls behind fills from memory
+    l1_hold_writes = 1 << 20;
+    l1_hold_cycles = 400;
+    dispatch(start[7], start[8]);
+    wait_done("busy mix");
+    l1_hold_writes = 0;
+    $display("stack: %0d stack reads in all", u_l1.stack_reads);
+    check_counters();
+  endtask
+
   // Main
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1141,6 +1246,7 @@ module rtu_tb;
       "misses": load_case("misses");
       "deep": load_case("deep");
       "rebuild": load_case("rebuild");
+      "stack": load_case("stack");
       "random": load_case($sformatf("random_%0d", seed));
       default: load_case("mixed");
     endcase
@@ -1156,6 +1262,7 @@ module rtu_tb;
       "ring": run_ring();
       "rebuild": run_rebuild();
       "random": run_random();
+      "stack": run_stack();
       default: fail({"unknown test ", test});
     endcase
     $display("%0d rays completed, %0d visits, %0d cycles", completions, visits_epoch, cycle);

@@ -233,8 +233,10 @@ def tree_with_comb(rng, tree, length, select_bit):
 # Case files
 
 class Case:
-    def __init__(self, name, root, stack_base, frames, rays, frame_split=None, reserved=0):
+    def __init__(self, name, root, stack_base, frames, rays, frame_split=None, reserved=0,
+                 groups=None):
         self.name = name
+        self.groups = groups or []
         self.reserved = reserved
         self.root = root
         self.stack_base = stack_base
@@ -266,7 +268,7 @@ class Case:
         info = [self.root, self.stack_base, len(self.frames[0]),
                 len(self.frames[1]) if len(self.frames) > 1 else 0,
                 len(self.rays), len(leaves), self.frame_split,
-                len(self.rays) - self.reserved] + [0] * 8
+                len(self.rays) - self.reserved] + self.groups + [0] * (8 - len(self.groups))
         if len(nodes) > MAX_NODES or len(self.rays) > MAX_RAYS or len(leaves) > MAX_LEAVES:
             raise RuntimeError(f"{self.name}: case larger than the testbench arrays")
         files = {
@@ -362,6 +364,72 @@ def make_deep(rng):
     return Case("deep", root_address, 0xC0F00000, [layout.memory], rays, reserved=2)
 
 
+def make_stack(rng):
+    """Two deep combs under one root, chosen by origin y bits 6 and 7, with rays picked by
+    their traversal for the stack protocol phases. Entries of the two combs differ, so a
+    ray that gets another ray's entry back takes another path.
+
+    The groups follow one another in the ray file, and info words 8 to 14 give
+    where each group after the first starts.
+    """
+    base = 0x6E000000
+    layout = Layout(rng, base, 65536)
+    root = Node(Group([deep_tree(rng), deep_tree(rng)]),
+                [(model.MODE_SELECT, 0x10, 6), (model.MODE_SELECT, 0x20, 7)] + [(0, 0, 0)] * 6)
+    root_address = layout.place_root(root)
+
+    rays = []
+
+    def pick(count, bits, any_hit, test, comb=None):
+        chosen = []
+        for _ in range(1000):
+            if len(chosen) == count:
+                return chosen
+            side = rng.randrange(2) if comb is None else comb
+            ray = new_ray(rng, 0xB00 + len(rays) + len(chosen),
+                          select=bits | (0x40 << side) | (rng.randrange(1 << 24) << 8),
+                          any_hit=any_hit)
+            if test(model.traverse(layout.memory, root_address, ray)):
+                chosen.append(ray)
+        raise RuntimeError("stack: no ray of the wanted kind")
+
+    def memory_fill_at_end(result):
+        # Terminated by a leaf whose pop emptied the local levels above memory entries
+        last = result.leaves[-1].depth if result.leaves else 0
+        return result.status == model.STATUS_TERMINATED and 8 < last <= result.max_depth - 4
+
+    def first_leaf_ends(result):
+        return result.status == model.STATUS_TERMINATED and len(result.leaves) == 1
+
+    def full(depth):
+        return lambda result: result.status != model.STATUS_TERMINATED and result.max_depth == depth
+
+    starts = []
+
+    def add(group):
+        starts.append(len(rays))
+        rays.extend(group)
+
+    add(pick(2, 0b001101, False, full(13)))
+    add(pick(3, 0b101101, True, memory_fill_at_end))
+    rays.extend(pick(1, 0b111101, True, memory_fill_at_end))
+    add(pick(4, 0b101101, False, full(30)))
+    add(pick(2, 0b111111, False, lambda result: result.status == model.STATUS_OVERFLOW))
+    add(pick(2, 0b101101, False, full(30)))
+    add(pick(1, 0b101101, True, first_leaf_ends, comb=0))
+    rays.extend(pick(1, 0b101101, False, full(30), comb=1))
+    add(pick(1, 0b111101, False, full(76)))
+    rays.extend(pick(2, 0b101101, False, full(30)))
+
+    # Busy mix: ray kinds interleaved so that spills and fills of many slots meet
+    kinds = [(0b000101, 12)] * 24 + [(0b001101, 13)] * 16 + [(0b101101, 30)] * 16
+    rng.shuffle(kinds)
+    starts.append(len(rays))
+    for bits, depth in kinds:
+        rays.extend(pick(1, bits, False, full(depth)))
+    return Case("stack", root_address, 0x33400000, [layout.memory], rays, groups=starts[1:])
+
+
 def bounded_rays(rng, memory, root, count, ident, limit, any_hit_share=0.1):
     rays = []
     while len(rays) < count:
@@ -452,6 +520,7 @@ def main():
         make_mixed(random.Random(14)),
         make_rebuild(random.Random(15)),
         make_fanout(random.Random(16)),
+        make_stack(random.Random(17)),
     ]
     cases += [make_random(random.Random(100 + seed), seed) for seed in (1, 2, 3)]
     for case in cases:
