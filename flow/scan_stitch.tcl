@@ -56,9 +56,16 @@ proc drive_scan_out {block name net x y} {
             odb::dbNet_destroy $old
         }
     }
-    set port_net [odb::dbNet_create $block "${name}_driven"]
+    # The port's net takes the port's own name, and the buffer a name without brackets, because names that
+    # append to a bus bit (scan_out[0]_buffer) are not matched between parasitics and the netlist.
+    set net_name $name
+    if {[$block findNet $net_name] ne "NULL"} {
+        set net_name "[string map {[ _ ] {}} $name]_port"
+    }
+    set port_net [odb::dbNet_create $block $net_name]
     $bterm connect $port_net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+    set buffer_name "[string map {[ _ ] {}} $name]_buffer"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $buffer_name]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $port_net
     $buffer setLocation $x $y
