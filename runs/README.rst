@@ -153,6 +153,11 @@ modules and 19 of 20 in control logic, and the slice's run passed with four
 survivors. ``tb/README.rst`` lists every survivor with its test or the
 reason that no port shows it.
 
+A whole sign-off run of the routed slice (run signoff-slice-1 at commit
+``b3768ae``) passed timing in both modes at every corner, clocks, routing,
+equivalence and coverage, and failed structure, parasitics, power, IR,
+electrical and LVS (``signoff_slice_1.rst``).
+
 The pictures ``rtu_slice_placed.png`` and ``paterna_rtu_placed.png`` are
 from runs place-3 (slice) and place-4 (top), drawn by ``make pnr`` (``flow/picture.tcl``); the slice's
 was scaled to half size with ImageMagick before it was committed.
