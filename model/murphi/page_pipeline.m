@@ -108,7 +108,7 @@ var
   l1 : array [l1_index_t] of l1_request_t;
   memory : array [slice_t] of array [slot_t] of array [mem_index_t] of entry_t;
 
--- Helpers
+-- Procedures
 
 procedure empty_stage(var stage : stage_t);
 begin

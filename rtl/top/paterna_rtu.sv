@@ -130,7 +130,7 @@ module paterna_rtu
   assign box2_rsp_ready = box_rsp_ready[2];
   assign box3_rsp_ready = box_rsp_ready[3];
 
-  // Shared units, slice side
+  // Common units, slice side
   logic [SLICES-1:0]     dispatch_valid;
   logic [SLICES-1:0]     dispatch_ready;
   logic [RAY_IN_W-1:0]   dispatch_data;
@@ -277,7 +277,7 @@ module paterna_rtu
 
     assign box_rsp_ready[s] = box_rsp_ready_slice && !reset && running;
 
-    // Ray, hit and node beats from their shared stages
+    // Ray, hit and node beats from their common stages
     assign ray_in_valid = slice_ray_valid[s];
     assign ray_in_data = slice_ray_data[s];
     assign slice_ray_ready[s] = ray_in_ready && running;
