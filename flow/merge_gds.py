@@ -18,6 +18,14 @@ def layer_map(technology):
     return db.LayerMap.from_string(text.replace("layer_map(", "").rstrip(")").replace("';'", "\n").strip("'"))
 
 
+def technology_dbu(technology):
+    """Database unit of the kit's KLayout technology file, in um."""
+    text = ElementTree.parse(technology).getroot().findtext("dbu")
+    if not text:
+        sys.exit(f"merge_gds: {technology} has no database unit")
+    return float(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="routed DEF of the level")
@@ -40,10 +48,14 @@ def main():
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
     config.layer_map = layer_map(technology)
+    # The DEF counts in nm and the kit's drawings in quarter nm. Read the DEF at the drawings' unit, because a GDS
+    # read into the layout later sets its unit and leaves shapes already read at their integer values.
+    config.dbu = technology_dbu(technology)
     config.create_other_layers = False
     # Via cells are named after the level, so that a block's own vias never stand in for the level's.
     config.via_cellname_prefix = f"{args.name}_VIA_"
     layout = db.Layout()
+    layout.dbu = config.dbu
     layout.read(args.def_file, options)
     top = layout.top_cell()
 
@@ -55,6 +67,8 @@ def main():
         gds_options = db.LoadLayoutOptions()
         gds_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.SkipNewCell
         layout.read(path, gds_options)
+        if abs(layout.dbu - config.dbu) > 1e-9:
+            sys.exit(f"merge_gds: {path} changed the database unit to {layout.dbu} um")
         drawn = {cell.name for cell in layout.each_cell() if not cell.is_ghost_cell()} - before
         print(f"merge_gds: {path}: {len(drawn)} cells drawn")
 
