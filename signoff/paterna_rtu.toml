@@ -1,10 +1,14 @@
 include = "signoff/paterna_rtu.limits.toml"
 design = "design.json"
 
+# Build folder, so a layout built elsewhere can be judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/paterna_rtu/synth.v"
-def = "build/paterna_rtu/final.def"
-gds = "build/paterna_rtu/final.gds"
+synth = "$build/paterna_rtu/synth.v"
+def = "$build/paterna_rtu/final.def"
+gds = "$build/paterna_rtu/final.gds"
 
 [[mode]]
 name = "func"
@@ -36,10 +40,10 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rtu_slice"
-lef = "build/rtu_slice/rtu_slice.lef"
-gds = "build/rtu_slice/final.gds"
-lib = { slow = "build/rtu_slice/rtu_slice_SS.lib", fast = "build/rtu_slice/rtu_slice_FF.lib", typical = "build/rtu_slice/rtu_slice_TT.lib" }
-report = "build/signoff/rtu_slice/report.json"
+lef = "$build/rtu_slice/rtu_slice.lef"
+gds = "$build/rtu_slice/final.gds"
+lib = { slow = "$build/rtu_slice/rtu_slice_SS.lib", fast = "$build/rtu_slice/rtu_slice_FF.lib", typical = "$build/rtu_slice/rtu_slice_TT.lib" }
+report = "$build/signoff/rtu_slice/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

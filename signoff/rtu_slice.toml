@@ -1,10 +1,14 @@
 include = "signoff/rtu_slice.limits.toml"
 design = "designs/rtu_slice.json"
 
+# Build folder, so a layout built elsewhere can be judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/rtu_slice/synth.v"
-def = "build/rtu_slice/final.def"
-gds = "build/rtu_slice/final.gds"
+synth = "$build/rtu_slice/synth.v"
+def = "$build/rtu_slice/final.def"
+gds = "$build/rtu_slice/final.gds"
 
 [[mode]]
 name = "func"
