@@ -15,6 +15,8 @@ all: route-rtu_slice pnr-paterna_rtu
 include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
+include tools/scan.mk
+include tools/fourstate.mk
 
 $(BUILD)/paterna_rtu/synth.sha256: $(BUILD)/rtu_slice/rtu_slice_SS.lib
 
@@ -26,11 +28,11 @@ cases:
 model:
 	bash model/murphi/run_models.sh $(BUILD)/murphi
 
-# Bench on the RTL, each level in its own folder
+# Bench and its line and branch coverage on the RTL, each level in its own folder
 bench: $(addprefix bench-,$(LEVELS))
 
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$*.bench
+	signoff run signoff/$*.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/$*.bench
 
 mutants: $(addprefix mutants-,$(LEVELS))
 
@@ -48,8 +50,8 @@ early-rtu_slice: $(BUILD)/rtu_slice/6_gplace.odb
 early-paterna_rtu: $(BUILD)/paterna_rtu/synth.v
 	signoff run signoff/paterna_rtu.toml --early $(BUILD)/paterna_rtu/synth.v -j $(THREADS) --out $(BUILD)/signoff/paterna_rtu.early
 
-# Own checks: Vt mix, floorplan and their bad cases
-checks: vt-check-cases floorplan-check-cases
+# Own checks: Vt mix, floorplan, four-state reset runs and their bad cases
+checks: vt-check-cases floorplan-check-cases fourstate-rtu_slice fourstate-paterna_rtu fourstate-cases
 
 # The landing check: the function checks beside the slice's layout checks
 # A failed own check passes only where signoff/pending lists it with its reason.
@@ -63,6 +65,7 @@ ci-function:
 ci-layout:
 	$(MAKE) checks
 	$(MAKE) pnr-rtu_slice floorplan-check-rtu_slice
+	$(MAKE) scan-shift-cases SCAN_NETLIST_rtu_slice=$(BUILD)/rtu_slice/6_gplace.v
 	$(MAKE) early-rtu_slice
 	$(MAKE) equiv-rtu_slice || python3 scripts/listed_miss.py equiv_rtu_slice
 	$(MAKE) early-paterna_rtu

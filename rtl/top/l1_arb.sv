@@ -153,14 +153,15 @@ module l1_arb
   );
 
   // Port fields; a stack write enables only its own lane
-  assign l1_req_write = port_write;
+  // The skid buffer's data has no reset, so the write strobe is masked by valid to keep it known after reset.
+  assign l1_req_write = l1_req_valid && port_write;
   assign l1_req_addr = {port_beat, 5'b00000};
   assign l1_req_tag = port_tag;
   assign l1_req_wdata = {4{port_entry}};
 
   always_comb begin
     l1_req_be = '1;
-    if (port_write) begin
+    if (l1_req_write) begin
       l1_req_be = 32'hFF << {port_lane, 3'b000};
     end
   end
