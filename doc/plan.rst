@@ -410,8 +410,8 @@ section Resets.
 Clock gates are ``ICGx1`` cells behind a wrapper, with the test enable on
 ``scan_en``, one for each register group with its own enable. Scan replaces
 every flop with ``SDFH`` in chains of at most 800 flops that never mix
-clocks and never end on a synchronizer's first stage. There are 46 chains:
-ten in each slice, five for the top's ``clk`` logic and one for the ring
+clocks and never end on a synchronizer's first stage. There are 52 chains:
+eleven in each slice, seven for the top's ``clk`` logic and one for the ring
 node.
 
 Sizes
