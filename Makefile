@@ -12,9 +12,14 @@ SYNTH_BOX_LIBS_paterna_rtu := $(BUILD)/rtu_slice/rtu_slice_SS.lib
 
 all: route-rtu_slice pnr-paterna_rtu
 
+# Clock skew limits of the own skew check, in ps (Paterna-RTU plan, section Clocks, resets and modes)
+SKEW_LIMIT_rtu_slice := 25
+SKEW_LIMIT_paterna_rtu := 35
+
 include tools/synth.mk
 include tools/pnr.mk
 include tools/equiv.mk
+include tools/timing.mk
 include tools/scan.mk
 include tools/fourstate.mk
 
