@@ -379,8 +379,7 @@ registers and SRAM clock pins. The project's skew script measures that at
 SS and FF with the arrivals taken midway between the early and late
 derates. At the top it counts the slices' registers too, flat, and allows
 35 ps there: 25 ps inside a slice plus 10 ps for the spread of the four
-slices' pin arrivals, which is what the hold margin of 5 ps kept inside
-each slice and the top's hold repair can absorb. Skew beyond that is not
+slices' pin arrivals. Skew beyond that is not
 an error in itself, because timing is analysed on propagated clocks, but
 it means that the tree lost balance and the hold buffers grow.
 
