@@ -867,6 +867,9 @@ module rtu_tb;
 
   task automatic run_reset_main();
     logic [31:0] status;
+    logic [31:0] answer_header;
+    logic [31:0] answer_data;
+    bit          clean;
     int          total;
     total = ray_count();
     l1_latency_min = 10;
@@ -915,6 +918,35 @@ module rtu_tb;
     dispatch(dispatch_next, total);
     wait_done("rays after the resets");
     check_counters();
+
+    // Access carried out in reset. rst_n falls 0.2 ns after the node starts a ROOT
+    // write, well before the request has crossed the two clk flops of its synchronizer.
+    fork
+      ring_packet(ring_header(KIND_WRITE, REG_ROOT), 32'h0000_0440, answer_header, answer_data,
+                  clean);
+      begin
+        repeat (2) @(negedge ring_clk);
+        @(posedge ring_clk);
+        #(0.2);
+        rst_n = 0;
+        #(80.0);
+        rst_n = 1;
+      end
+    join
+    if (answer_header[31:30] != KIND_ERROR || answer_data != 32'd1)
+      fail($sformatf("ROOT write before the reset answered %08h %08h, expected busy", answer_header,
+                     answer_data));
+    wait_main_awake();
+
+    // Its retry gets error 2 and drops the result, so the next write starts afresh
+    ring_packet(ring_header(KIND_WRITE, REG_ROOT), 32'h0000_0440, answer_header, answer_data,
+                clean);
+    if (answer_header[31:30] != KIND_ERROR || answer_data != 32'd2)
+      fail($sformatf("retry of the ROOT write met by the reset answered %08h %08h, expected error 2",
+                     answer_header, answer_data));
+    ring_expect(REG_ROOT, 0);
+    ring_write(REG_ROOT, 32'h0000_0440);
+    ring_expect(REG_ROOT, 32'h0000_0440);
   endtask
 
   task automatic run_reset_ring();
@@ -1002,9 +1034,24 @@ module rtu_tb;
     ring_expect_error(KIND_WRITE, REG_STATUS, 32'h1, 3);
     ring_expect_error(KIND_WRITE, REG_RAYS_DONE, 32'h55, 3);
     ring_expect_error(KIND_WRITE, REG_VISITS, 32'h55, 3);
+    ring_expect_error(KIND_READ, 24'h00C, 0, 3);
+    ring_expect_error(KIND_READ, 24'h005, 0, 3);
+    ring_expect_error(KIND_READ, 24'h101, 0, 3);
+    ring_expect_error(KIND_READ, 24'h11C, 0, 3);
+    ring_expect_error(KIND_READ, 24'h800100, 0, 3);
+
+    // Writes that must not start an invalidate, which would show as ray_ready low
+    invalidate_shown = 0;
+    invalidate_watch = 1;
     ring_expect_error(KIND_WRITE, REG_CONTROL, 32'h2, 3);
+    ring_expect_error(KIND_WRITE, REG_CONTROL, 32'h8000_0001, 3);
+    ring_expect_error(KIND_WRITE, REG_MISSES, 32'h1, 3);
+    ring_write(REG_CONTROL, 0);
     ring_expect(REG_CONTROL, 0);
+    invalidate_watch = 0;
+    if (invalidate_shown) fail("a rejected or zero CONTROL write started an invalidate");
     ring_expect(REG_RAYS_DONE, 0);
+    ring_expect(REG_MISSES, 0);
     ring_expect(REG_ID, RING_ID);
 
     // Busy: a second request waits, a different request drops the held result
