@@ -627,9 +627,8 @@ Resets
        and ``l1_rsp_ready`` are low; ``leaf_valid``, ``boxK_req_valid``
        and ``l1_req_valid`` are low from the fourth edge. Ring accesses to
        main-clock registers are answered with error 2, and so is the repeat
-       of an access that was under way when ``rst_n`` fell. That access may
-       or may not have been done, so the ring master reads the register
-       again before it trusts its value.
+       of an access that was under way when ``rst_n`` fell. The registers
+       read their reset values afterwards, whatever that access wrote.
    * - ``rst_n`` high again
      - The main clock logic leaves reset on the second rising edge of
        ``clk``, and the readies may rise from then on. A transfer offered
