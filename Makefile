@@ -75,12 +75,20 @@ ci-layout:
 	$(MAKE) equiv-rtu_slice || python3 scripts/listed_miss.py equiv_rtu_slice
 	$(MAKE) early-paterna_rtu
 
-# Whole sign-off of both levels, the slice first
-# The top does not route yet (global route overflows), so its run reports the missing layout.
-signoff: route-rtu_slice
-	signoff run signoff/rtu_slice.toml -j $(THREADS)
-	-$(MAKE) route-paterna_rtu
-	signoff run signoff/paterna_rtu.toml -j $(THREADS)
+# Whole sign-off of both levels from a clean build, the slice first, then the own scripts
+# Every step runs whatever the others gave. The command's own misses pass only as SIGNOFF OPEN, where
+# signoff/pending lists them; an own script's miss passes only where signoff/pending lists its key.
+SIGNOFF_OWN := floorplan-check scan-shift fourstate flat-timing clock-skew
+
+signoff: route
+	status=0; \
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	for step in $(SIGNOFF_OWN); do \
+	    $(MAKE) --no-print-directory $$step || python3 scripts/listed_miss.py $$step || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/rtu_slice $(BUILD)/paterna_rtu $(BUILD)/kit $(BUILD)/signoff
