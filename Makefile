@@ -80,9 +80,10 @@ ci-layout:
 # signoff/pending lists them; an own script's miss passes only where signoff/pending lists its key.
 SIGNOFF_OWN := floorplan-check scan-shift fourstate flat-timing clock-skew
 
-signoff: route
+signoff:
 	status=0; \
 	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory route-$$level || status=1; \
 	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; \
 	for step in $(SIGNOFF_OWN); do \
