@@ -74,7 +74,7 @@ pnr: $(addprefix pnr-,$(PNR_LEVELS))
 define pnr_stage
 $(BUILD)/$(1)/$(2).sha256: pnr-force $(KIT_DIR)/kit.tcl $(if $(PNR_PREVIOUS_$(2)),$(BUILD)/$(1)/$(PNR_PREVIOUS_$(2)).odb) \
     $(PNR_READS_$(2)) $(addsuffix .lef,$(PNR_BLOCKS_$(1)))
-	$$(call pnr_stamp,$(KIT_DIR)/kit.json flow/setup.tcl flow/$(1).settings.tcl $(PNR_SCRIPT_$(2)) \
+	$$(call pnr_stamp,$(KIT_DIR)/kit.json flow/setup.tcl tools/pnr_hooks.tcl flow/$(1).settings.tcl $(PNR_SCRIPT_$(2)) \
 	    $(if $(PNR_PREVIOUS_$(2)),$(BUILD)/$(1)/$(PNR_PREVIOUS_$(2)).odb) $(PNR_READS_$(2)) \
 	    $(foreach views,$(PNR_BLOCKS_$(1)),$(views).lef $(foreach corner,$(PNR_CORNERS),$(views)_$(corner).lib)),$$(shell laypnr -version) $(PNR_VIEWS_$(2)))
 

@@ -1,0 +1,11 @@
+# Layout steps that only laypnr's own commands do, called from the flow's stage scripts
+
+# Buffering against crosstalk, which no sign-off limit asks for, on (1) or off (0)
+proc crosstalk_buffering {on} {
+    set_signoff_parts -noise_cures $on
+}
+
+# Repair of setup, hold and limits on extracted wires, in rounds that route and extract again
+proc repair_on_routed_wires {args} {
+    repair_routed_timing {*}$args
+}
