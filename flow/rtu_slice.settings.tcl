@@ -12,12 +12,19 @@ set node_data_channel 16.2
 set pin_layers {M3 M5}
 set pin_length 0.4
 
+# Port buffers
+# Every port gets a buffer once the chains are stitched. The box outputs drive the top's M7 run, so theirs are strong.
+set buffer_all_ports 1
+set strong_port_buffer {BUFx4f_ASAP7_75t_R {box_req_valid box_req_data* box_rsp_ready}}
+
 # Taps
 set tap_distance 25
 
 # Power grid
-# Straps are width, spacing between VDD and VSS, pitch and offset from the core, in microns.
-set grid_m5 {0.12 0.072 5.4 0.3}
+# Straps are width, spacing between VDD and VSS, pitch and offset from the core, in microns. Most of the drop lies in
+# the M1 and M2 rails between M5 straps, worst beside the SRAM halos where rails end, so M5 runs at a third of the
+# M6 pitch.
+set grid_m5 {0.12 0.072 1.8 0.3}
 set grid_m6 {0.288 0.096 5.4 0.513}
 
 # Scan chains
@@ -37,12 +44,17 @@ set cts_max_sink_slew 60
 # The top sees hold inside a slice a few picoseconds worse than the slice alone, so the slice keeps 10 ps in hand.
 set setup_margin 10
 set hold_margin 10
+# The scan enable, which the functional constraints hold at 0, is freed while slews and loads are repaired. Its
+# long nets read far slower once extracted than on global routes, so repair keeps 10% of each limit in hand.
+set limit_margin 10
+set case_held_ports {scan_en 0}
 
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
 # Share of each layer's tracks that global routing leaves to the detailed router. With the platform's 0.25, and still
-# with 0.15, a few edges ended one track over, all on free tracks, and the detailed router cleared them, so we leave
-# it 0.1.
-set routing_adjustment 0.1
+# with 0.15, a few edges ended one track over, all on free tracks, and the detailed router cleared them. With 0.1 and
+# the denser M5 straps, the reroute after repair left 3 edges by the ray-state SRAM one or two tracks over, so we
+# leave it 0.05.
+set routing_adjustment 0.05

@@ -74,3 +74,19 @@ reason = "scan flops are swapped in and stitched by location after placement"
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["cfg_root[0]", "cfg_root[1]", "cfg_root[2]", "cfg_root[3]", "cfg_root[4]", "cfg_root[5]"]
+reason = "nodes are 64-byte aligned, so the slice takes only the line address cfg_root[31:6] as its first fetch"
+
+[[allow]]
+what = "unread_input"
+names = ["hit_data[86]", "hit_data[87]"]
+reason = "the slice field of the ray number, by which the top routes each hit update to its slice; the slice reads only the slot"
+
+[[allow]]
+what = "unread_input"
+names = ["hit_data[90]", "hit_data[91]", "hit_data[92]", "hit_data[93]", "hit_data[94]", "hit_data[95]"]
+reason = "reserved bits of the hit update, which the interface says the unit does not read"
