@@ -31,9 +31,17 @@ set stage "clock tree"
 source $flow_dir/timing_report.tcl
 
 # Repair
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $setup_margin
+# Where the settings name delay cells for hold, they are free for this repair only, so that setup repair never
+# picks them.
+if {[info exists hold_cells]} {
+    unset_dont_use $hold_cells
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_cells]} {
+    set_dont_use $hold_cells
+}
 detailed_placement
 check_placement -verbose
 

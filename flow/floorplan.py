@@ -191,6 +191,8 @@ def top_plan(config, masters, macros):
     # Slices in two rows of two around the spine
     # Every slice sits at a multiple of 144 nm in x, which keeps mirrored copies on the pin tracks.
     gap = down((core_height - 2 * slice_height - spine) // 2, ROW)
+    if "slice_row_gap" in config:
+        gap = down(um(config["slice_row_gap"]), ROW)
     x0 = -(-(left + gap) // PIN_PERIOD) * PIN_PERIOD
     x1 = down(x0 + slice_width + channel, PIN_PERIOD)
     y0 = bottom + gap

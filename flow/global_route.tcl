@@ -7,6 +7,20 @@ set_propagated_clock [all_clocks]
 source $kit_platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+if {[info exists layer_adjustments]} {
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
+
+# Wide nets
+# Nets that the settings name are routed at twice the width and spacing, which halves their resistance.
+if {[info exists wide_nets]} {
+    create_ndr -name wide -width *2 -spacing *2
+    foreach net [get_nets $wide_nets] {
+        assign_ndr -ndr wide -net [get_full_name $net]
+    }
+}
 
 set_dont_use {SDF* DFF* DHL* DLL* ICG* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
 if {[info exists unbuffered_nets]} {
@@ -44,14 +58,25 @@ source $flow_dir/timing_report.tcl
 check_overflow $results $congestion
 
 # Repair on global-route wires, and the touched nets routed again
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-file delete $congestion
-global_route -end_incremental -congestion_report_file $congestion
-check_overflow $results $congestion
+# A level that repairs on the routed wires may leave this repair out.
+if {![info exists groute_repair] || $groute_repair} {
+    global_route -start_incremental
+    repair_limits
+    repair_timing -setup -setup_margin $setup_margin
+    # Where the settings name delay cells for hold, they are free for this repair only, so that setup repair never
+    # picks them.
+    if {[info exists hold_cells]} {
+        unset_dont_use $hold_cells
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    if {[info exists hold_cells]} {
+        set_dont_use $hold_cells
+    }
+    detailed_placement
+    file delete $congestion
+    global_route -end_incremental -congestion_report_file $congestion
+    check_overflow $results $congestion
+}
 check_placement -verbose
 
 write_db $results/9_groute.odb

@@ -8,7 +8,11 @@ set notch_height 0.5
 set core_margin 2.16
 set macro_halo 2.0
 set slice_channel 12.0
-set spine_height 45.0
+# The spine takes 5 um of the height above and below the slices, which the global route needed in the spine. The
+# slice edges along it lie on the global router's 0.57 um grid, so that no cell of that grid is cut to a sliver at
+# the pin edges, where the pins' wires turn. That sets the spine to 87 cells and the lower row 5.4 um above the core.
+set spine_height 49.59
+set slice_row_gap 5.4
 set slice_orientations {MX R180 MY R0}
 set bank_channel 12.0
 set bank_offset {20.0 25.0}
@@ -20,14 +24,18 @@ set left_pin_layers {M4 M6}
 set bottom_pin_layers {M7}
 set notch_hor_pin_layers {M5 M7}
 set notch_ver_pin_layers {M4 M6}
+# The notch counts as an obstruction to the router, and a pin against it breaks the end-of-line spacing.
+set notch_pin_gap 0.1
 
 # Taps
 set tap_distance 25
 
 # Power grid
 # Straps are width, spacing between VDD and VSS, pitch and offset from the core, in microns.
-set grid_m5 {0.12 0.072 5.4 0.3}
-set grid_m6 {0.288 0.096 5.4 0.513}
+# M5 and M6 straps stand 10.8 um apart. At 5.4 um the stacked vias from the rails to each M5 strap took a track
+# from every row along the strap, and the spine overflowed by one track at those columns.
+set grid_m5 {0.12 0.072 10.8 0.3}
+set grid_m6 {0.288 0.096 10.8 0.513}
 set grid_m7 {0.544 0.544 10.8 1.0}
 set grid_m8 {1.6 1.6 21.6 2.0}
 set grid_m9 {1.6 1.6 21.6 2.0}
@@ -40,9 +48,18 @@ set slice_scan_chains 11
 
 # Placement
 # The box-tester buses run straight over the lower slices on M7, where no repeater can stand, so the wires between
-# the slice pins and the bottom-edge ports are left as they are and the slices drive them.
-set place_density 0.6
+# the slice pins and the port buffers at the bottom edge are left as they are.
+set place_density 0.45
+set place_routability 1
+# The slice part of the core is held to 33% so that the wires along the spine find room. Capping the spine alone
+# pushed the dispatch logic into the narrow strip beside slice 2.
+set spine_density 33
 set unbuffered_nets {box*}
+
+# Port buffers
+# A strong buffer at each box port drives the M7 run into the slice, or takes the slice's run to the port.
+set port_buffer_cell BUFx12f_ASAP7_75t_R
+set port_buffer_rows 12
 
 # Clock tree
 set cts_max_skew 25
@@ -51,9 +68,27 @@ set cts_max_sink_slew 60
 # Timing repair
 set setup_margin 10
 set hold_margin 5
+# Hold repair takes the delay cells, which give several times the delay of a buffer for their area, so the input
+# ports and the short paths of the spine need far fewer cells.
+set hold_cells {HB*xp67_ASAP7_75t_R}
+# The top is repaired on extracted wires after detailed routing instead of on the global routes. There the hold
+# repair added 1,600 to 1,900 delay cells even with hold met, and every repair, however small, overflowed the
+# corner of slice 1 at the inner end of the spine in the incremental route.
+set groute_repair 0
+set routed_repair 1
+# Buffering against crosstalk on the nets into and over the slices took 11,430 buffers at global route and
+# overflowed the spine, so it is off.
+set noise_cures 0
+# The scan enable, which the functional constraints hold at 0, is freed for the repair of slews and loads.
+set case_held_ports {scan_en 0}
 
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-set routing_adjustment 0.15
+# Share of each layer's tracks that global routing leaves to the detailed router. The spine crosses the M5 strap
+# columns on M4, where each row's stacked rail vias take a track, so M4 keeps less in hand.
+set routing_adjustment 0.13
+set layer_adjustments {M4 0.08}
+# The box ready and valid inputs run from their port buffers to the slice pins on double-width M7.
+set wide_nets {box*_req_readyrun* box*_rsp_validrun*}

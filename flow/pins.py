@@ -85,17 +85,17 @@ def pack(names, places):
     return [(name, *place) for name, place in zip(names, places)]
 
 
-def edge_pin(name, position, layer, edge, line, length):
-    """Pin shape inside the die against an edge: 'bottom' and 'left' at 0, 'below' and 'beside' at line."""
+def edge_pin(name, position, layer, edge, line, length, gap=0):
+    """Pin shape inside the die against an edge: 'bottom' and 'left' at 0, 'below' and 'beside' at line, less gap."""
     width = WIDTH[layer]
     if edge == "bottom":
         return (name, layer, position, length // 2, width, length)
     if edge == "below":
-        return (name, layer, position, line - length // 2, width, length)
+        return (name, layer, position, line - gap - length // 2, width, length)
     if edge == "left":
         return (name, layer, length // 2, position, length, width)
     if edge == "beside":
-        return (name, layer, line - length // 2, position, length, width)
+        return (name, layer, line - gap - length // 2, position, length, width)
     raise ValueError(edge)
 
 
@@ -147,14 +147,16 @@ def top_pins(config, plan, ports, slices):
                  for name, position, layer in spread([name for _, name in bus], places)]
 
     # L1 port on the two inner edges of the notch, from the inner corner outwards
+    # The router takes the notch for an obstruction, so these pins keep a gap from its edges.
     notch_x, notch_y = plan["notch"]
+    gap = int(round(float(config.get("notch_pin_gap", 0)) * 1000))
     requests = ordered([name for name in ports if name.startswith("l1_req_")], ["l1_req_"])
     responses = ordered([name for name in ports if name.startswith("l1_rsp_")], ["l1_rsp_"])
     places = slots(config["notch_hor_pin_layers"], notch_x + 2000, max(x for x, _ in plan["die"]) - 2000, straps)
-    pins += [edge_pin(name, position, layer, "below", notch_y, length)
+    pins += [edge_pin(name, position, layer, "below", notch_y, length, gap)
              for name, position, layer in pack(requests, places)]
     places = slots(config["notch_ver_pin_layers"], notch_y + 2000, max(y for _, y in plan["die"]) - 2000, straps)
-    pins += [edge_pin(name, position, layer, "beside", notch_x, length)
+    pins += [edge_pin(name, position, layer, "beside", notch_x, length, gap)
              for name, position, layer in pack(responses, places)]
 
     # Everything else on the left edge, level with the spine

@@ -370,7 +370,9 @@ def check_top(report, design, plan, config, masters, stage):
         layer, (px0, py0, px1, py1) = pin["shapes"][0]
         name = pin["name"]
         if name.startswith("l1_"):
-            on_edge = (abs(py1 - pin_y) < 0.001 and px0 >= pin_x) or (abs(px1 - pin_x) < 0.001 and py0 >= pin_y)
+            # The flow may keep these pins a set gap inside the notch, which the router takes for an obstruction.
+            gap = float(config.get("notch_pin_gap", 0))
+            on_edge = (abs(py1 + gap - pin_y) < 0.001 and px0 >= pin_x) or (abs(px1 + gap - pin_x) < 0.001 and py0 >= pin_y)
             if not on_edge:
                 wrong.append(f"{name} off the notch's inner edges")
         elif name.startswith("box"):
