@@ -94,13 +94,16 @@ views: route parasitics
 # Whole sign-off of both levels from a clean build, the slice first, then the own scripts
 # Every step runs whatever the others gave. The command's own misses pass only as SIGNOFF OPEN, where
 # signoff/pending lists them; an own script's miss passes only where signoff/pending lists its key.
+# SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv, which the record check holds later runs to.
 SIGNOFF_OWN := floorplan-check scan-shift fourstate flat-timing clock-skew
+SIGNOFF_RECORD ?=
 
 signoff:
 	status=0; \
 	for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory route-$$level || status=1; \
-	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$level || status=1; \
+	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$level $(SIGNOFF_RECORD) \
+	        || status=1; \
 	done; \
 	for step in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$step || python3 scripts/listed_miss.py $$step || status=1; \
