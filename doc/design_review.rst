@@ -24,7 +24,7 @@ the Paterna-RTU plan carries every fix.
      - Orientations ``MX``, ``R180``, ``MY`` and ``R0`` for slices 0 to 3,
        so each half of a lower slice carries one bus (536 wires, 47%).
      - Floorplan check (orientations). Top global route with no overflow
-       over the lower slices.
+       over the lower slices (run route-2, record Routing the top).
    * - R2
      - Tag rows hold two ways in a macro without a write mask, so two
        misses to one set, filled in either order, leave one way's tag over
@@ -108,8 +108,8 @@ the Paterna-RTU plan carries every fix.
      - high
      - Valid bits in flops, cleared by reset and by a ring invalidate that
        is accepted only with no ray in flight.
-     - Four-state simulation (no control output unknown after reset).
-       ``+test=rebuild``.
+     - Four-state reset runs of both levels (``make fourstate``, benches
+       in ``tb/reset_x``). ``+test=rebuild``.
    * - R11
      - ``ray_data`` is exactly the 256-bit ray word, so a completion could
        not tell the requester which ray finished.
@@ -125,7 +125,8 @@ the Paterna-RTU plan carries every fix.
      - high
      - Banks and crossbar move to the lower-right part beside the inner
        corner, with a register stage for the far column.
-     - Top global route with no overflow in the spine.
+     - Top global route with no overflow in the spine (run route-2,
+       record Routing the top).
    * - R13
      - The L was sized from slice cores, so with each slice's core margin
        the top comes out at about 57%, not 54%.
