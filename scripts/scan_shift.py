@@ -622,10 +622,11 @@ def prepare(args):
     enables = macro_enables(level, modules)
     write_bench(out / "bench.sv", top[0], {number: expected[number] for number in sorted(expected)},
                 enables, bits, args.seed)
-    files = [str(path) for path in kit_files] + [str(empty), str(lvt)] + [str(path) for path in used_models]
+    # The simulator runs inside the run folder, so every path is absolute.
+    files = [str(path) for path in kit_files] + [str(empty), str(lvt.resolve())] + [str(path) for path in used_models]
     files.append(str(REPOSITORY / "tb" / "scan" / "scan_chain_check.sv"))
     files += [str(Path(args.slice_netlist).resolve())] if args.slice_netlist else []
-    files += [str(Path(args.netlist).resolve()), str(out / "bench.sv")]
+    files += [str(Path(args.netlist).resolve()), str((out / "bench.sv").resolve())]
     (out / "files.f").write_text("\n".join(files) + "\n")
     summary = {"level": args.level, "netlist": str(args.netlist), "source": source, "bits": bits,
                "enables": len(enables),
