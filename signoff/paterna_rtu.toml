@@ -50,3 +50,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["l1_req_addr[0]", "l1_req_addr[1]", "l1_req_addr[2]", "l1_req_addr[3]", "l1_req_addr[4]"]
+reason = "every L1 request addresses one 32-byte aligned beat, so the low five address bits are zero by the interface"
