@@ -620,6 +620,18 @@ A slice has eleven scan chains and the top eight (seven on ``clk``, one on
 the slice core is 53.2% used and the top's L 54.5%, both within the flow's
 allowance over the 52% and 54% that size the cores.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``7a78bb6``. From then on an RTL change needs a
+reason from a report, a review or a failing test, recorded in ``runs/``.
+Measured at the freeze (run signoff-1), the slice has 5,550 um2 of placed
+standard cells and 4,850 um2 of SRAMs in a 163.46 x 125.82 um outline, at
+53.8% after placement. Holding 52% there takes a 165.6 x 128.4 um outline,
+and with slices of that size the top's L at 54% has a 648.7 x 326.5 um
+bounding box. The run record RTL freeze and measured areas gives every
+figure.
+
 Floorplan
 ---------
 

@@ -1,0 +1,73 @@
+RTL freeze and measured areas
+=============================
+
+The RTL is frozen at commit ``7a78bb6``, the last commit that changed
+``rtl/``. Its last change masked the L1 write strobe with its valid, after
+the four-state reset run of the top found ``l1_req_write`` unknown from
+reset until the first L1 request (the skid buffer's data has no reset).
+Later RTL changes need a reason from a report, a review or a failing test,
+and a line in this folder.
+
+The areas below are from run signoff-1 (``make signoff`` at commit
+``12905a8``), measured on the placed and the routed DEF by the floorplan
+check. Standard cells include taps and exclude fill. The slice counts at
+the top with its whole outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area (um2)
+     - ``rtu_slice``
+     - ``paterna_rtu``
+   * - Standard cells, placed
+     - 5,550
+     - 4,685
+   * - Standard cells, routed (clock tree and hold repair included)
+     - 6,026
+     - 5,081
+   * - SRAM macros
+     - 4,850 (six macros)
+     - 2,809 (four page banks)
+   * - Slice outlines
+     -
+     - 82,265 (4 x 163.458 x 125.82 um)
+   * - Core
+     - 19,335 (159.14 x 121.50 um)
+     - 164,658 (the L)
+   * - Utilization, placed / routed
+     - 53.8% / 56.3%
+     - 54.5% / 54.8%
+   * - Outline (die)
+     - 163.46 x 125.82 um (20,566)
+     - 636.1 x 320.2 um bounding box
+
+Outlines at the target utilization, with the 2.16 um core margin on each
+side, a slice of 1.3:1 and the top's L of 1.65 H\ :sup:`2` (W = 2H):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Target
+     - From placed cells
+     - From routed cells
+   * - ``rtu_slice``
+     - 52%
+     - core 20,001 um2, outline 165.6 x 128.4 um
+     - core 20,916 um2, outline 169.2 x 131.2 um
+   * - ``paterna_rtu``, slices as now
+     - 54%
+     - L 166,221 um2, box 639.1 x 321.7 um
+     - L 166,954 um2, box 640.5 x 322.4 um
+   * - ``paterna_rtu``, slices at the 52% outline from placed cells
+     - 54%
+     - L 171,297 um2, box 648.7 x 326.5 um
+     -
+
+The flow sizes each core from the synthesized area with its own allowance
+for scan flops, port buffers and taps, which came out 1.8 points short for
+the slice: the placed slice is at 53.8%, and the outline that gives 52% at
+placement is 165.6 x 128.4 um, 2.1 by 2.6 um larger than now. The top's L
+is 0.5 points over its target at placement. Both stay within the floorplan
+check's allowance at placement (6 points), and the outlines were left as
+they are for this run.
