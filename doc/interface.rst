@@ -93,8 +93,9 @@ Clocks and resets
 Chains 0 to 43 belong to the slices (eleven per slice, slice ``s`` holds
 chains ``11s`` to ``11s+10``), chains 44 to 50 to the top's ``clk`` logic
 and chain 51 to the ring node, which is clocked by ``ring_clk``. Chains are
-stitched after placement. In the RTL the scan outputs are driven low and
-the scan inputs are not read.
+stitched after placement. In the RTL the scan outputs are driven low, the
+top passes each slice's eleven scan inputs straight to its pins, and
+nothing else reads a scan input.
 
 Ray dispatch
 ------------

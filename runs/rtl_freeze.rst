@@ -71,3 +71,22 @@ placement is 165.6 x 128.4 um, 2.1 by 2.6 um larger than now. The top's L
 is 0.5 points over its target at placement. Both stay within the floorplan
 check's allowance at placement (6 points), and the outlines were left as
 they are for this run.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The top passes each slice's scan inputs to its pins in the RTL
+       instead of tying them low
+     - Run signoff-1 at the top: ``equiv`` and ``rtl`` found 44 slice
+       scan inputs that differ between the stitched netlist and the RTL.
+       The netlist joins ``scan_in[11s+c]`` to chain ``c`` of slice ``s``.
+   * - The bench turns the unit's assertions on only after its first reset
+       (``tb/rtu_tb.sv``, no RTL change)
+     - Run signoff-1 at the top: ``gatesim`` failed from random starts on
+       the scheduler's one-winner assertion at the first clock edge, when
+       the registered slice reset still held a random value.

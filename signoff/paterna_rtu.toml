@@ -55,3 +55,44 @@ reason = "scan flops are swapped in and stitched by location after placement"
 what = "constant_output"
 names = ["l1_req_addr[0]", "l1_req_addr[1]", "l1_req_addr[2]", "l1_req_addr[3]", "l1_req_addr[4]"]
 reason = "every L1 request addresses one 32-byte aligned beat, so the low five address bits are zero by the interface"
+
+# Crossings between clk and ring_clk (Paterna-RTU interface, section Register ring)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge", "u_ring.request"]
+reason = "request and acknowledge levels of the ring node's handshake, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data", "u_regs.performed"]
+to = ["u_ring.held_read", "u_ring.held_performed"]
+reason = "held by the main-clock registers until the request falls, and taken in the ring domain only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_data", "u_ring.request_index"]
+reason = "held by the ring node while its request is high, and used in the main clock domain only after the synchronized request"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_first", "u_reset_sync.u_second"]
+reason = "main reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_first", "u_ring_reset_sync.u_second"]
+reason = "ring reset, asserted asynchronously and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.u_second"]
+reason = "the synchronized main reset, taken into the ring domain through the ring node's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["slice[*].u_slice.scan_in"]
+modes = ["func"]
+reason = "scan inputs feed only the slices' chains, which the functional mode never shifts because it holds scan_en at 0"

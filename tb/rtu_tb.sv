@@ -673,7 +673,10 @@ module rtu_tb;
   endtask
 
   // Resets fall just after time 0, so the asynchronous clears see an edge
+  // The unit's own assertions start once its first reset has passed, because a netlist run from a random start
+  // holds any state, and a registered slice reset any value, until the reset reaches them.
   task automatic power_up();
+    $assertoff(0, dut);
     #(0.1);
     rst_n = 0;
     ring_rst_n = 0;
@@ -683,6 +686,7 @@ module rtu_tb;
     rst_n = 1;
     repeat (4) @(posedge ring_clk);
     repeat (4) @(posedge clk);
+    $asserton(0, dut);
   endtask
 
   task automatic dispatch(input int first, input int last);

@@ -236,7 +236,7 @@ module paterna_rtu
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
-      .scan_in('0),
+      .scan_in(scan_in[SLICE_CHAINS*s +: SLICE_CHAINS]),
       .scan_out(),
       .slice_id(2'(s)),
       .ray_in_valid(ray_in_valid),
