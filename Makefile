@@ -65,7 +65,7 @@ ci:
 
 ci-function:
 	$(MAKE) bench
-	$(MAKE) mutants
+	$(MAKE) -j2 mutants MUTANT_THREADS=5
 
 ci-layout:
 	$(MAKE) checks

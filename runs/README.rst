@@ -143,6 +143,28 @@ reached.
      - 
      - 54.5% (clock tree)
      - ``route.rst``
+   * - signoff-slice-2
+     - uncommitted, on ``7a78bb6``; committed as ``44f2eac``
+     - rtu_slice
+     - whole sign-off: all pass but ``record``
+     - +53.0
+     - 0
+     - +8.3 (FF)
+     - none
+     - 0
+     - 56.3%
+     - ``signoff_slice_2.rst``
+   * - route-2
+     - uncommitted, on ``7a78bb6``; committed as ``a87c1ed``
+     - paterna_rtu
+     - GDS (detailed route and fill)
+     - +10.2
+     - 0
+     - +13.1 (FF)
+     - none
+     - 0
+     - 54.9%
+     - ``route_top.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
