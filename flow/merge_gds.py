@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -38,7 +39,10 @@ def main():
     kit = json.load(open(args.kit))
     technology = f"{kit['platform']}/KLayout/asap7.lyt"
     blocks = [block.split(":") for block in args.block]
-    lefs = [kit["tech_lef"], *kit["cell_lefs"], *kit["macro_lefs"], *(lef for lef, _ in blocks)]
+    # The reader takes a relative LEF path from the DEF's folder and only warns when it finds nothing there, which
+    # leaves a block's size unknown and its mirrored copies off their places, so every path is made absolute.
+    lefs = [os.path.abspath(path) for path in
+            [kit["tech_lef"], *kit["cell_lefs"], *kit["macro_lefs"], *(lef for lef, _ in blocks)]]
     drawings = [*kit["gds"], *(gds for _, gds in blocks)]
 
     # Layout from the DEF, every cell left as an empty ghost
