@@ -165,6 +165,39 @@ reached.
      - 0
      - 54.9%
      - ``route_top.rst``
+   * - signoff-1
+     - ``12905a8``
+     - rtu_slice
+     - whole sign-off: SIGNOFF PASS
+     - +53.0
+     - 0
+     - +8.3 (FF)
+     - none
+     - 0
+     - 56.3%
+     - ``signoff_1.rst``
+   * - signoff-1
+     - ``12905a8``
+     - paterna_rtu
+     - whole sign-off: fails structure, equiv, rtl, gatesim, crossings, lvs
+     - +12.4 (flow)
+     - 0
+     - +12.6 (FF, flow)
+     - none
+     - 
+     - 54.8%
+     - ``signoff_1.rst``
+   * - signoff-1b
+     - ``aa32d84`` and the GDS merge fix
+     - paterna_rtu
+     - partial sign-off: fails electrical
+     - +37.4 (flow)
+     - 0
+     - +13.0 (FF, flow)
+     - none
+     - 0 (router)
+     - 54.7%
+     - ``signoff_1.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
@@ -179,6 +212,14 @@ A whole sign-off run of the routed slice (run signoff-slice-1 at commit
 ``b3768ae``) passed timing in both modes at every corner, clocks, routing,
 equivalence and coverage, and failed structure, parasitics, power, IR,
 electrical and LVS (``signoff_slice_1.rst``).
+
+Run signoff-1 (``make signoff`` from a clean clone) gave SIGNOFF PASS for
+the slice and the first whole run of the top (``signoff_1.rst``). The RTL
+was frozen at ``7a78bb6`` (``rtl_freeze.rst``). Line and branch coverage is
+100% at both levels, judged with the bench in CI. The pictures
+``rtu_slice_routed.png`` and ``paterna_rtu_routed.png`` are the routed
+layouts of run signoff-1, drawn by ``flow/picture.tcl``; the slice's was
+scaled to 60% before it was committed.
 
 The pictures ``rtu_slice_placed.png`` and ``paterna_rtu_placed.png`` are
 from runs place-3 (slice) and place-4 (top), drawn by ``make pnr`` (``flow/picture.tcl``); the slice's
