@@ -674,6 +674,14 @@ vertical inner edge, which brings the L1 pins of that edge down to the
 inner corner. The inner corner lies at mid-height of the spine when the
 lower row starts about 6 um above the bottom edge.
 
+As built, the spine is 49.59 um tall and the lower row starts 5.4 um above
+the core. The global route needed the extra height in the spine, and both
+figures are whole cells of the global router's 0.57 um grid, so that no
+cell of that grid is cut to a sliver along the slices' pin edges. The part
+of the core beside and between the slices is held to 33% density during
+placement to leave room for the wires along the spine (run record Routing
+the top).
+
 In the slice's own frame the pin edge is the bottom edge, with the box pins
 on its left half. The macros sit along the opposite edge with their pin
 sides toward the logic. The node-data macros stand upright on the box side,
@@ -689,7 +697,10 @@ buses of a column over different halves of the lower slice, so each half
 carries 536 wires on about 1,150 M7 tracks (a 74 um half at 0.064 um
 pitch), which is 47%, or 58% if power takes a fifth of the tracks. An upper
 slice's bus crosses the spine and the lower slice, about 170 um with no
-repeater. The slice drives it from a register through a strong buffer. On
+repeater. The slice drives it from a register through a strong buffer
+(``BUFx4f`` port buffers), and at the bottom edge each box port has a
+``BUFx12f`` buffer straight under its pin, which drives an input's run up
+into the slice. On
 M7 the run has about 2.1 kOhm and 25 fF, which with the 5 fF port load
 gives a wire delay of about 30 ps (derived from the flow's M7 resistance
 and capacitance per um).
@@ -735,7 +746,11 @@ Power grid
 There are two nets, VDD and VSS. A slice has M1 rails and M5 and M6 straps,
 with its supply pins on M6. The top's own rows get the same grid, M7 straps
 join the M6 of the slices and of the top to M8, and M8 and M9 cover the
-whole L.
+whole L. As built, the slice's M5 straps stand 1.8 um apart, because at
+5.4 um its drop beside the tag macros was 1.83%, and the top's M5 and M6
+straps 10.8 um apart, because at 5.4 um their rail vias took an M4 track in
+every row of the spine (run records Second whole sign-off run of the slice
+and Routing the top).
 
 Static IR drop is limited to 3% per rail. Because the drops add, we give
 1.0% to a slice (from its M6 pins to its cells) and 2.0% to the top (from
