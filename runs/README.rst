@@ -213,6 +213,11 @@ A whole sign-off run of the routed slice (run signoff-slice-1 at commit
 equivalence and coverage, and failed structure, parasitics, power, IR,
 electrical and LVS (``signoff_slice_1.rst``).
 
+``signoff.csv`` is written by ``signoff run --record`` (here from run
+signoff-1) and holds the figures that the record check compares later runs
+with. It has the slice's rows only, since the top was rebuilt after
+signoff-1.
+
 Run signoff-1 (``make signoff`` from a clean clone) gave SIGNOFF PASS for
 the slice and the first whole run of the top (``signoff_1.rst``). The RTL
 was frozen at ``7a78bb6`` (``rtl_freeze.rst``). Line and branch coverage is
