@@ -104,12 +104,16 @@ FF in the flow's report):
          slew/func/SS: 48 pins over; worst load_slew17630/A 0.4998 ns (at most 0.32)
          port_buffers: 9 ports meet logic with no buffer or pad between: scan_in[0], ...
 
-The slew misses sit on the scan-enable tree. The top is repaired on
+The worst slew misses sit on the scan-enable tree. The top is repaired on
 extracted wires after detailed routing, and that repair leaves the nets
 behind ``scan_en``, which the functional constraints hold at 0, alone. The
 slice frees its held ports while it repairs slews, and the top's repair
-on routed wires needs the same. The nine scan inputs go straight to slice
-pins. Both stand in ``signoff/pending``.
+on routed wires needs the same. The others are box data runs from the
+upper slices, whose ``BUFx4f`` outputs drive about 170 um of M7 to the
+port buffers at the bottom edge (up to 382 ps at SS in run signoff-1). A
+stronger slice output buffer or double-width M7 for those runs, as the
+ready and valid inputs already have, would cure them. The nine scan inputs
+go straight to slice pins. All of it stands in ``signoff/pending``.
 
 Own scripts
 -----------
