@@ -87,9 +87,12 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[51]}]
 # The chains shift only in the shift mode, which times them at its own period. Here the scan enable is held low, so
 # setup from the main clock's scan inputs and into its scan outputs is left to that mode, and hold stays. The
 # sign-off equivalence check proves the netlist equal to the RTL with scan_en at 0, and in the RTL a scan input
-# reaches no register and a scan output is tied low.
+# reaches no register and a scan output is tied low. Until the flops are swapped for scan flops and stitched, no path
+# reaches a scan output, so that exception waits for the scan flops.
 set_false_path -setup -from $clk_scan_inputs
-set_false_path -setup -to $clk_scan_outputs
+if {[llength [get_cells -hierarchical -filter "ref_name =~ SDFH*"]] > 0} {
+    set_false_path -setup -to $clk_scan_outputs
+}
 
 # Asynchronous resets
 # Both resets assert asynchronously into their two-flop synchronizers, so only their delay is bounded and hold is left out.
