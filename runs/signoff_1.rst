@@ -144,6 +144,12 @@ flat skew at SS is 1.9 ps over its limit and stands in
 ``signoff/pending``. The Vt check passed on both GDS files (slice 96.1%,
 top with its slices 95.5% RVT, of 36,941 and 179,719 logic cells).
 
+After run signoff-1b the early sign-off of the synthesized top in CI failed
+``exceptions``: the functional false path to the scan outputs matched no
+path, because the scan outputs of a netlist without scan flops are tied
+low. That false path now applies only where the netlist has scan flops,
+which leaves the routed top's constraints as they were in signoff-1b.
+
 Not judged
 ----------
 
