@@ -153,6 +153,9 @@ which leaves the routed top's constraints as they were in signoff-1b.
 Not judged
 ----------
 
-The DRC of the top ran on the GDS with the misplaced slices, so its result
-says nothing of the corrected layout, and it was not repeated. The top's
+The DRC of the top ran on the GDS with the misplaced slices, for 113
+minutes over 696 windows, and failed 75 of 77 items (``gds/cells`` and
+front-end rules such as ``ACTIVE.FIN.EX.1`` where a misplaced slice lay
+over the top's rows). It says nothing of the corrected layout, and it was
+not repeated. The top's
 routing check did not run on the rebuilt layout.
