@@ -157,5 +157,6 @@ The DRC of the top ran on the GDS with the misplaced slices, for 113
 minutes over 696 windows, and failed 75 of 77 items (``gds/cells`` and
 front-end rules such as ``ACTIVE.FIN.EX.1`` where a misplaced slice lay
 over the top's rows). It says nothing of the corrected layout, and it was
-not repeated. The top's
+not repeated. The top's IR analysis had not ended when this record was
+written. The top's
 routing check did not run on the rebuilt layout.
