@@ -331,6 +331,7 @@ module trav_stack
 
   // Row writes: the old level 0 goes to level 1, or a parked result to its spare row
   assign row_write = park || (push && !stack_empty);
+  // A spilling push writes the row its prefetch read one edge earlier, so no row is read and written at one edge
   assign row_write_address = park ? ROW_W'(3 * RAYS) + ROW_W'(turn_slot) : turn_base + ROW_W'(push_head);
   assign row_write_data = park ? {order, hits, 32'd0} : turn_level0;
 

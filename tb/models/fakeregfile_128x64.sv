@@ -20,10 +20,22 @@ module fakeregfile_128x64 (
     end
   end
 
-  // A read of the row written at the same edge returns the old data
+  // Read, unknown on a row written at the same edge
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+  // Row collision
+  always_ff @(posedge rclk) begin
+    if (ren_in && wen_in) begin
+      assert (waddr_in != raddr_in)
+        else $error("row %0d read and written at one edge", raddr_in);
     end
   end
 
