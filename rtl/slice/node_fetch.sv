@@ -398,6 +398,7 @@ module node_fetch
   logic         fill_take;
   logic         fill_clock;
   logic         stage4_valid;
+  logic         tag_collision;
 
   assign fill_take = miss_rsp_valid && miss_rsp_ready;
 
@@ -432,7 +433,7 @@ module node_fetch
   logic [1:0] fill_wait;
 
   assign data_busy = beat0_read || stage3_valid || (stage4_valid && !advance);
-  assign fill_write = fill_valid && !data_busy;
+  assign fill_write = fill_valid && !data_busy && !tag_collision;
   assign hold_pick = fill_valid && (stage2_valid || fill_wait == 2'd3);
 
   always_ff @(posedge clk) begin
@@ -451,13 +452,29 @@ module node_fetch
   assign fill_set = entry_line[fill_entry][4:0];
   assign fill_last = entry_beats[fill_entry][!fill_beat];
 
-  // The tag is written with the last beat, and the way turns valid one cycle
-  // later, so a lookup that read the old tag in that cycle still misses
+  // The last beat, which writes the tag, waits while a pick, probe or reread
+  // may read its set, because the macro gives undefined data for both ways of
+  // a row read at the edge that writes it. A new address counts even when it
+  // joins a fill instead of probing, to keep the miss-table compare off this path.
+  logic probe_candidate;
+
+  assign probe_candidate = held_valid || (address_valid && address_visit);
+  assign tag_collision = fill_last && ((tag_read && pick_set == fill_set)
+                                       || (probe_free && probe_candidate && probe_line[4:0] == fill_set)
+                                       || (tag_reread && stage2_set == fill_set));
+
+  // The tag is written with the last beat, and the way turns valid one cycle later
   assign tag_write = fill_write && fill_last;
   assign tag_write_set = fill_set;
   assign tag_write_high = fill_way[1];
   assign tag_write_data = {2'b00, entry_line[fill_entry][LINE_W-1:5], 2'b00, entry_line[fill_entry][LINE_W-1:5]};
   assign tag_write_mask = fill_way[0] ? {23'h7fffff, 23'h000000} : {23'h000000, 23'h7fffff};
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(tag_write && tag_enable && tag_address == tag_write_set));
+    end
+  end
 
   // Completed entry
   logic       complete;
