@@ -191,6 +191,17 @@ module rtu_tb;
     .rsp_data   (l1_rsp_data)
   );
 
+  ray_requester u_requester (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ray_valid  (ray_valid),
+    .ray_ready  (ray_ready),
+    .ray_data   (ray_data),
+    .leaf_valid (leaf_valid),
+    .leaf_ready (leaf_ready),
+    .leaf_data  (leaf_data)
+  );
+
   // Clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -876,20 +887,30 @@ module rtu_tb;
     bit          clean;
     int          total;
     total = ray_count();
+    configure();
+
+    // A first pass and part of a second, with the caches cleared between them, so that more
+    // than 256 rays have been taken when the reset comes
+    dispatch(0, total);
+    wait_done("first pass before the reset");
+    ring_write(REG_CONTROL, 1);
+    ring_expect(REG_CONTROL, 0);
     l1_latency_min = 10;
     l1_latency_max = 40;
     box_latency_min = 10;
     box_latency_max = 40;
-    configure();
-    dispatch(0, total - 64);
+    dispatch(0, total - 40);
 
     // Long reset with box tags and a node line outstanding
-    while (u_box0.outstanding_count + u_box1.outstanding_count + u_box2.outstanding_count
-           + u_box3.outstanding_count < 8 || u_l1.node_reads_open == 0)
+    while (u_requester.accepted <= 256 || u_box0.outstanding_count + u_box1.outstanding_count
+           + u_box2.outstanding_count + u_box3.outstanding_count < 8 || u_l1.node_reads_open == 0)
+    begin
+      if (!ray_valid && dispatch_next >= dispatch_end) fail("traffic ended before the long reset");
       @(posedge clk);
-    $display("main reset at cycle %0d: %0d box tags and %0d L1 requests outstanding", cycle,
-             u_box0.outstanding_count + u_box1.outstanding_count + u_box2.outstanding_count
-             + u_box3.outstanding_count, u_l1.outstanding);
+    end
+    $display("main reset at cycle %0d after %0d rays: %0d box tags and %0d L1 requests outstanding",
+             cycle, u_requester.accepted, u_box0.outstanding_count + u_box1.outstanding_count
+             + u_box2.outstanding_count + u_box3.outstanding_count, u_l1.outstanding);
     fork
       main_reset(200.0, 0.37);
       begin
@@ -900,6 +921,7 @@ module rtu_tb;
       end
     join
     if (dispatch_count != 0 || live != 0) fail("scoreboard did not start a new epoch");
+    if (u_requester.offered_in_reset == 0) fail("no ray was offered during the long reset");
     wait_main_awake();
 
     // The offered ray is taken from the first cycle after reset, with ROOT at 0
@@ -908,10 +930,18 @@ module rtu_tb;
     ring_expect(REG_CONTROL, 0);
     ring_expect_between(REG_RAYS_DONE);
     dispatch(dispatch_next, dispatch_next + 24);
-    while (completions_epoch < 20) @(posedge clk);
+    wait_done("rays after the long reset");
+    u_requester.check_all_done("rays after the long reset");
+    $display("requester: %0d rays dropped, the first ray after the reset taken in cycle %0d %s",
+             u_requester.dropped_total, u_requester.first_accept_edge, "out of it");
 
     // Pulse shorter than a cycle in the cycle a ray is first offered
-    while (ray_valid || u_box0.outstanding_count == 0 || u_l1.outstanding == 0) @(posedge clk);
+    dispatch(dispatch_next, dispatch_next + 8);
+    while (ray_valid || u_box0.outstanding_count == 0 || u_l1.outstanding == 0) begin
+      if (dispatch_next >= dispatch_end && !ray_valid && live == 0)
+        fail("rays ended before the short reset");
+      @(posedge clk);
+    end
     dispatch(dispatch_next, dispatch_next + 1);
     $display("short main reset at cycle %0d with %0d rays in flight", cycle, live);
     main_reset(period_ns * 0.3, 0.2);
@@ -921,6 +951,7 @@ module rtu_tb;
     ring_expect(REG_STACK_BASE, 0);
     dispatch(dispatch_next, total);
     wait_done("rays after the resets");
+    u_requester.check_all_done("rays after the resets");
     check_counters();
 
     // Access carried out in reset. rst_n falls 0.2 ns after the node starts a ROOT
@@ -1316,7 +1347,10 @@ module rtu_tb;
       "stack": run_stack();
       default: fail({"unknown test ", test});
     endcase
+    u_requester.check_all_done(test);
     $display("%0d rays completed, %0d visits, %0d cycles", completions, visits_epoch, cycle);
+    $display("requester: %0d rays sent, %0d dropped by resets", u_requester.accepted,
+             u_requester.dropped_total);
     if (failed) fail("an earlier check failed");
     $display("BENCH PASS");
     $finish;
