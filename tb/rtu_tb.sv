@@ -425,6 +425,11 @@ module rtu_tb;
           int        index;
           index = leaf_taken(leaf_data);
           answer = triangle_answer(leaf_data[31:0], leaf_data[63:32], leaf_data[95:64]);
+          // The unit takes every hit as the closest, so the triangle side must report only
+          // nearer ones. Distances are positive floats here, whose bit patterns order as integers.
+          if (answer.hit && answer.distance >= leaf_data[63:32])
+            fail($sformatf("triangle side reports a hit at %08h for a hand-off with t_hit %08h",
+                           answer.distance, leaf_data[63:32]));
           update.data = {6'd0, answer.terminate, answer.hit, leaf_data[119:112],
                          leaf_data[111:96], answer.hit_primitive, answer.distance};
           update.due = cycle + longint'(random_range(hit_delay_min, hit_delay_max));
@@ -797,6 +802,8 @@ module rtu_tb;
              cycle, visit_transfers - visits_before, fewest);
     wait_done("workload");
     check_counters();
+    if (leaves_after_hit == 0 || hits_kept == 0)
+      fail("no hand-off followed a hit, or no completion kept a hit over a later leaf without one");
     $display("FIGURE visits_per_cycle %0.3f", rate);
     $display("FIGURE cycles %0d", last_completion_cycle - first_dispatch_cycle);
   endtask
@@ -1349,6 +1356,8 @@ module rtu_tb;
     endcase
     u_requester.check_all_done(test);
     $display("%0d rays completed, %0d visits, %0d cycles", completions, visits_epoch, cycle);
+    $display("hits: %0d hand-offs after a hit carried its distance, %0d completions kept a hit %s",
+             leaves_after_hit, hits_kept, "over a later leaf without one");
     $display("requester: %0d rays sent, %0d dropped by resets", u_requester.accepted,
              u_requester.dropped_total);
     if (failed) fail("an earlier check failed");

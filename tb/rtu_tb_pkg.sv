@@ -45,6 +45,9 @@ package rtu_tb_pkg;
     int          visits;
     logic [31:0] visit_hash;
     logic [31:0] t_hit;
+    logic [31:0] hit_primitive;
+    int          hits;
+    bit          miss_after_hit;
     logic [15:0] dispatch;
     int          slice;
     int          number;
@@ -82,6 +85,10 @@ package rtu_tb_pkg;
   longint      answer_cycle [65536];
   bit          loop_measure;
   int          loop_latency_max;
+
+  // Hit updates against the hand-offs
+  int          leaves_after_hit;
+  int          hits_kept;
 
   // Knobs
   int box_latency_min = 2;
@@ -268,6 +275,9 @@ package rtu_tb_pkg;
     inst[index].visits = 0;
     inst[index].visit_hash = 0;
     inst[index].t_hit = ray_file[ray][255:224];
+    inst[index].hit_primitive = '0;
+    inst[index].hits = 0;
+    inst[index].miss_after_hit = 0;
     inst[index].dispatch = 16'(dispatch_count);
     inst[index].slice = -1;
     inst[index].number = -1;
@@ -397,6 +407,10 @@ package rtu_tb_pkg;
                       data[95:64], data[127:121]),
             $sformatf("expected %08h %08h %08h %0d", leaf.address, leaf.t_hit, leaf.t_min,
                       leaf.depth)});
+    if (data[63:32] != inst[index].t_hit)
+      fail($sformatf("dispatch %0d leaf %0d carries t_hit %08h, the last hit distance taken is %08h",
+                     inst[index].dispatch, inst[index].leaves, data[63:32], inst[index].t_hit));
+    if (inst[index].hits > 0) leaves_after_hit++;
     if (int'(ray_file[case_ray][15:0]) == trace_ident) $display("trace: leaf %08h", data[31:0]);
     answer_cycle[ray_file[case_ray][15:0]] = 0;
     inst[index].leaves++;
@@ -410,7 +424,14 @@ package rtu_tb_pkg;
       fail($sformatf("hit update taken for dispatch %0d, which is not waiting",
                      inst[index].dispatch));
     inst[index].parked = 0;
-    if (update[88]) inst[index].t_hit = update[31:0];
+    if (update[88]) begin
+      inst[index].t_hit = update[31:0];
+      inst[index].hit_primitive = update[63:32];
+      inst[index].hits++;
+      inst[index].miss_after_hit = 0;
+    end else if (inst[index].hits > 0) begin
+      inst[index].miss_after_hit = 1;
+    end
   endfunction
 
   function automatic void completion_taken(logic [127:0] data);
@@ -441,6 +462,11 @@ package rtu_tb_pkg;
     if (inst[index].parked)
       fail($sformatf("dispatch %0d completes while its leaf is outstanding",
                      inst[index].dispatch));
+    if (data[63:32] != inst[index].t_hit || data[31:0] != inst[index].hit_primitive)
+      fail($sformatf("dispatch %0d completes with t_hit %08h primitive %08h, %s %08h %08h",
+                     inst[index].dispatch, data[63:32], data[31:0], "its last hit was",
+                     inst[index].t_hit, inst[index].hit_primitive));
+    if (inst[index].miss_after_hit) hits_kept++;
     inst[index].live = 0;
     by_ident[ray_file[case_ray][15:0]] = -1;
     by_number[inst[index].number] = -1;
