@@ -849,6 +849,12 @@ module rtu_tb;
     if (u_l1.stack_writes == 0 || u_l1.stack_reads == 0)
       fail("deep stacks never reached memory");
 
+    // A spilling push writes the row that the same turn read, so every head value must be met
+    $display("deep: pushes that spill at head 0, 1 and 2: %0d %0d %0d", spill_pushes[0],
+             spill_pushes[1], spill_pushes[2]);
+    for (int h = 0; h < 3; h++)
+      if (spill_pushes[h] == 0) fail($sformatf("no push spilled at head %0d", h));
+
     // Loop latency of a lone ray whose nodes are cached, with pops that empty the local levels
     box_latency_min = 1;
     box_latency_max = 1;
@@ -1319,6 +1325,8 @@ module rtu_tb;
     wait_done("busy mix");
     l1_hold_writes = 0;
     $display("stack: %0d stack reads in all", u_l1.stack_reads);
+    $display("stack: pushes that spill at head 0, 1 and 2: %0d %0d %0d", spill_pushes[0],
+             spill_pushes[1], spill_pushes[2]);
     check_counters();
   endtask
 

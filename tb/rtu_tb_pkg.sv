@@ -90,6 +90,12 @@ package rtu_tb_pkg;
   int          leaves_after_hit;
   int          hits_kept;
 
+  // Stack levels of every ray as the slice keeps them
+  int          stack_entries [MAX_INSTANCES][$];
+  int          stack_local [MAX_INSTANCES];
+  int          stack_head [MAX_INSTANCES];
+  int          spill_pushes [3];
+
   // Knobs
   int box_latency_min = 2;
   int box_latency_max = 8;
@@ -278,6 +284,9 @@ package rtu_tb_pkg;
     inst[index].hit_primitive = '0;
     inst[index].hits = 0;
     inst[index].miss_after_hit = 0;
+    stack_entries[index].delete();
+    stack_local[index] = 0;
+    stack_head[index] = 0;
     inst[index].dispatch = 16'(dispatch_count);
     inst[index].slice = -1;
     inst[index].number = -1;
@@ -336,6 +345,43 @@ package rtu_tb_pkg;
     answer_cycle[ident] = 0;
   endfunction
 
+  // Level 0 and three rows of the stack file per ray, with a head that a push moves back by
+  // one and a pop that empties level 0 moves forward. Driven by the results that the bench
+  // gives, it names the head of every push that spills, which the ports do not show.
+  function automatic void stack_push(int index, int children);
+    int total;
+    total = stack_entries[index].size();
+    if (total == MAX_STACK) return;
+    if (stack_local[index] == 4) spill_pushes[stack_head[index]]++;
+    if (stack_local[index] > 0) stack_head[index] = (stack_head[index] + 2) % 3;
+    if (stack_local[index] < 4) stack_local[index]++;
+    stack_entries[index].push_back(children);
+  endfunction
+
+  function automatic void stack_pop(int index);
+    int top;
+    if (stack_entries[index].size() == 0) return;
+    top = stack_entries[index].size() - 1;
+    stack_entries[index][top]--;
+    if (stack_entries[index][top] > 0) return;
+    void'(stack_entries[index].pop_back());
+    if (stack_local[index] > 1) begin
+      stack_local[index]--;
+      stack_head[index] = (stack_head[index] + 1) % 3;
+    end else begin
+      // A fill brings back one level when spilled entries remain
+      stack_local[index] = stack_entries[index].size() > 0 ? 1 : 0;
+    end
+  endfunction
+
+  function automatic void stack_turn(int index, logic [140:0] answer);
+    int hits;
+    hits = 0;
+    for (int i = 0; i < 8; i++) hits += int'(answer[17 * i + 16]);
+    if (hits == 0) stack_pop(index);
+    else if (hits > 1) stack_push(index, hits - 1);
+  endfunction
+
   function automatic void box_visit(int port, logic [390:0] beat0, logic [390:0] beat1);
     logic [511:0] node;
     logic [255:0] ray;
@@ -374,6 +420,7 @@ package rtu_tb_pkg;
                inst[index].dispatch, inst[index].visits, self, ray[255:224], cycle);
     inst[index].visits++;
     inst[index].visit_hash = next_visit_hash(inst[index].visit_hash, self);
+    stack_turn(index, box_answer(node, ray));
     want = expected(case_ray);
     if (inst[index].visits > int'(want.visits))
       fail($sformatf("dispatch %0d (ray %0d) visits node 0x%08h beyond its %0d expected visits",
@@ -410,6 +457,10 @@ package rtu_tb_pkg;
     if (data[63:32] != inst[index].t_hit)
       fail($sformatf("dispatch %0d leaf %0d carries t_hit %08h, the last hit distance taken is %08h",
                      inst[index].dispatch, inst[index].leaves, data[63:32], inst[index].t_hit));
+    if (int'(data[127:121]) != stack_entries[index].size())
+      fail($sformatf("dispatch %0d leaf %0d shows %0d stack entries, the bench's levels hold %0d",
+                     inst[index].dispatch, inst[index].leaves, data[127:121],
+                     stack_entries[index].size()));
     if (inst[index].hits > 0) leaves_after_hit++;
     if (int'(ray_file[case_ray][15:0]) == trace_ident) $display("trace: leaf %08h", data[31:0]);
     answer_cycle[ray_file[case_ray][15:0]] = 0;
@@ -432,6 +483,7 @@ package rtu_tb_pkg;
     end else if (inst[index].hits > 0) begin
       inst[index].miss_after_hit = 1;
     end
+    if (!update[89]) stack_pop(index);
   endfunction
 
   function automatic void completion_taken(logic [127:0] data);
@@ -466,6 +518,9 @@ package rtu_tb_pkg;
       fail($sformatf("dispatch %0d completes with t_hit %08h primitive %08h, %s %08h %08h",
                      inst[index].dispatch, data[63:32], data[31:0], "its last hit was",
                      inst[index].t_hit, inst[index].hit_primitive));
+    if (int'(data[127:121]) != stack_entries[index].size())
+      fail($sformatf("dispatch %0d completes with %0d stack entries, the bench's levels hold %0d",
+                     inst[index].dispatch, data[127:121], stack_entries[index].size()));
     if (inst[index].miss_after_hit) hits_kept++;
     inst[index].live = 0;
     by_ident[ray_file[case_ray][15:0]] = -1;
