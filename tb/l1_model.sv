@@ -73,6 +73,12 @@ module l1_model
   int           writes_out_of_order;
   int           sequence_blocked;
   int           stack_read_number;
+  bit           write_held [64];
+  longint       last_held_ack;
+  int           log_number [$];
+  int           log_depth [$];
+  longint       log_cycle [$];
+  longint       log_read_cycle [$];
 
   int           reset_edges;
   int           fall_edges;
@@ -109,6 +115,7 @@ module l1_model
     held_writes = 0;
     writes_out_of_order = 0;
     sequence_blocked = 0;
+    last_held_ack = -1;
     foreach (open_lines_max[i]) open_lines_max[i] = 0;
     clear();
   end
@@ -122,6 +129,7 @@ module l1_model
     stack_reads_open = 0;
     write_sequence = '0;
     foreach (write_pending[i]) write_pending[i] = 0;
+    foreach (write_held[i]) write_held[i] = 0;
     stack_read_number = -1;
     outstanding = 0;
     line_reads_epoch = 0;
@@ -207,11 +215,16 @@ module l1_model
         open_write[r.tag[5:0]] = r;
         write_issue[r.tag[5:0]] = writes_issued++;
         write_pending[r.tag[5:0]] = 1;
+        write_held[r.tag[5:0]] = 0;
         if (l1_hold_writes > 0 && (l1_hold_depth < 0 || depth == l1_hold_depth)) begin
           answer.due = cycle + longint'(l1_hold_cycles);
           l1_hold_writes--;
           held_writes++;
+          write_held[r.tag[5:0]] = 1;
         end
+        log_number.push_back(int'(offset[16:9]));
+        log_depth.push_back(depth);
+        log_cycle.push_back(cycle);
         writes_open++;
         stack_writes++;
       end else begin
@@ -227,6 +240,7 @@ module l1_model
         answer.stack_read = 1;
         answer.due += longint'(l1_read_delay);
         stack_read_number = int'(offset[16:9]);
+        log_read_cycle.push_back(cycle);
         stack_reads_open++;
         stack_reads++;
       end
@@ -277,6 +291,10 @@ module l1_model
     if (write) begin
       complete_write(int'(tag[5:0]));
       writes_open--;
+      if (write_held[tag[5:0]]) begin
+        write_held[tag[5:0]] = 0;
+        last_held_ack = cycle;
+      end
     end
     if (stack_read) begin
       stack_reads_open--;
@@ -293,6 +311,42 @@ module l1_model
         open_lines[entry / 16]--;
       end
     end
+  endfunction
+
+  // Stack writes of rays that held one ray number in turn. Each ray writes memory depths
+  // 0 to count - 1 at STACK_BASE + (number * 64 + depth) * 8, once each and from depth 0,
+  // and the cycle of the last write is returned.
+  function automatic longint check_ray_writes(int number, int count, string what);
+    bit     seen [64];
+    longint last;
+    last = -1;
+    if (log_number.size() < count)
+      fail($sformatf("%s: %0d stack writes, expected %0d", what, log_number.size(), count));
+    foreach (seen[m]) seen[m] = 0;
+    for (int k = 0; k < count; k++) begin
+      int written_number;
+      int written_depth;
+      written_number = log_number.pop_front();
+      written_depth = log_depth.pop_front();
+      last = log_cycle.pop_front();
+      if (written_number != number)
+        fail($sformatf("%s: stack write %0d at ray number 0x%02h depth %0d, the ray holds 0x%02h",
+                       what, k, written_number, written_depth, number));
+      if (k == 0 && written_depth != 0)
+        fail($sformatf("%s: first stack write at memory depth %0d, not 0", what, written_depth));
+      if (written_depth >= count || seen[written_depth])
+        fail($sformatf("%s: stack write %0d at memory depth %0d, expected each of 0 to %0d once",
+                       what, k, written_depth, count - 1));
+      seen[written_depth] = 1;
+    end
+    return last;
+  endfunction
+
+  function automatic void clear_log();
+    log_number.delete();
+    log_depth.delete();
+    log_cycle.delete();
+    log_read_cycle.delete();
   endfunction
 
   bit current_write;

@@ -1227,6 +1227,11 @@ module rtu_tb;
     check_counters();
   endtask
 
+  // Entries that a ray spills past the local levels and the page entries
+  function automatic int memory_entries(int ray);
+    return int'(expected(ray).max_depth) > 12 ? int'(expected(ray).max_depth) - 12 : 0;
+  endfunction
+
   // Stack protocol cases: one ray at a time unless stated, so that a slot's next ray follows its last
   task automatic lone_ray(input int ray, output int number);
     dispatch(ray, ray + 1);
@@ -1247,6 +1252,8 @@ module rtu_tb;
     int     number;
     int     reads_before;
     int     memory_fills_before;
+    int     writes_before;
+    int     blocked_before;
     longint phase_start;
     start[0] = 0;
     for (int g = 1; g < 8; g++) start[g] = int'(case_info[7 + g]);
@@ -1286,37 +1293,69 @@ module rtu_tb;
     end
     l1_read_delay = 0;
 
-    // Overflow, then the slot's next ray fills from memory, at two L1 latencies
+    // Overflow, then the slot's next ray spills to memory at once and fills from it, at two L1
+    // latencies. The 64 memory writes of the overflowed ray are held, so that the next ray's
+    // fills from memory meet them unacknowledged.
     for (int ray = start[3]; ray < start[4]; ray++) begin
+      int     next_ray;
+      int     held_before;
+      longint last_write;
+      next_ray = start[4] + ray - start[3];
       l1_latency_min = ray == start[3] ? 1 : 20;
       l1_latency_max = ray == start[3] ? 2 : 60;
+      u_l1.clear_log();
+      held_before = u_l1.held_writes;
+      l1_hold_writes = 64;
+      l1_hold_depth = -1;
+      l1_hold_cycles = 3000;
       lone_ray(ray, number);
-      same_slot(start[4] + ray - start[3], number, "ray after an overflow");
+      l1_hold_writes = 0;
+      if (u_l1.held_writes - held_before != 64)
+        fail($sformatf("%0d writes of the overflowed ray held, not 64",
+                       u_l1.held_writes - held_before));
+      same_slot(next_ray, number, "ray after an overflow");
+      void'(u_l1.check_ray_writes(number, memory_entries(ray), "overflowed ray"));
+      last_write = u_l1.check_ray_writes(number, memory_entries(next_ray), "ray after an overflow");
+      if (u_l1.log_number.size() != 0)
+        fail($sformatf("%0d stack writes beyond those of the overflowed ray and the next",
+                       u_l1.log_number.size()));
+      if (u_l1.log_read_cycle.size() == 0)
+        fail("the ray after an overflow never filled from memory");
+      $display("stack: ray number 0x%02h after an overflow: deepest write in cycle %0d, %s, %s",
+               number, last_write,
+               $sformatf("held writes acknowledged until cycle %0d", u_l1.last_held_ack),
+               $sformatf("first stack read in cycle %0d", u_l1.log_read_cycle[0]));
+      if (last_write > u_l1.last_held_ack)
+        fail("the overflowed ray's held writes were all acknowledged before the next ray's deepest");
     end
     l1_latency_min = 2;
     l1_latency_max = 6;
 
     // Late write: the ended ray's deepest write is held while the next ray writes the same entry
+    writes_before = u_l1.writes_out_of_order;
     l1_hold_writes = 1;
     l1_hold_depth = 17;
     l1_hold_cycles = 3000;
     lone_ray(start[5], number);
     same_slot(start[5] + 1, number, "ray after a held write");
     $display("stack: %0d writes acknowledged ahead of an older write to the same beat",
-             u_l1.writes_out_of_order);
-    if (u_l1.writes_out_of_order == 0)
+             u_l1.writes_out_of_order - writes_before);
+    if (u_l1.writes_out_of_order == writes_before)
       fail("no write was acknowledged ahead of an older write to the same beat");
     l1_hold_writes = 0;
     l1_hold_depth = -1;
 
     // Write tags wrap while the first write is held
+    blocked_before = u_l1.sequence_blocked;
     l1_hold_writes = 1;
     l1_hold_cycles = 2500;
     dispatch(start[6], start[7]);
     wait_done("tag wrap");
     l1_hold_writes = 0;
-    $display("stack: the next write sequence number was busy for %0d cycles", u_l1.sequence_blocked);
-    if (u_l1.sequence_blocked == 0) fail("the write sequence numbers never wrapped onto a held write");
+    $display("stack: the next write sequence number was busy for %0d cycles",
+             u_l1.sequence_blocked - blocked_before);
+    if (u_l1.sequence_blocked == blocked_before)
+      fail("the write sequence numbers never wrapped onto a held write");
 
     // Busy mix with every write held, so page traffic stalls behind fills from memory
     l1_hold_writes = 1 << 20;
