@@ -54,6 +54,10 @@ set place_routability 1
 # The slice part of the core is held to 33% so that the wires along the spine find room. Capping the spine alone
 # pushed the dispatch logic into the narrow strip beside slice 2.
 set spine_density 33
+# The cap reaches 12 um past the slices' right edge. Ending at that edge, it let the spill stages of all four
+# slices crowd the inner corner, where the spine's wires turn down to the page banks, and global routing there ended
+# one track over on two edges (run route-4).
+set spine_density_overhang 12.0
 set unbuffered_nets {box*}
 
 # Port buffers
