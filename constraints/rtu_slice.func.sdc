@@ -20,8 +20,20 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Port drive and load
 # Views for the top are written with sdc_views set, because the timing model would count a driver into every arc.
+# The box inputs come over the top's unbuffered M7 run instead, whose slew at the slice pins reached 228 ps at SS.
+# Setup takes 250 ps, so that the paths behind them keep their margin under that run. Hold takes 10 ps, the sharp
+# edge that reaches the lower slices from the port buffers beside them; with 250 ps both ways their hold fell 2.5 ps
+# short at FF in the top (run route-5).
 if {![info exists ::sdc_views] || !$::sdc_views} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+    set driven_inputs {}
+    foreach port [all_inputs] {
+        if {![string match box_* [get_full_name $port]]} {
+            lappend driven_inputs $port
+        }
+    }
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
+    set_input_transition -max 250 [get_ports {box_req_ready box_rsp_valid box_rsp_data*}]
+    set_input_transition -min 10 [get_ports {box_req_ready box_rsp_valid box_rsp_data*}]
 }
 set_load 5 [all_outputs]
 
@@ -34,13 +46,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Box tester
-# These ports carry the top's 455 ps plus 100 ps for the unbuffered M7 run to the top's bottom edge and its port buffer.
-set box_budget 555
+# These ports carry the top's 455 ps plus the port buffer at the top's bottom edge and the unbuffered M7 run. That
+# took 110 ps into the upper slices at SS, so the inputs leave 120 ps and the outputs, whose drivers are strong, 100.
+set box_input_budget 575
+set box_output_budget 555
 set box_inputs [get_ports {box_req_ready box_rsp_valid box_rsp_data*}]
 set box_outputs [get_ports {box_req_valid box_req_data* box_rsp_ready}]
-set_input_delay {*}$outside -max $box_budget $box_inputs
+set_input_delay {*}$outside -max $box_input_budget $box_inputs
 set_input_delay {*}$outside -min 0 $box_inputs
-set_output_delay {*}$outside -max $box_budget $box_outputs
+set_output_delay {*}$outside -max $box_output_budget $box_outputs
 set_output_delay {*}$outside -min 0 $box_outputs
 
 # Top logic

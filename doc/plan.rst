@@ -346,6 +346,15 @@ of a beat. A tag row holds two 23-bit way fields, of which a tag uses 21
 may not exceed 42 without a larger file. The four page banks hold 1,024
 entries, eight for each of 128 rays at ``RAYS`` = 32.
 
+A 1R1W register file gives no defined result for a row that is read and
+written at the same edge, and a masked write may spoil the unwritten bits
+of that row's read too. The design never does it. A spilling push writes
+the old level 0 over the row that held level 3, and the turn has read that
+row in its prefetch stage, one edge earlier. A fill's last beat, which
+writes a tag row, waits while a pick, a probe or a stalled lookup may read
+the same set. The testbench models of both register files return an
+unknown word for such a read and stop the run with an error.
+
 Clocks, resets and modes
 ------------------------
 
@@ -805,8 +814,12 @@ budgets split each path at its boundary.
      - Outside the slice
      - Slice input or output delay (ps)
      - Left inside (ps)
-   * - ``box_req_*``, ``box_rsp_*``
-     - tester 455 and top wire 100
+   * - ``box_req_ready``, ``box_rsp_valid``, ``box_rsp_data``
+     - tester 455, top port buffer and wire 120
+     - 575
+     - 532.9
+   * - ``box_req_valid``, ``box_req_data``, ``box_rsp_ready``
+     - tester 455, top wire and port buffer 100
      - 555
      - 552.9
    * - ``ray_in_*``, ``leaf_*``, ``hit_*``, ``miss_*``, ``spill_*``,
@@ -819,8 +832,12 @@ budgets split each path at its boundary.
      - 2,000
      - 2,965
 
-The 100 ps for the box wire covers the 30 ps of the 170 um run with its
-vias, the slew it adds and OCV. Every other slice port faces a register in
+The box wire runs about 170 um on M7 with no repeater. Into the upper
+slices it took 110 ps at SS from the top's port buffer to the slice pin
+(34 ps in the buffer, 76 ps in the double-width wire, run route-3), and its
+slew at the pin reached 228 ps, so the inputs keep 120 ps and the slice's
+flow times them with a 250 ps input slew. The outputs are driven by a
+``BUFx12f`` in the slice and keep 100 ps. Every other slice port faces a register in
 the top, which gets 40% of the period for its clock-to-output delay, its
 logic and the spine wire. Minimum input and output delays are 0 ps at both
 levels.

@@ -15,7 +15,7 @@ set pin_length 0.4
 # Port buffers
 # Every port gets a buffer once the chains are stitched. The box outputs drive the top's M7 run, so theirs are strong.
 set buffer_all_ports 1
-set strong_port_buffer {BUFx4f_ASAP7_75t_R {box_req_valid box_req_data* box_rsp_ready}}
+set strong_port_buffer {BUFx12f_ASAP7_75t_R {box_req_valid box_req_data* box_rsp_ready}}
 
 # Taps
 set tap_distance 25

@@ -22,7 +22,7 @@ sdc = ["constraints/rtu_slice.shift.sdc"]
 [[timing.port]]
 name = ["box_*"]
 modes = ["func"]
-input_ns = [0.0, 0.555]
+input_ns = [0.0, 0.575]
 output_ns = [0.0, 0.555]
 
 [[timing.port]]
