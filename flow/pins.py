@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Pin places of one level, written as a Tcl list for the pin stage."""
 
+import bisect
 import json
 import re
 import sys
@@ -79,6 +80,23 @@ def spread(names, places):
     return [(name, *places[round(number * step)]) for number, name in enumerate(names)]
 
 
+def align(bus, places):
+    """Each pin of a bus, taken in order, on the free track nearest its slice pin, so that its wire needs no jog."""
+    if len(places) < len(bus):
+        sys.exit(f"pins: {len(bus)} pins for {len(places)} places")
+    positions = [position for position, _ in places]
+    placed, start = [], 0
+    for number, (x, name) in enumerate(bus):
+        last = len(places) - (len(bus) - number)
+        index = bisect.bisect_left(positions, x)
+        if index > 0 and (index == len(positions) or x - positions[index - 1] <= positions[index] - x):
+            index -= 1
+        index = min(max(index, start), last)
+        placed.append((name, *places[index]))
+        start = index + 1
+    return placed
+
+
 def pack(names, places):
     if len(places) < len(names):
         sys.exit(f"pins: {len(names)} pins for {len(places)} places")
@@ -132,7 +150,10 @@ def top_pins(config, plan, ports, slices):
     length = int(round(float(config["pin_length"]) * 1000))
     pins = []
 
-    # Box tester: each bus spread over the free M7 tracks straight below its slice pins, in their order
+    # Box tester: each bus on the free M7 tracks straight below its slice pins, in their order
+    # A pin that sits off its slice pin's line needs a jog in the spine, whose horizontal tracks the spine's own buses
+    # fill. Spread evenly over the bus, pins sat up to a strap's width off, and two of those jogs ended over a lower
+    # slice, where no horizontal track is free (run route-6).
     layers = config["bottom_pin_layers"]
     buses = {}
     for name in (name for name in ports if name.startswith("box")):
@@ -143,8 +164,7 @@ def top_pins(config, plan, ports, slices):
     for bus in buses.values():
         bus.sort()
         places = slots(layers, bus[0][0], bus[-1][0], straps, step=1)
-        pins += [edge_pin(name, position, layer, "bottom", 0, length)
-                 for name, position, layer in spread([name for _, name in bus], places)]
+        pins += [edge_pin(name, position, layer, "bottom", 0, length) for name, position, layer in align(bus, places)]
 
     # L1 port on the two inner edges of the notch, from the inner corner outwards
     # The router takes the notch for an obstruction, so these pins keep a gap from its edges.
