@@ -646,6 +646,15 @@ The box testers, the triangle side and the L1's return queue for this
 unit drop their outstanding work with it, so no result, hit update or L1
 response for a request made before the reset arrives after it.
 
+The requester lies outside the ray-tracing core, but it must follow
+``rst_n`` too, because it names its rays by counting the rays that the
+unit accepts, and the unit's count restarts at 0. When ``rst_n`` is
+asserted, the requester takes every ray that it sent and has not seen
+complete as dropped, and numbers the next accepted ray 0. For example,
+with 1,000 rays accepted before the reset, the first ray after it is 0,
+not 1,000. A requester that kept counting would match every later
+completion to the wrong ray and wait forever for the dropped ones.
+
 Requests that meet
 ------------------
 
