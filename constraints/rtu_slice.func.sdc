@@ -20,20 +20,24 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Port drive and load
 # Views for the top are written with sdc_views set, because the timing model would count a driver into every arc.
-# The box inputs come over the top's unbuffered M7 run instead, whose slew at the slice pins reached 228 ps at SS.
-# Setup takes 250 ps, so that the paths behind them keep their margin under that run. Hold takes 10 ps, the sharp
-# edge that reaches the lower slices from the port buffers beside them; with 250 ps both ways their hold fell 2.5 ps
-# short at FF in the top (run route-5).
+# The flow's settings can give box_run_slew: the box inputs come over the top's unbuffered M7 run, whose slew at the
+# slice pins reached 228 ps at SS, so the flow times them with that slew for setup and with 10 ps for hold (the
+# lower slices see a sharp edge; with the long slew both ways their hold fell 2.5 ps short at FF in the top, run
+# route-5). Sign-off keeps the BUFx4 driver on every port.
 if {![info exists ::sdc_views] || !$::sdc_views} {
-    set driven_inputs {}
-    foreach port [all_inputs] {
-        if {![string match box_* [get_full_name $port]]} {
-            lappend driven_inputs $port
+    if {[info exists ::box_run_slew]} {
+        set driven_inputs {}
+        foreach port [all_inputs] {
+            if {![string match box_* [get_full_name $port]]} {
+                lappend driven_inputs $port
+            }
         }
+        set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
+        set_input_transition -max $::box_run_slew [get_ports {box_req_ready box_rsp_valid box_rsp_data*}]
+        set_input_transition -min 10 [get_ports {box_req_ready box_rsp_valid box_rsp_data*}]
+    } else {
+        set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
     }
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
-    set_input_transition -max 250 [get_ports {box_req_ready box_rsp_valid box_rsp_data*}]
-    set_input_transition -min 10 [get_ports {box_req_ready box_rsp_valid box_rsp_data*}]
 }
 set_load 5 [all_outputs]
 

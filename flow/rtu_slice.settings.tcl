@@ -16,6 +16,8 @@ set pin_length 0.4
 # Every port gets a buffer once the chains are stitched. The box outputs drive the top's M7 run, so theirs are strong.
 set buffer_all_ports 1
 set strong_port_buffer {BUFx12f_ASAP7_75t_R {box_req_valid box_req_data* box_rsp_ready}}
+# Slew of the top's M7 run at the box inputs, for setup in the flow's constraints (ps)
+set box_run_slew 250
 
 # Taps
 set tap_distance 25
