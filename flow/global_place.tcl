@@ -35,33 +35,6 @@ if {[info exists port_buffer_cell]} {
     buffer_ports -inputs -outputs
 }
 
-# Block pins left on a port's net
-# buffer_ports leaves the pins of hardened blocks on the port's own net beside the new buffer, so the scan inputs of
-# the slices nearest the ports took their ports unbuffered. They are moved to the buffer's output.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
-        continue
-    }
-    set buffered ""
-    set block_pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match input* [$inst getName]] && [$iterm isInputSignal]} {
-            set buffered [[$inst findITerm Y] getNet]
-        } elseif {[[$inst getMaster] isBlock]} {
-            lappend block_pins $iterm
-        }
-    }
-    if {$buffered ne ""} {
-        foreach iterm $block_pins {
-            $iterm disconnect
-            $iterm connect $buffered
-        }
-    }
-}
-
 # Spine density
 # Where the settings cap the density of the slice part of the core (the spine and the strips beside the slices), a
 # partial blockage over it holds the placer to that, and leaves room for the wires along the spine. It is taken out

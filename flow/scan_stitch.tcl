@@ -135,9 +135,21 @@ foreach name [lsort -dictionary $slices] {
     set number [lindex [regexp -all -inline {\d+} $name] 0]
     for {set chain 0} {$chain < $slice_scan_chains} {incr chain} {
         set port [expr {$number * $slice_scan_chains + $chain}]
-        set scan_in [$slice findITerm "scan_in\[$chain\]"]
-        $scan_in disconnect
-        $scan_in connect [port_net $block "scan_in\[$port\]"]
+        # The RTL joins the slice's scan input to its port, behind the port buffer. Joining it to the port again here
+        # left the port buffer without a load.
+        set source [[$slice findITerm "scan_in\[$chain\]"] getNet]
+        set trace [$source getName]
+        for {set level 0} {$level < 4 && ![llength [$source getBTerms]]} {incr level} {
+            foreach iterm [$source getITerms] {
+                if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                    set source [[[$iterm getInst] findITerm A] getNet]
+                }
+            }
+            lappend trace [$source getName]
+        }
+        if {[lsearch -exact [lmap bterm [$source getBTerms] {$bterm getName}] "scan_in\[$port\]"] < 0} {
+            error "scan_stitch: scan_in\[$chain\] of $name is not driven from scan_in\[$port\] (nets $trace)"
+        }
         set scan_out [$slice findITerm "scan_out\[$chain\]"]
         if {[$scan_out getNet] eq "NULL"} {
             $scan_out connect [odb::dbNet_create $block "${name}_scan_out_$chain"]
