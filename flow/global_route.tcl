@@ -13,6 +13,39 @@ if {[info exists layer_adjustments]} {
     }
 }
 
+# Closed channels
+# Where the settings ask for it, the plain channels between the slice columns, above and below the spine, are closed
+# to global routing on every layer. They hold no cells and carry no bus, but global routing took a few box wires of
+# the upper slices down them and along the bottom edge, 40 to 120 um longer than the straight M7 run over the lower
+# slice, and those wires broke the slew limit (run route-7).
+if {[info exists closed_channels] && $closed_channels} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq $closed_channels_between} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set middle [expr {([tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] + \
+        [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]) / 2}]
+    set left [tcl::mathfunc::max {*}[lmap box $boxes {expr {[lindex $box 2] < $middle ? [lindex $box 2] : 0}}]]
+    set right [tcl::mathfunc::min {*}[lmap box $boxes {expr {[lindex $box 0] > $middle ? [lindex $box 0] : 1e12}}]]
+    set core [$block getCoreArea]
+    set rows [lsort -integer -unique [lmap box $boxes {lindex $box 1}]]
+    set lower_top [tcl::mathfunc::max {*}[lmap box $boxes {expr {[lindex $box 1] == [lindex $rows 0] ? [lindex $box 3] : 0}}]]
+    set upper_bottom [lindex $rows end]
+    foreach {bottom top} [list [$core yMin] $lower_top $upper_bottom [$core yMax]] {
+        set region [lmap value [list $left $bottom $right $top] {expr {double($value) / $dbu}}]
+        for {set number [string range $min_routing_layer 1 end]} {$number <= [string range $max_routing_layer 1 end]} \
+            {incr number} {
+            set_global_routing_region_adjustment $region -layer M$number -adjustment 1.0
+        }
+        puts "global_route: channel [format {%.2f %.2f %.2f %.2f} {*}$region] closed"
+    }
+}
+
 # Wide nets
 # Nets that the settings name are routed at twice the width and spacing, which halves their resistance.
 if {[info exists wide_nets]} {

@@ -66,7 +66,10 @@ set port_buffer_cell BUFx12f_ASAP7_75t_R
 set port_buffer_rows 12
 
 # Clock tree
-set cts_max_skew 25
+# Counted flat with the slices' own trees, clk spread over 38.2 ps at SS against the plan's 35 ps with the tree
+# builder held to 25 ps (run route-7), since its estimate runs below the extracted spread and each slice adds its
+# own 21 ps. The top's tree is held to 15 ps.
+set cts_max_skew 15
 set cts_max_sink_slew 60
 
 # Timing repair
@@ -94,5 +97,9 @@ set min_clock_layer M4
 # columns on M4, where each row's stacked rail vias take a track, so M4 keeps less in hand.
 set routing_adjustment 0.13
 set layer_adjustments {M4 0.08}
+# The channels between the slice columns are closed to global routing, so that the box wires run straight over the
+# lower slices.
+set closed_channels 1
+set closed_channels_between rtu_slice
 # The box ready and valid inputs run from their port buffers to the slice pins on double-width M7.
 set wide_nets {box*_req_readyrun* box*_rsp_validrun*}
