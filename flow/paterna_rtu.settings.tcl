@@ -66,10 +66,10 @@ set port_buffer_cell BUFx12f_ASAP7_75t_R
 set port_buffer_rows 12
 
 # Clock tree
-# Counted flat with the slices' own trees, clk spread over 38.2 ps at SS against the plan's 35 ps with the tree
-# builder held to 25 ps (run route-7), since its estimate runs below the extracted spread and each slice adds its
-# own 21 ps. The top's tree is held to 15 ps.
-set cts_max_skew 15
+# Counted flat with the slices' own trees, clk spread over 38.2 ps at SS against the plan's 35 ps (run route-7). The
+# tree builder's estimate runs well below the extracted spread: held to 15 ps, it built 11.6 ps, and the top's own
+# registers still spread over 36.8 ps once routed (run route-9, 41.4 ps flat), so the limit stays at 25 ps.
+set cts_max_skew 25
 set cts_max_sink_slew 60
 
 # Timing repair
