@@ -90,3 +90,11 @@ Changes after the freeze
      - Run signoff-1 at the top: ``gatesim`` failed from random starts on
        the scheduler's one-winner assertion at the first clock edge, when
        the registered slice reset still held a random value.
+   * - A node-cache fill's last beat, which writes the tag row, waits while
+       a pick, a probe or a stalled lookup may read the same set
+       (``rtl/slice/node_fetch.sv``)
+     - With the register-file models returning an unknown word for a row
+       read and written at one edge, every bench run failed on the tag
+       file: the row holds two ways, and the macro gives no defined data
+       for the way that the fill does not write. The workload's
+       ``visits_per_cycle`` went from 1.992 to 1.990.
