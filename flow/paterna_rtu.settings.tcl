@@ -66,9 +66,9 @@ set port_buffer_cell BUFx12f_ASAP7_75t_R
 set port_buffer_rows 12
 
 # Clock tree
-# Counted flat with the slices' own trees, clk spread over 38.2 ps at SS against the plan's 35 ps (run route-7). The
-# tree builder's estimate runs well below the extracted spread: held to 15 ps, it built 11.6 ps, and the top's own
-# registers still spread over 36.8 ps once routed (run route-9, 41.4 ps flat), so the limit stays at 25 ps.
+# Counted flat with the slices' own trees, clk spread over 38.2 ps at SS against the plan's 35 ps (run route-7). That
+# spread comes from repair and routing after the tree, not from this limit: held to 15 ps, the tree builder built
+# 11.6 ps and the routed top spread over 41.4 ps (run route-9), and at 25 ps over 45.7 ps (run route-10).
 set cts_max_skew 25
 set cts_max_sink_slew 60
 
