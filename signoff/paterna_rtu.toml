@@ -45,6 +45,12 @@ gds = "$build/rtu_slice/final.gds"
 lib = { slow = "$build/rtu_slice/rtu_slice_SS.lib", fast = "$build/rtu_slice/rtu_slice_FF.lib", typical = "$build/rtu_slice/rtu_slice_TT.lib" }
 report = "$build/signoff/rtu_slice/report.json"
 
+# Power of each slice for the top's power and IR analysis: the slice's own sign-off on the workload (run signoff-2,
+# 37.7 mW, 29.0 mW of it in its SRAMs). Without it the analysis gave each slice 0 W, and the top's grid carried only
+# the page banks and its own cells.
+[power]
+macro_mw = { rtu_slice = 37.7 }
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
