@@ -45,6 +45,14 @@ gds = "$build/rtu_slice/final.gds"
 lib = { slow = "$build/rtu_slice/rtu_slice_SS.lib", fast = "$build/rtu_slice/rtu_slice_FF.lib", typical = "$build/rtu_slice/rtu_slice_TT.lib" }
 report = "$build/signoff/rtu_slice/report.json"
 
+# Scan ports in the functional mode, where the chains hold still, keep 40% of their clock's period outside, as in
+# shift: 457 ps for the main clock's chains and 4 ns for the ring clock's chain 51.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
 # Power of each slice for the top's power and IR analysis: the slice's own sign-off on the workload (run signoff-2,
 # 37.7 mW, 29.0 mW of it in its SRAMs). Without it the analysis gave each slice 0 W, and the top's grid carried only
 # the page banks and its own cells.
