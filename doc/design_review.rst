@@ -191,3 +191,79 @@ outside the work; each is covered by the model or run named.
      - medium
      - Credits return when a completion leaves the leaf port.
      - ``+test=ooo``.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave the cases
+below. Each was worked through the design as it stood and given a check,
+and the rows say what that check found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 33 8 33 26
+
+   * - Failing case
+     - Severity
+     - Outcome
+     - Test or run
+   * - A spilling push writes the old level 0 over the row that held level
+       3, so the oldest entry is read from the row that the push
+       overwrites. If the read and write met at one edge, the 1R1W macro
+       would give no defined data, while a model that returns the old word
+       hides it.
+     - high
+     - The stack file never meets it: the turn reads that row in its
+       prefetch stage, one edge before the push writes it. The tag file did:
+       a fill's last beat wrote its tag row at the edge at which a pick, a
+       probe or a stalled lookup read the same set, and the row's other way
+       could then compare falsely. Fixed: the last beat waits while any of
+       those reads may meet its set (Paterna-RTU plan, section Memories).
+     - Both register-file models return an unknown word and stop the run on
+       a row read and written at one edge; every bench run failed on the tag
+       file before the fix. Assertion in ``node_fetch``. ``+test=deep``
+       requires spilling pushes at all three head values.
+   * - A ray that ends with stack overflow could leave its spill depth in
+       the top, so the next ray in its slot reports a false overflow or
+       writes past its memory region, and a late acknowledgement of the old
+       ray's memory writes could release the new ray's fill early.
+     - high
+     - Already handled: the top clears a ray's spill depth when it takes
+       the completion, the slot is free only after that, and a stack read
+       waits until every stack write is acknowledged (Paterna-RTU
+       interface, section Slice ports and section L1 port).
+     - ``+test=stack``: an overflowed ray's 64 memory writes are held
+       3,000 cycles while the next ray of its slot spills to memory, and the
+       L1 model checks each ray's write addresses, depths and the read
+       order.
+   * - The top's IR analysis could leave out the four slices' current,
+       which feeds through the top's grid, since only the page banks have a
+       power in the top's limits.
+     - high
+     - Fixed. The top's analysis gave each slice 0 W. The top's sign-off
+       configuration now gives each slice the power of its own sign-off
+       run on the workload (37.7 mW, of which 29.0 mW in its SRAMs) as the
+       instance's power in the analysis, and the top's drop is 1.79% of
+       its 2.0% share.
+     - Top power and IR checks of run signoff-2, run again with the slices'
+       power (``runs/signoff_2.rst``).
+   * - After ``rst_n`` the unit numbers rays from 0 again while a requester
+       that keeps counting names its next ray 1,000, so every later
+       completion is matched to the wrong ray.
+     - high
+     - The interface now requires the requester to take its outstanding
+       rays as dropped and to restart its count at 0 with ``rst_n``
+       (Paterna-RTU interface, section Resets). The design was right.
+     - ``+test=reset_main`` with a requester model that numbers its own
+       rays and is cleared only by ``rst_n``, reset after 257 rays.
+   * - No unit was seen to keep the nearer of two hits, so a farther hit
+       that arrives after a nearer one could replace it.
+     - medium
+     - Already settled in the interface: the unit does not compare
+       distances, each leaf hand-off carries the ray's current ``t_hit``,
+       and the triangle side reports only hits nearer than that
+       (Paterna-RTU interface, section Traversal). A triangle side
+       that broke the rule would make the unit keep the farther hit.
+     - Every bench run asserts that each hit is nearer than the ``t_hit`` of
+       its hand-off and checks the ``t_hit`` of every hand-off and
+       completion. ``+test=workload`` requires hand-offs that follow a hit.
