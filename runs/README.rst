@@ -198,6 +198,116 @@ reached.
      - 0 (router)
      - 54.7%
      - ``signoff_1.rst``
+   * - route-3
+     - ``e19e13d`` with the box output buffer and the scan-enable repair
+     - paterna_rtu
+     - GDS
+     - -12.6
+     - -12.6
+     - +14.4 (FF)
+     - none
+     - 0 (router)
+     - 
+     - ``signoff_2.rst``
+   * - route-4
+     - as route-3, slice box inputs timed with the top's wire slew
+     - paterna_rtu
+     - global route
+     - 
+     - 
+     - 
+     - 2 edges
+     - 
+     - 
+     - ``signoff_2.rst``
+   * - route-5
+     - as route-4, spine cap past the slices
+     - paterna_rtu
+     - GDS
+     - +9.5
+     - 0
+     - -2.5 (FF)
+     - none
+     - 0 (router)
+     - 
+     - ``signoff_2.rst``
+   * - route-6
+     - ``1f6c240`` with the changes above
+     - paterna_rtu
+     - global route
+     - 
+     - 
+     - 
+     - 2 edges
+     - 
+     - 
+     - ``signoff_2.rst``
+   * - route-7
+     - ``9b1fa50``
+     - paterna_rtu
+     - GDS; partial sign-off fails electrical
+     - +16.6
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0 (router)
+     - 
+     - ``signoff_2.rst``
+   * - route-9
+     - ``06e7f09``
+     - rtu_slice
+     - GDS
+     - +48.9
+     - 0
+     - +9.0 (FF)
+     - none
+     - 0 (router)
+     - 
+     - ``signoff_2.rst``
+   * - route-9
+     - ``06e7f09``
+     - paterna_rtu
+     - GDS
+     - +36.4
+     - 0
+     - +9.1 (FF)
+     - none
+     - 0 (router)
+     - 
+     - ``signoff_2.rst``
+   * - route-10
+     - ``eef7bf4``
+     - paterna_rtu
+     - GDS
+     - +23.1
+     - 0
+     - +9.4 (FF)
+     - none
+     - 0 (router)
+     - 54.5% placed
+     - ``signoff_2.rst``
+   * - signoff-2
+     - ``eef7bf4`` (layouts of route-9 and route-10)
+     - rtu_slice
+     - whole sign-off: SIGNOFF PASS
+     - +56.3
+     - 0
+     - +8.8 (FF)
+     - none
+     - 0
+     - 56.5%
+     - ``signoff_2.rst``
+   * - signoff-2
+     - ``eef7bf4``
+     - paterna_rtu
+     - whole sign-off: fails sdc and three stale pending rows
+     - +23.1 (flow)
+     - 0
+     - +9.4 (FF, flow)
+     - none
+     - 0
+     - 54.5% placed
+     - ``signoff_2.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
@@ -214,17 +324,17 @@ equivalence and coverage, and failed structure, parasitics, power, IR,
 electrical and LVS (``signoff_slice_1.rst``).
 
 ``signoff.csv`` is written by ``signoff run --record`` (here from run
-signoff-1) and holds the figures that the record check compares later runs
-with. It has the slice's rows only, since the top was rebuilt after
-signoff-1.
+signoff-2 of both levels) and holds the figures that the record check
+compares later runs with.
 
 Run signoff-1 (``make signoff`` from a clean clone) gave SIGNOFF PASS for
 the slice and the first whole run of the top (``signoff_1.rst``). The RTL
 was frozen at ``7a78bb6`` (``rtl_freeze.rst``). Line and branch coverage is
 100% at both levels, judged with the bench in CI. The pictures
 ``rtu_slice_routed.png`` and ``paterna_rtu_routed.png`` are the routed
-layouts of run signoff-1, drawn by ``flow/picture.tcl``; the slice's was
-scaled to 60% before it was committed.
+layouts of run signoff-2 (routes route-9 and route-10), drawn by
+``flow/picture.tcl`` and reduced to 64 colours with ImageMagick before they
+were committed.
 
 The pictures ``rtu_slice_placed.png`` and ``paterna_rtu_placed.png`` are
 from runs place-3 (slice) and place-4 (top), drawn by ``make pnr`` (``flow/picture.tcl``); the slice's
