@@ -185,7 +185,14 @@ the top's configuration now gives them 40% of their clock's period in the
 functional mode too. ``levels`` failed because the slice's run was made
 with its build folder outside the project, so its report held no digest of
 the slice's GDS; the slice was run again from a checkout whose build folder
-holds that GDS.
+holds that GDS. That run (signoff-2b, the same layout, at commit
+``6cd9c61``) passed again, with the record compared this time::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rtu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+and the top's ``levels`` check, run alone from that checkout at commit
+``a5aa31b``, then passed (1 of 1).
 
 Power and IR drop: the whole run gave each slice 0 W, so its drop of
 0.99% (20.7 mW for the top) counted only the page banks and the top's own
@@ -227,6 +234,9 @@ Not judged
 
 No single whole run of the top passed with every fix in place: the
 ``sdc`` and ``levels`` fixes and the slices' power were judged by runs of
-those checks alone on the same layout. The scan shift and four-state runs
+those checks alone on the same layout. Runs signoff-2 and signoff-2b were
+started by hand on layouts built in a separate checkout, not by one
+``make signoff`` from a clean clone, and the top's settings file has since
+changed in a comment only. The scan shift and four-state runs
 and the slice's clock skew ran on route-9's slice, the same layout that
 signoff-2 judged.
