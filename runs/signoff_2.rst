@@ -182,7 +182,8 @@ wire 1,142 mm, router violations 0.
 The ring clock's chain 51 has a budget of 40% of 10 ns in the functional
 constraints, and the limits give the scan ports a budget only in shift;
 the top's configuration now gives them 40% of their clock's period in the
-functional mode too. ``levels`` failed because the slice's run was made
+functional mode too. The ``sdc`` check, run alone on the same layout with
+that entry, then passed (21 of 21). ``levels`` failed because the slice's run was made
 with its build folder outside the project, so its report held no digest of
 the slice's GDS; the slice was run again from a checkout whose build folder
 holds that GDS. That run (signoff-2b, the same layout, at commit
