@@ -133,7 +133,9 @@ The top's flat clock skew moved between 38.2, 41.4 and 45.7 ps at SS over
 runs route-7, route-9 and route-10, with the tree builder held to 25, 15
 and 25 ps. The tree itself is built within its limit (11.6 ps at 15 ps);
 the spread comes from the repairs and the routing after it, and the
-tree's limit does not steer it.
+tree's limit does not steer it. On route-10 the latest of the top's own
+registers are the leaf stage's data flops in the spine (538 ps at SS), and
+the earliest the L1 request flops at the inner corner (498 ps).
 
 Top sign-off
 ------------
