@@ -75,3 +75,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_visits_per_cycle"
 min = 1.99
+
+# Outline at 54% utilization of the L: the top's placed cells with taps (4,685 um2), the four page banks
+# (2,809 um2) and four slice outlines of 165.6 x 128.4 um over the L's core give a 2:1 bounding box of
+# 648.7 x 326.5 um. The bounds hold it within 2%.
+[[goal]]
+figure = "die_area_um2"
+min = 207600.0
+max = 216000.0
