@@ -12,7 +12,7 @@ import re
 import sys
 from pathlib import Path
 
-TABLES = ("outline", "placements", "pins", "clock-pins", "grid")
+TABLES = ("outline", "placements", "pins", "clock-pins", "grid", "clocks", "supply")
 
 # Interface of a port, by name
 INTERFACES = (
@@ -278,7 +278,62 @@ def grid_table(level, layout, plan, layers):
                  [8, 8, 18, 10, 12, 12, 32])
 
 
+SKEW_ROW = re.compile(r"^(\S+)\s+(\S+)\s+(registers|SRAMs|sinks)\s+(\d+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)$")
+
+
+def clocks_table(build, level, corners):
+    """Insertion delay of each clock's sinks from the skew reports, and the mean arrival at the port registers that
+    the sign-off's port budgets count from."""
+    report = Path(build) / "signoff" / level / "report.json"
+    figures = json.loads(report.read_text())["figures"] if report.exists() else {}
+    rows = []
+    for corner in corners or ("SS", "TT", "FF"):
+        path = Path(build) / "timing" / f"skew_{level}_{corner}.rpt"
+        if not path.exists():
+            # The skew check runs at SS and FF only, so a typical corner has the sign-off's figure alone.
+            found = {key: value for key, value in figures.items()
+                     if re.fullmatch(rf"clock_arrival_(\w+)_func_{corner}_ns", key)}
+            if not found:
+                sys.exit(f"integration_tables: no {path} and no sign-off arrival at {corner}")
+            for key, value in sorted(found.items()):
+                clock = re.fullmatch(rf"clock_arrival_(\w+)_func_{corner}_ns", key)[1]
+                rows.append([f"``{clock}``", corner, "", "", "", "", "", f"{value * 1000:.1f}"])
+            continue
+        for line in path.read_text().splitlines():
+            match = SKEW_ROW.match(line.strip())
+            if not match or match[2] != "all":
+                continue
+            clock, _, _, pins, low, high, mean, skew = match.groups()
+            arrival = figures.get(f"clock_arrival_{clock}_func_{corner}_ns")
+            rows.append([f"``{clock}``", corner, f"{int(pins):,}", low, mean, high, skew,
+                         f"{arrival * 1000:.1f}" if arrival is not None else "not in the report"])
+    return table(["Clock", "Corner", "Sinks", "Least (ps)", "Mean (ps)", "Greatest (ps)", "Skew (ps)",
+                  "Sign-off mean arrival (ps)"], rows)
+
+
+def supply_table(build, level, reports):
+    """Power and static IR drop of each sign-off report named, with the share that the drop is held to."""
+    rows = []
+    for name in reports or (f"signoff/{level}",):
+        path = Path(build) / name / "report.json"
+        if not path.exists():
+            sys.exit(f"integration_tables: no {path}")
+        data = json.loads(path.read_text())
+        figures = data["figures"]
+        limits = [item["text"] for item in data["checks"].get("ir", {}).get("items", []) if "%" in item["text"]]
+        share = re.search(r"at most ([\d.]+)", limits[0])[1] + "%" if limits else ""
+        rows.append([f"``{data['top']}`` ({name.split('/')[-1]})", f"{figures.get('power_mw', 0.0):.1f}",
+                     f"{figures.get('macro_power_mw', 0.0):.1f}", f"{figures.get('ir_drop_pct', 0.0):.2f}%",
+                     f"{figures.get('ir_drop_mv', 0.0):.1f}", share])
+    return table(["Level (report)", "Power (mW)", "In macros (mW)", "Worst static drop",
+                  "Drop (mV)", "Share held to"], rows)
+
+
 def render(build, level, name, grid_layers):
+    if name == "clocks":
+        return clocks_table(build, level, grid_layers)
+    if name == "supply":
+        return supply_table(build, level, grid_layers)
     folder = Path(build) / level
     plan = json.loads((folder / "floorplan.json").read_text())
     layout = Def(folder / "final.def")
@@ -324,7 +379,8 @@ def main():
     parser.add_argument("--update", metavar="RST", help="rewrite the marked blocks of this document")
     parser.add_argument("level", nargs="?")
     parser.add_argument("table", nargs="?", choices=TABLES)
-    parser.add_argument("layers", nargs="*", help="grid layers, for the grid table")
+    parser.add_argument("layers", nargs="*", help="layers of the grid table, corners of the clocks table, or sign-off "
+                        "report folders under the build folder for the supply table")
     args = parser.parse_args()
     if args.update:
         update(args.update, args.build)
