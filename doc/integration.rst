@@ -1,0 +1,715 @@
+Paterna-RTU integration
+=======================
+
+Paterna-RTU comes to the chip as one hard macro, ``paterna_rtu``. It is an
+L-shaped block with the four traversal slices in its left part and the
+page banks under the notch. It routes signals on M1 to M7 over its whole
+area and carries power on M8 and M9, so the chip places nothing and routes
+nothing over it except its own grid, which joins the block's M9. The pins
+are on three edges: the left edge for dispatch, leaf, hit, ring, scan,
+clocks and resets, the bottom edge for the four box testers, and both
+inner edges of the notch for the L1 port. The main clock ``clk`` runs at
+875 MHz and the register ring's ``ring_clk`` at 100 MHz. Port behaviour,
+fields and registers are in the Paterna-RTU interface document, and the
+reasons for the floorplan in the Paterna-RTU plan.
+
+Every figure below that comes from a layout is from run signoff-2, whose
+layouts are routes route-9 (slice) and route-10 (top) of commit
+``eef7bf4``. The tables between the ``integration_tables.py`` comments are
+written by ``scripts/integration_tables.py`` from a build folder. The
+outlines of both levels are being enlarged (about 165.6 x 128.4 um for the
+slice and a 648.7 x 326.5 um bounding box for the top), so these tables
+will change with the next run. After that run we write them again with::
+
+   python3 scripts/integration_tables.py --build build --update doc/integration.rst
+
+and name the new run in this paragraph.
+
+Outline
+-------
+
+Coordinates are in microns from the lower left corner of the die, in the
+block's own orientation (``R0``). The notch is the missing upper right
+part of the L. The core is 2.16 um inside every edge, the notch's included.
+
+.. begin integration_tables.py paterna_rtu outline
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - ``paterna_rtu`` (um)
+   * - Die corners
+     - (0, 0); (0, 320.22); (414.99, 320.22); (414.99, 162.27); (636.12, 162.27); (636.12, 0)
+   * - Bounding box
+     - 636.12 x 320.22
+   * - Core corners
+     - (2.16, 2.16); (633.96, 2.16); (633.96, 160.11); (412.83, 160.11); (412.83, 318.06); (2.16, 318.06)
+   * - Notch (the die's upper right, outside it)
+     - x 414.99 to 636.12, y 162.27 to 320.22, 221.13 x 157.95
+   * - Die area (um2)
+     - 168,770.9
+   * - Core area (um2)
+     - 164,658.1
+
+.. end integration_tables.py paterna_rtu outline
+
+The hard instances inside the block are placed as follows. The slices are
+``rtu_slice`` macros of one outline, each turned so that its pin edge
+faces the spine between the two rows.
+
+.. begin integration_tables.py paterna_rtu placements
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Lower left (um)
+     - Size (um)
+     - Orientation
+   * - ``slice[0].u_slice``
+     - ``rtu_slice``
+     - (7.632, 7.56)
+     - 163.458 x 125.82
+     - MX
+   * - ``slice[1].u_slice``
+     - ``rtu_slice``
+     - (183.024, 7.56)
+     - 163.458 x 125.82
+     - R180
+   * - ``slice[2].u_slice``
+     - ``rtu_slice``
+     - (7.632, 182.97)
+     - 163.458 x 125.82
+     - MY
+   * - ``slice[3].u_slice``
+     - ``rtu_slice``
+     - (183.024, 182.97)
+     - 163.458 x 125.82
+     - R0
+   * - ``u_pages.lane[0].u_bank.u_macro``
+     - ``fakeram_256x64``
+     - (432.81, 92.88)
+     - 16.72 x 42
+     - MY
+   * - ``u_pages.lane[1].u_bank.u_macro``
+     - ``fakeram_256x64``
+     - (461.538, 92.88)
+     - 16.72 x 42
+     - R0
+   * - ``u_pages.lane[2].u_bank.u_macro``
+     - ``fakeram_256x64``
+     - (498.258, 92.88)
+     - 16.72 x 42
+     - MY
+   * - ``u_pages.lane[3].u_bank.u_macro``
+     - ``fakeram_256x64``
+     - (526.986, 92.88)
+     - 16.72 x 42
+     - R0
+
+.. end integration_tables.py paterna_rtu placements
+
+Pins
+----
+
+Every signal pin is a 0.4 um stub on the die edge. The table counts the
+pins of each interface by edge and layer. The least pitch is the smallest
+distance between two neighbouring pins of the row, and the extent runs
+along the edge (x on the bottom and the notch's horizontal edge, y on the
+left and the notch's vertical edge).
+
+.. begin integration_tables.py paterna_rtu pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 8 8 14 26
+
+   * - Interface
+     - Edge
+     - Layer
+     - Pins
+     - Least pitch (um)
+     - Extent along the edge (um)
+   * - Box tester 0
+     - bottom
+     - M7
+     - 536
+     - 0.064
+     - 9.68 to 88.336
+   * - Box tester 1
+     - bottom
+     - M7
+     - 536
+     - 0.064
+     - 265.808 to 344.4
+   * - Box tester 2
+     - bottom
+     - M7
+     - 536
+     - 0.064
+     - 91.024 to 169.04
+   * - Box tester 3
+     - bottom
+     - M7
+     - 536
+     - 0.064
+     - 185.104 to 263.056
+   * - Clocks, resets and ties
+     - left
+     - M4
+     - 2
+     - 12
+     - 141.708 to 153.708
+   * - Clocks, resets and ties
+     - left
+     - M6
+     - 2
+     - 6.912
+     - 146.704 to 153.616
+   * - Hit update
+     - left
+     - M4
+     - 59
+     - 0.096
+     - 146.796 to 153.612
+   * - Hit update
+     - left
+     - M6
+     - 39
+     - 0.128
+     - 146.832 to 153.488
+   * - Leaf hand-off
+     - left
+     - M4
+     - 63
+     - 0.096
+     - 153.996 to 163.212
+   * - Leaf hand-off
+     - left
+     - M6
+     - 67
+     - 0.128
+     - 154.512 to 163.088
+   * - Ray dispatch
+     - left
+     - M4
+     - 157
+     - 0.096
+     - 163.308 to 181.932
+   * - Ray dispatch
+     - left
+     - M6
+     - 101
+     - 0.128
+     - 163.344 to 181.904
+   * - Register ring
+     - left
+     - M4
+     - 36
+     - 0.096
+     - 141.804 to 146.7
+   * - Register ring
+     - left
+     - M6
+     - 30
+     - 0.128
+     - 141.712 to 146.576
+   * - Scan
+     - left
+     - M4
+     - 50
+     - 0.096
+     - 134.412 to 153.9
+   * - Scan
+     - left
+     - M6
+     - 55
+     - 0.128
+     - 134.416 to 141.584
+   * - L1
+     - notch, horizontal edge
+     - M5
+     - 197
+     - 0.096
+     - 417.033 to 436.713
+   * - L1
+     - notch, horizontal edge
+     - M7
+     - 134
+     - 0.128
+     - 417.04 to 436.752
+   * - L1
+     - notch, vertical edge
+     - M4
+     - 159
+     - 0.096
+     - 164.364 to 179.532
+   * - L1
+     - notch, vertical edge
+     - M6
+     - 107
+     - 0.128
+     - 164.368 to 179.6
+   * - Total
+     -
+     -
+     - 3,402
+     -
+     -
+
+.. end integration_tables.py paterna_rtu pins
+
+Each box tester's pins lie straight under the slice that it serves.
+Box testers 0 and 1 serve the lower slices, and 2 and 3 the upper ones,
+whose buses cross the lower slices (see `Box tester wires`_). The chip's
+box testers should sit below the bottom edge in the same order, so that
+their wires to these pins stay short.
+
+Power
+-----
+
+The block has two supply nets, VDD and VSS, and no power domains. Its
+supply pins are the M9 stripes, which run vertically over the whole L. M8
+runs horizontally under them at the same pitch. M7 straps take the power
+down to the slices' M6 pins and the top's M5 and M6 straps. The chip's
+grid joins on M9, so it must either continue these stripes at the same
+pitch and offsets or come down onto them from above.
+
+.. begin integration_tables.py paterna_rtu grid M8 M9
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 18 10 12 12 32
+
+   * - Layer
+     - Net
+     - Direction
+     - Stripes
+     - Width (um)
+     - Pitch (um)
+     - Centres, x or y (um)
+   * - M8
+     - VDD
+     - horizontal
+     - 15
+     - 1.6
+     - 21.6
+     - 7.36 to 309.76
+   * - M8
+     - VSS
+     - horizontal
+     - 15
+     - 1.6
+     - 21.6
+     - 4.16 to 306.56
+   * - M9
+     - VDD
+     - vertical
+     - 30
+     - 1.6
+     - 21.6
+     - 7.36 to 633.76
+   * - M9
+     - VSS
+     - vertical
+     - 30
+     - 1.6
+     - 21.6
+     - 4.16 to 630.56
+   * - M9
+     - VDD
+     - supply pin shapes
+     - 30
+     -
+     -
+     -
+   * - M9
+     - VSS
+     - supply pin shapes
+     - 30
+     -
+     -
+     -
+
+.. end integration_tables.py paterna_rtu grid M8 M9
+
+Static IR drop is limited to 3% per rail, and the unit uses all of it. A
+slice keeps 1.0% for itself, from its M6 pins to its cells, and the top
+keeps 2.0%, from its M9 pins to the slices' pins and to its own cells.
+Both were analysed with ideal supplies at their pins, so the chip's own
+drop up to the M9 pins is not in these figures and must be budgeted apart.
+
+The analysis takes the SRAM power from the specification, because the
+kit's macro views have none: 2 mW per 256x128, 1.2 mW per 256x64 or
+64x256, 0.8 mW per 128x64 and 0.3 mW per 32x46. That gives 6.6 mW for
+the SRAMs of a slice and 4.8 mW for the page banks. The top's analysis
+draws each slice's sign-off power on the workload, 37.7 mW, at its
+outline. The mean current per rail is the power over 0.7 V, about 245 mA
+for the whole unit in run signoff-2 (derived).
+
+.. begin integration_tables.py paterna_rtu supply signoff/top.ir signoff/rtu_slice
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (report)
+     - Power (mW)
+     - In macros (mW)
+     - Worst static drop
+     - Drop (mV)
+     - Share held to
+   * - ``paterna_rtu`` (top.ir)
+     - 171.5
+     - 165.5
+     - 1.79%
+     - 12.6
+     - 2%
+   * - ``rtu_slice`` (rtu_slice)
+     - 37.7
+     - 29.0
+     - 0.64%
+     - 4.5
+     - 1%
+
+.. end integration_tables.py paterna_rtu supply signoff/top.ir signoff/rtu_slice
+
+The top's report is the run of the power and IR checks alone on the same
+layout, with the slices' power in its configuration. The whole run of
+signoff-2 had given each slice 0 W (run record Second sign-off, section
+Top sign-off).
+
+Clocks
+------
+
+.. begin integration_tables.py paterna_rtu clock-pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - Layer
+     - Centre (um)
+     - Shape (um)
+   * - ``clk``
+     - left
+     - M6
+     - (0.2, 153.616)
+     - 0.4 x 0.032
+   * - ``ring_clk``
+     - left
+     - M4
+     - (0.2, 141.708)
+     - 0.4 x 0.024
+   * - ``rst_n``
+     - left
+     - M4
+     - (0.2, 153.708)
+     - 0.4 x 0.024
+   * - ``ring_rst_n``
+     - left
+     - M6
+     - (0.2, 146.704)
+     - 0.4 x 0.032
+   * - ``scan_en``
+     - left
+     - M4
+     - (0.2, 153.9)
+     - 0.4 x 0.024
+
+.. end integration_tables.py paterna_rtu clock-pins
+
+``clk`` clocks the slices and the whole top but the ring node, and
+``ring_clk`` clocks the ring node. The two are asynchronous and meet only
+in the ring node's handshake. In scan shift both run at 200 MHz from
+their own pins.
+
+The insertion delay below runs from each clock pin to the clock pins of
+the registers and SRAMs, counted flat with the slices' own trees and taken
+midway between the early and the late arrival. The skew check measures
+it at SS and FF. The last column is the mean arrival at the registers that
+the sign-off uses as the reference of every port budget, with the slices
+represented by their timing views.
+
+.. begin integration_tables.py paterna_rtu clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Least (ps)
+     - Mean (ps)
+     - Greatest (ps)
+     - Skew (ps)
+     - Sign-off mean arrival (ps)
+   * - ``clk``
+     - SS
+     - 38,849
+     - 492.8
+     - 511.9
+     - 538.5
+     - 45.7
+     - 529.7
+   * - ``ring_clk``
+     - SS
+     - 144
+     - 238.1
+     - 241.6
+     - 243.9
+     - 5.8
+     - 243.2
+   * - ``clk``
+     - TT
+     -
+     -
+     -
+     -
+     -
+     - 378.6
+   * - ``ring_clk``
+     - TT
+     -
+     -
+     -
+     -
+     -
+     - 165.8
+   * - ``clk``
+     - FF
+     - 38,849
+     - 268.6
+     - 280.8
+     - 293.2
+     - 24.6
+     - 292.7
+   * - ``ring_clk``
+     - FF
+     - 144
+     - 119.2
+     - 120.9
+     - 122.5
+     - 3.3
+     - 122.3
+
+.. end integration_tables.py paterna_rtu clocks
+
+The port budgets count from the unit's mean register arrival, not from the
+clock pin. The chip's tree must therefore treat the ``clk`` pin as a sink
+with the insertion delay of the last column, at each corner, in the same
+way as the top's tree treats each slice's ``clk`` pin. The chip's registers on the other side of a port then
+see the same mean arrival, and the budgets hold as written. The same
+applies to ``ring_clk`` with its own figures.
+
+Resets
+------
+
+Both resets are active low, may be asserted at any time for any length,
+even shorter than a clock cycle, and are released through a two-flop
+synchronizer in their own domain. The synchronizers are the only flops
+with an asynchronous reset, and they are off the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Domain
+     - Port
+     - Rule
+   * - main
+     - ``rst_n``
+     - The main clock logic enters reset at once. ``ray_ready``,
+       ``hit_ready``, ``boxK_rsp_ready`` and ``l1_rsp_ready`` are low from
+       the first ``clk`` edge after ``rst_n`` falls, and ``leaf_valid``,
+       ``boxK_req_valid`` and ``l1_req_valid`` from the fourth. The logic
+       leaves reset on the second rising edge of ``clk`` after ``rst_n``
+       rises, and a transfer offered in the cycle after that is taken.
+   * - main, outside the unit
+     - ``rst_n``
+     - The box testers, the triangle side and the L1 return queue of this
+       unit must drop their outstanding work with the same reset, so that no
+       result, hit update or L1 response of an earlier request arrives
+       after it.
+   * - requester
+     - ``rst_n``
+     - The unit's dispatch count restarts at 0, so the requester must take
+       every ray that it sent and has not seen complete as dropped, and
+       number the next accepted ray 0. After 1,000 accepted rays, the first
+       ray after the reset is 0, not 1,000.
+   * - ring
+     - ``ring_rst_n``
+     - The ring node drops the access in flight and forgets any held
+       result, and answers again from the second rising edge of
+       ``ring_clk`` after the release. Words keep passing on the ring during
+       the reset, because the forwarding register has none. The main-clock
+       registers keep their values.
+
+While ``rst_n`` is low, ring accesses to main-clock registers are answered
+with error 2. The exact effects are in the Paterna-RTU interface, section
+Resets. Both resets must be held high (inactive) while the chains shift.
+
+Port budgets
+------------
+
+Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as
+loaded with 5 fF. The budget is the part of the period that the chip may
+use outside the block, as an input or output delay against the mean clock
+arrival at the unit's registers. What is left inside is the period less the
+budget and the 35 ps setup uncertainty. The minimum input and output delays
+are 0 ps, so an input must not change before that mean arrival, and an
+output can change just after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 18 20 20
+
+   * - Ports
+     - Clock
+     - Budget outside (ps)
+     - Left inside (ps)
+   * - L1 (``l1_*``)
+     - ``clk``
+     - 400
+     - 707.9
+   * - Box testers (``boxK_*``)
+     - ``clk``
+     - 455
+     - 652.9
+   * - Ray dispatch (``ray_*``)
+     - ``clk``
+     - 515
+     - 592.9
+   * - Leaf hand-off and hit update (``leaf_*``, ``hit_*``)
+     - ``clk``
+     - 625
+     - 482.9
+   * - Register ring (``ring_in_*``, ``ring_out_*``)
+     - ``ring_clk``
+     - 4,000
+     - 5,965
+   * - Scan chains 0 to 50, in the functional mode
+     - ``clk``
+     - 457.1
+     - 650.7
+   * - Scan chain 51, in the functional mode
+     - ``ring_clk``
+     - 4,000
+     - 5,965
+   * - Every port in scan shift (5 ns)
+     - own clock
+     - 2,000
+     - 2,965
+
+Every data and handshake port but the box ports has a register in the top
+behind it. The box ports instead reach registers inside the slices through
+a port buffer and a long wire (see `Box tester wires`_), which their
+budget already allows for. ``rst_n`` and ``ring_rst_n`` are not timed
+against a clock. Their path to the synchronizers is held under 500 ps.
+
+Box tester wires
+----------------
+
+The top carries each slice's box bus straight down to the bottom edge on
+M7, which the slices leave free. The two buses of a column run over
+different halves of the lower slice, so each half carries 536 wires. An
+upper slice's bus crosses the spine and the lower slice, about 170 um with
+no repeater. At the bottom edge each box pin has a ``BUFx12f`` port buffer
+straight above it, which drives an input's run up into the slice, and the
+slice drives its outputs through ``BUFx12f`` too. The ready and valid
+inputs run at double width.
+
+In run route-3 an input into an upper slice took 110 ps at SS from the
+port buffer to the slice pin (34 ps in the buffer and 76 ps in the wire),
+with 228 ps of slew at the pin, and the slice's flow times its box inputs
+with a 250 ps slew for that reason. Because M7 over the lower slices is
+taken by these buses, the chip must not route over the block on any layer.
+
+Scan
+----
+
+There are 52 chains. ``scan_in[k]`` and ``scan_out[k]`` are the two ends
+of chain ``k``, and ``scan_en`` is high while they shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flops
+   * - 0 to 43
+     - ``clk``
+     - eleven chains in each slice, chains ``11s`` to ``11s+10`` in slice ``s``
+   * - 44 to 50
+     - ``clk``
+     - the top's own logic
+   * - 51
+     - ``ring_clk``
+     - the ring node, 142 flops
+
+The longest chain has 791 flops, and no chain mixes clocks. For shifting,
+``scan_en`` is high, ``clk`` and ``ring_clk`` run at 200 MHz from their
+own pins, and ``rst_n`` and ``ring_rst_n`` stay high. While ``scan_en`` is
+high the clock gates pass the clock, and the SRAM chip enables are held
+low, so shifting never writes an SRAM.
+
+In the functional mode ``scan_en`` must be held low. The sign-off's
+equivalence proof and all of its functional timing assume it, and the
+functional constraints hold it at 0 by case analysis. Inside the block
+``scan_en`` drives a buffer tree, whose slews were repaired with it free.
+The scan outputs are driven by the last flop of each chain after
+stitching, so they toggle in the functional mode and must not be read
+there.
+
+Register ring
+-------------
+
+The unit is node 5 on the chip's register ring. Each word on ``ring_in``
+appears on ``ring_out`` one ``ring_clk`` cycle later unless the node
+answers it, including while the node is in reset. A packet is a header
+word and a data word. The header format, the error codes and the register
+map are in the Paterna-RTU interface, section Register ring.
+
+Estimates
+---------
+
+The following figures rest on estimates rather than on models of the
+real parts.
+
+- The SRAM timing views are typical only. They give one access time
+  (218 ps) and one setup time (50 ps) at every corner, and the constraints
+  derate them by 10% each way. Every path through an SRAM at SS or FF is
+  an estimate.
+- The SRAM power is the specification's figure (see Power), because the
+  views carry none, so the unit's power and IR drop are estimates.
+- Power comes from an activity run without cell delays, so glitch power is
+  left out.
+- The kit has no layout of the SRAMs, which are empty cells in the GDS and
+  are taken as their LEF pins in DRC and LVS.
+- DRC ran on a sample of windows, 410 of the top's 2,048 and 42 of the
+  slice's 208, drawn by seed.
+
+Open
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Clock skew of the top, counted flat with its slices
+     - 45.7 ps at SS against the plan's 35 ps (24.6 ps at FF passes). The
+       top's own registers spread over 40.8 ps once routed, although its
+       tree was built within its 25 ps. Being worked on.
+   * - Whole sign-off of the top
+     - No single whole run of the top has passed with every fix in place.
+       The ``sdc`` and ``levels`` fixes and the slices' power were judged
+       by runs of those checks alone on the same layout.
+   * - Outlines
+     - Being enlarged to about 165.6 x 128.4 um (slice) and a 648.7 x
+       326.5 um bounding box (top). Every table above changes with them.
