@@ -835,7 +835,8 @@ same layouts had the cells below.
 
 Both tables are written by ``scripts/cell_classes.py`` with
 ``--kit build/kit/kit.json`` and the arguments in the comments around
-each table. The script checks that its total equals the DEF's component
+each table, and ``--update doc/plan.rst`` writes both again from the next
+run's build. The script checks that its total equals the DEF's component
 count less fill and macros, and stops on a cell whose name fits no class.
 
 Floorplan

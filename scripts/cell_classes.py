@@ -59,6 +59,8 @@ def components(path):
     found = []
     inside = False
     statement = []
+    if not Path(path).is_file():
+        sys.exit(f"cell_classes: no {path}")
     with open(path, errors="replace") as handle:
         for line in handle:
             if not inside:
@@ -148,16 +150,50 @@ def count_level(path, sizes):
     return {"counts": counts, "areas": areas, "fill": fill, "fill_area": fill_area, "macros": macros, "notes": notes}
 
 
+BLOCK = re.compile(r"^(\.\. begin cell_classes\.py ((?:\S+=\S+ ?)+)\n)(.*?)(^\.\. end cell_classes\.py \2\n)", re.M | re.S)
+
+
+def update(path, sizes, build):
+    """Rewrites every table of a document between '.. begin cell_classes.py LEVEL=DEF ...' and its end marker.
+    DEF paths that start with build/ are taken from the build folder given."""
+    text = Path(path).read_text()
+
+    def fill(match):
+        begin, levels, _, end = match.groups()
+        items = [re.sub(r"=build/", f"={build}/", item) for item in levels.split()]
+        return f"{begin}\n{render(items, sizes)[0]}\n\n{end}"
+
+    new, count = BLOCK.subn(fill, text)
+    if not count:
+        sys.exit(f"cell_classes: no marked table in {path}")
+    Path(path).write_text(new)
+    print(f"cell_classes: {count} tables of {path} written from {build}", file=sys.stderr)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("levels", nargs="+", metavar="LEVEL=DEF", help="level name and its placed or routed DEF")
+    parser.add_argument("levels", nargs="*", metavar="LEVEL=DEF", help="level name and its placed or routed DEF")
     parser.add_argument("--kit", type=Path, required=True, help="kit.json of the library set, for the cell LEFs")
+    parser.add_argument("--update", metavar="RST", help="rewrite the marked tables of this document")
+    parser.add_argument("--build", default="build", help="build folder for the DEF paths of --update")
     args = parser.parse_args()
 
     kit = json.loads(args.kit.read_text())
     sizes = lef_sizes(kit["cell_lefs"])
+    if args.update:
+        update(args.update, sizes, args.build)
+    elif args.levels:
+        text, notes = render(args.levels, sizes)
+        print(text)
+        for note in notes:
+            print(note, file=sys.stderr)
+    else:
+        parser.error("give LEVEL=DEF arguments, or --update RST")
+
+
+def render(items, sizes):
     results = {}
-    for item in args.levels:
+    for item in items:
         level, _, path = item.partition("=")
         if not path:
             sys.exit(f"cell_classes: '{item}' is not LEVEL=DEF")
@@ -197,10 +233,7 @@ def main():
                 lines += [f"     - {results[level]['fill']:,}", f"     - {results[level]['fill_area']:,.1f}"]
             else:
                 lines += ["     -", "     -"]
-    print("\n".join(lines))
-    for result in results.values():
-        for note in result["notes"]:
-            print(note, file=sys.stderr)
+    return "\n".join(lines), [note for result in results.values() for note in result["notes"]]
 
 
 if __name__ == "__main__":
