@@ -379,7 +379,8 @@ for the whole unit in run signoff-2 (derived).
 The top's report is the run of the power and IR checks alone on the same
 layout, with the slices' power in its configuration. The whole run of
 signoff-2 had given each slice 0 W (run record Second sign-off, section
-Top sign-off).
+Top sign-off). Once a whole run of the top draws the slices' power, the
+comments around the table should name ``signoff/paterna_rtu`` instead.
 
 Clocks
 ------
@@ -688,8 +689,8 @@ real parts.
   views carry none, so the unit's power and IR drop are estimates.
 - Power comes from an activity run without cell delays, so glitch power is
   left out.
-- The kit has no layout of the SRAMs, which are empty cells in the GDS and
-  are taken as their LEF pins in DRC and LVS.
+- The kit has no layout of the SRAMs. They are empty cells in the GDS,
+  and DRC takes them as their LEF pins.
 - DRC ran on a sample of windows, 410 of the top's 2,048 and 42 of the
   slice's 208, drawn by seed.
 
