@@ -156,7 +156,7 @@ def edges(polygon):
 def pin_edge(die_edges, rect):
     x = (rect[0] + rect[2]) / 2
     y = (rect[1] + rect[3]) / 2
-    best, distance = None, None
+    best, distance, position = None, None, None
     for edge in die_edges:
         (x0, y0), (x1, y1) = edge["start"], edge["end"]
         if edge["horizontal"]:
