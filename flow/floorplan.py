@@ -71,28 +71,21 @@ def tap_area(masters, rows, row_width, distance):
 
 
 def slice_plan(config, masters, macros):
-    utilization = float(config["core_utilization"]) / 100
-    aspect = float(config["outline_aspect"])
     margin = um(config["core_margin"])
     halo = um(config["macro_halo"])
     distance = um(config["tap_distance"])
     fixed = cell_area(masters) + sum(macro["width"] * macro["height"] for macro in macros)
 
-    # Core height from the outline aspect, then the width that meets the utilization.
-    # The die width is 18 nm past a multiple of 144 nm, so a copy mirrored in x at a multiple of 144 nm keeps its
-    # pins on the M3 and M5 tracks.
-    taps = 0
-    for _ in range(3):
-        need = (fixed + taps) / utilization
-        height = (-0.6 * margin + math.sqrt((0.6 * margin) ** 2 + 4 * aspect * need)) / (2 * aspect)
-        rows = max(2, 2 * round(height / ROW / 2))
-        core_height = rows * ROW
-        width = need / core_height
-        sites = round(width / SITE)
-        while (sites * SITE + 2 * margin) % PIN_PERIOD != 2 * PIN_TRACK:
-            sites += 1
-        core_width = sites * SITE
-        taps = tap_area(masters, rows, core_width, distance)
+    # The outline is fixed in the settings. The core takes whole row pairs, and the die width is 18 nm past a
+    # multiple of 144 nm, so a copy mirrored in x at a multiple of 144 nm keeps its pins on the M3 and M5 tracks.
+    die_width, die_height = (um(value) for value in config["die_size"])
+    rows = 2 * round((die_height - 2 * margin) / ROW / 2)
+    core_height = rows * ROW
+    sites = round((die_width - 2 * margin) / SITE)
+    while (sites * SITE + 2 * margin) % PIN_PERIOD != 2 * PIN_TRACK:
+        sites += 1
+    core_width = sites * SITE
+    taps = tap_area(masters, rows, core_width, distance)
 
     die = (core_width + 2 * margin, core_height + 2 * margin)
     left, bottom, right, top = margin, margin, margin + core_width, margin + core_height
@@ -144,7 +137,6 @@ def slice_plan(config, masters, macros):
 
 
 def top_plan(config, masters, macros):
-    utilization = float(config["core_utilization"]) / 100
     notch_width = float(config["notch_width"])
     notch_height = float(config["notch_height"])
     margin = um(config["core_margin"])
@@ -163,23 +155,17 @@ def top_plan(config, masters, macros):
     slice_width, slice_height = slices[0]["width"], slices[0]["height"]
     fixed = cell_area(masters) + sum(macro["width"] * macro["height"] for macro in macros)
 
-    # The L is a 2:1 box less the notch; its area meets the utilization unless the slices need more room.
-    taps = 0
-    for _ in range(3):
-        need = (fixed + taps) / utilization
-        height = math.sqrt(need / (2 * (1 - notch_width * notch_height)))
-        height = max(height, 2 * slice_height + spine + 2 * ROW)
-        while True:
-            rows = 2 * math.ceil(height / ROW / 2)
-            core_height = rows * ROW
-            core_width = near(2 * core_height, SITE)
-            notch_x = down(round((1 - notch_width) * core_width), SITE)
-            if 2 * slice_width + channel + 2 * PIN_PERIOD <= notch_x:
-                break
-            height += ROW
-        notch_y = down(round((1 - notch_height) * core_height), ROW)
-        core_area = core_width * core_height - (core_width - notch_x) * (core_height - notch_y)
-        taps = tap_area(masters, rows, core_width * core_area / (core_width * core_height), distance)
+    # The L's bounding box is fixed in the settings, in whole row pairs and sites, less the notch.
+    die_width, die_height = (um(value) for value in config["die_size"])
+    rows = 2 * round((die_height - 2 * margin) / ROW / 2)
+    core_height = rows * ROW
+    core_width = near(die_width - 2 * margin, SITE)
+    notch_x = down(round((1 - notch_width) * core_width), SITE)
+    if 2 * slice_width + channel + 2 * PIN_PERIOD > notch_x or 2 * slice_height + spine > core_height:
+        sys.exit("floorplan: the slices and the spine do not fit the outline in the settings")
+    notch_y = down(round((1 - notch_height) * core_height), ROW)
+    core_area = core_width * core_height - (core_width - notch_x) * (core_height - notch_y)
+    taps = tap_area(masters, rows, core_width * core_area / (core_width * core_height), distance)
 
     left, bottom = margin, margin
     core = [[left, bottom], [left + core_width, bottom], [left + core_width, bottom + notch_y],

@@ -1,8 +1,10 @@
 # Unit top
 
 # Floorplan
-# Utilization counts standard cells with taps, the page banks and the whole slice outlines over the L-shaped core.
+# The outline was fixed at RTL freeze: the top's placed cells with taps (4,685 um2), the page banks and four slice
+# outlines at 54% of the L give a 2:1 box of 648.7 x 326.5 um. The floorplan rounds it to whole row pairs and sites.
 set core_utilization 54
+set die_size {648.7 326.5}
 set notch_width 0.35
 set notch_height 0.5
 set core_margin 2.16
@@ -10,9 +12,10 @@ set macro_halo 2.0
 set slice_channel 12.0
 # The spine takes 5 um of the height above and below the slices, which the global route needed in the spine. The
 # slice edges along it lie on the global router's 0.57 um grid, so that no cell of that grid is cut to a sliver at
-# the pin edges, where the pins' wires turn. That sets the spine to 87 cells and the lower row 5.4 um above the core.
+# the pin edges, where the pins' wires turn. That sets the spine to 87 cells and, with slices 128.52 um tall, the
+# lower row 7.83 um above the core.
 set spine_height 49.59
-set slice_row_gap 5.4
+set slice_row_gap 7.83
 set slice_orientations {MX R180 MY R0}
 set bank_channel 12.0
 set bank_offset {20.0 25.0}

@@ -1,9 +1,10 @@
 # Traversal slice
 
 # Floorplan
-# Utilization counts standard cells with taps and the SRAMs over the core.
+# The outline was fixed at RTL freeze from the placed areas (5,550 um2 of cells with taps, 4,850 um2 of SRAMs), which
+# give a 1.3:1 core of 20,000 um2 at the target utilization. The floorplan rounds it to whole row pairs and sites.
 set core_utilization 52
-set outline_aspect 1.3
+set die_size {165.6 128.4}
 set core_margin 2.16
 set macro_halo 2.0
 set node_data_channel 16.2

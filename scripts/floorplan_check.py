@@ -35,7 +35,6 @@ TARGETS = {
     },
 }
 UTILIZATION_TOLERANCE = 1.0
-PLACED_GROWTH = 5.0
 SPINE_TOLERANCE = 5.0
 MOST_FLOPS_IN_CHAIN = 800
 PIN_REACH = 5.0
@@ -206,10 +205,10 @@ def check_common(report, level, design, plan, config, masters, stage):
     core_area = polygon_area(core)
     utilization = 100 * (cell_area + block_area) / core_area
     target = targets["utilization"]
-    high = target + UTILIZATION_TOLERANCE + (PLACED_GROWTH if stage == "placed" else 0)
+    high = target + UTILIZATION_TOLERANCE
     report.check("utilization", target - UTILIZATION_TOLERANCE <= utilization <= high,
                  f"{utilization:.1f}% (cells {cell_area:.0f} um2 with taps, macros {block_area:.0f} um2, "
-                 f"core {core_area:.0f} um2), target {target:.0f}%, allowed up to {high:.0f}% at this stage")
+                 f"core {core_area:.0f} um2), target {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} point")
     report.check("settings utilization", float(config["core_utilization"]) == target,
                  f"the flow sizes the core for {config['core_utilization']}%")
 

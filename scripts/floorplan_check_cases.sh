@@ -30,6 +30,14 @@ expected=("slice orientations" "box bus halves")
 expect_fail top_orientations paterna_rtu $cases/top_orientations.def --plan $cases/top_orientations.json \
     --settings flow/paterna_rtu.settings.tcl --kit "$kit" --lef $cases/rtu_slice.lef --stage floorplan
 
+# A slice whose outline was sized from the synthesized area, 53.8% at placement against 52%
+scratch=$(mktemp -d)
+python3 $cases/synth_outline.py "$scratch"
+expected=("utilization")
+expect_fail synth_outline rtu_slice "$scratch/synth_outline.def" --plan "$scratch/synth_outline.json" \
+    --settings flow/rtu_slice.settings.tcl --kit "$kit"
+rm -rf "$scratch"
+
 if [ $status -eq 0 ]; then
     echo "floorplan_check_cases: every case failed as it should"
 fi
