@@ -43,7 +43,8 @@ PNR_READS_2_pins = flow/pins.py flow/settings.py $(BUILD)/$(1)/floorplan.json
 PNR_READS_5_grid = flow/$(1).grid.tcl
 PNR_READS_6_gplace = flow/scan_stitch.tcl $(PNR_SDC_$(1)) /opt/signoff/sdc.tcl
 PNR_READS_7_dplace = $(PNR_SDC_$(1)) /opt/signoff/sdc.tcl
-PNR_READS_8_cts = flow/timing_report.tcl flow/drc_count.tcl $(PNR_SDC_$(1)) /opt/signoff/sdc.tcl
+PNR_READS_8_cts = flow/timing_report.tcl flow/drc_count.tcl $(PNR_SDC_$(1)) /opt/signoff/sdc.tcl \
+    $(addsuffix _SS_insertion.tcl,$(PNR_BLOCKS_$(1)))
 PNR_READS_9_groute = $(PNR_READS_8_cts)
 PNR_READS_10_droute = $(PNR_READS_8_cts)
 PNR_READS_11_final = $(PNR_READS_8_cts)
@@ -121,7 +122,8 @@ $(BUILD)/rtu_slice/rtu_slice.lef: $(BUILD)/rtu_slice/abstract.sha256
 	$(foreach corner,$(PNR_CORNERS),CORNER=$(corner) $(call pnr_env,rtu_slice) laypnr -exit flow/abstract.tcl \
 	    > $(BUILD)/rtu_slice/abstract_$(corner).log 2>&1 || { tail -n 30 $(BUILD)/rtu_slice/abstract_$(corner).log; exit 1; };)
 
-$(foreach corner,$(PNR_CORNERS),$(BUILD)/rtu_slice/rtu_slice_$(corner).lib): $(BUILD)/rtu_slice/rtu_slice.lef
+$(foreach corner,$(PNR_CORNERS),$(BUILD)/rtu_slice/rtu_slice_$(corner).lib $(BUILD)/rtu_slice/rtu_slice_$(corner)_insertion.tcl): \
+    $(BUILD)/rtu_slice/rtu_slice.lef
 
 # Levels to placement, to global placement alone, and to the GDS
 # The slice's abstract comes from its routed layout, so placing the top routes the slice first.

@@ -9,3 +9,8 @@ proc crosstalk_buffering {on} {
 proc repair_on_routed_wires {args} {
     repair_routed_timing {*}$args
 }
+
+# Estimates of wires from the kit's extraction rules, in place of one resistance and capacitance a layer
+proc estimate_from_extraction_rules {rules} {
+    set_extraction_rules_file $rules
+}
