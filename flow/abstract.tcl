@@ -12,6 +12,21 @@ extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
 
 # One corner a session, because with several loaded every view takes the slow corner's clock-to-output.
 write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
+# Mean late clock arrival at the slice's registers, from which the top's clock tree sets each slice's pin arrival
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    if {$late ne ""} {
+        lappend arrivals $late
+    }
+}
+if {![llength $arrivals]} {
+    error "abstract: no clock arrival at a register of $design"
+}
+set file [open $results/${design}_${corner}_insertion.tcl w]
+puts $file [format "set block_insertion(%s) %.1f" $design [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+close $file
+
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }

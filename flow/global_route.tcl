@@ -37,7 +37,11 @@ if {[info exists closed_channels] && $closed_channels} {
     set lower_top [tcl::mathfunc::max {*}[lmap box $boxes {expr {[lindex $box 1] == [lindex $rows 0] ? [lindex $box 3] : 0}}]]
     set upper_bottom [lindex $rows end]
     foreach {bottom top} [list [$core yMin] $lower_top $upper_bottom [$core yMax]] {
-        set region [lmap value [list $left $bottom $right $top] {expr {double($value) / $dbu}}]
+        # The closed region keeps to whole gcells inside the channel. A gcell that the slice edge cuts keeps its
+        # tracks over the slice, where the box wires of the upper slices run down (run route-12).
+        set gcell [expr {round($gcell_size * $dbu)}]
+        set region [list [expr {double(($left + $gcell - 1) / $gcell * $gcell) / $dbu}] [expr {double($bottom) / $dbu}] \
+            [expr {double($right / $gcell * $gcell) / $dbu}] [expr {double($top) / $dbu}]]
         for {set number [string range $min_routing_layer 1 end]} {$number <= [string range $max_routing_layer 1 end]} \
             {incr number} {
             set_global_routing_region_adjustment $region -layer M$number -adjustment 1.0

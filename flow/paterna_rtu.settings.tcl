@@ -69,11 +69,20 @@ set port_buffer_cell BUFx12f_ASAP7_75t_R
 set port_buffer_rows 12
 
 # Clock tree
-# Counted flat with the slices' own trees, clk spread over 38.2 ps at SS against the plan's 35 ps (run route-7). That
-# spread comes from repair and routing after the tree, not from this limit: held to 15 ps, the tree builder built
-# 11.6 ps and the routed top spread over 41.4 ps (run route-9), and at 25 ps over 45.7 ps (run route-10).
-set cts_max_skew 25
+# Estimated with M5's values for every clock wire, the tree was built within this limit and spread over 38 to 46 ps
+# once routed (runs route-7 to route-10). Estimated from the extraction rules, a tree built at 24.4 ps came to
+# 25.8 ps among the top's own registers once routed, so the limit now leaves room for the routes.
+set cts_max_skew 15
 set cts_max_sink_slew 60
+# Non-default rule (double spacing) on every level above the registers, since long runs cross the spine
+set cts_ndr full
+# Clock wires are estimated from the extraction rules. With M5's values for every clock wire, the tree came out at
+# 12.3 ps and the routed top at 40.8 ps among its own registers (run route-10): the long runs to the inner corner
+# go up to M6 and M7 and came 50 to 65 ps faster than estimated, the short ones at the left end 20 to 30 ps. On the
+# same tree the rules' estimate was within 5 ps (one sigma) of extraction.
+set cts_wire_estimate rules
+# Buffers that bring each slice's registers to the mean arrival of the top's
+set block_pin_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 
 # Timing repair
 set setup_margin 10
@@ -104,5 +113,7 @@ set layer_adjustments {M4 0.08}
 # lower slices.
 set closed_channels 1
 set closed_channels_between rtu_slice
+# Grid of the global router (um), to which the closed channels keep
+set gcell_size 0.57
 # The box ready and valid inputs run from their port buffers to the slice pins on double-width M7.
 set wide_nets {box*_req_readyrun* box*_rsp_validrun*}

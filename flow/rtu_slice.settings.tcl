@@ -42,6 +42,11 @@ set place_density 0.62
 # corner, and the tree builder aims at four fifths of it at the slow corner.
 set cts_max_skew 25
 set cts_max_sink_slew 60
+# Non-default rule (double spacing) on the upper half of the tree
+set cts_ndr half
+# Clock wires are estimated with M5's values, where the upper levels of the tree run. Estimated from the extraction
+# rules, the routed slice spread over 28.6 ps at SS against 21.9 ps.
+set cts_wire_estimate M5
 
 # Timing repair
 # The top sees hold inside a slice a few picoseconds worse than the slice alone, so the slice keeps 10 ps in hand.

@@ -12,8 +12,8 @@ if {[info exists ::env(NETLIST_FILE)] && $::env(NETLIST_FILE) ne ""} {
     write_verilog $::env(NETLIST_FILE)
 }
 
-# Routed stages are extracted. Earlier ones get the placer's estimate, with the clock wires on M5 as the clock tree
-# step assumed, and the source is named in the log because such a file only stands in until the level is routed.
+# Routed stages are extracted. Earlier ones get the placer's estimate from the extraction rules, as the clock tree
+# step makes it, and the source is named in the log because such a file only stands in until the level is routed.
 set source $::env(PARASITICS)
 switch $source {
     extract {
@@ -21,7 +21,7 @@ switch $source {
         write_spef $::env(SPEF_FILE)
     }
     placement {
-        set_wire_rc -clock -layer M5
+        estimate_from_extraction_rules $kit_platform/rcx_patterns.rules
         estimate_parasitics -placement -spef_file $::env(SPEF_FILE)
     }
     global_routing {
