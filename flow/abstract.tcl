@@ -1,8 +1,11 @@
-# Abstract of the routed slice: the LEF, and the Liberty view of this session's corner
+# Abstract of a routed level: the LEF, and the Liberty view of this session's corner
 source [file join [file dirname [info script]] setup.tcl]
-read_db $results/11_final.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "11_final"}]
+set out [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $results}]
+read_db $results/$stage.odb
 
-# The constraints are read without the port driver, which the model would count into every arc.
+# The constraints are read without the port driver, which the model would count into every arc. The slice's SDC
+# leaves it out under sdc_views, and other levels are given a copy without it.
 set ::sdc_views 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -11,8 +14,9 @@ source $kit_platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
 
 # One corner a session, because with several loaded every view takes the slow corner's clock-to-output.
-write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
-# Mean late clock arrival at the slice's registers, from which the top's clock tree sets each slice's pin arrival
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+
+# Mean late clock arrival at the level's registers, from which the top's clock tree sets a slice's pin arrival
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
     set late [get_property $pin arrival_max_rise]
@@ -23,10 +27,10 @@ foreach pin [all_registers -clock_pins] {
 if {![llength $arrivals]} {
     error "abstract: no clock arrival at a register of $design"
 }
-set file [open $results/${design}_${corner}_insertion.tcl w]
+set file [open $out/${design}_${corner}_insertion.tcl w]
 puts $file [format "set block_insertion(%s) %.1f" $design [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 close $file
 
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $results/$design.lef
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }

@@ -1,0 +1,49 @@
+# Timing of one level at one mode and corner, on the handed-off parasitics, as raw reports for the level's report
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] port_groups.tcl]
+set stage $::env(STAGE)
+set mode $::env(MODE)
+set data $::env(TIMING_DATA)
+file mkdir $data
+read_db $results/$stage.odb
+read_spef $::env(SPEF_FILE)
+
+# A file of another level or stage leaves most nets without parasitics.
+with_output_to_variable annotation { report_parasitic_annotation }
+set unannotated 0
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+set nets [llength [get_nets *]]
+if {$unannotated * 100 > $nets} {
+    error "timing: $unannotated of $nets nets of $design have no parasitics"
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Totals
+set file [open $data/summary.tcl w]
+puts $file [list setup_wns [worst_slack -max] setup_tns [total_negative_slack -max] \
+    hold_wns [worst_slack -min] hold_tns [total_negative_slack -min] unannotated $unannotated nets $nets]
+close $file
+
+# Worst paths, one per endpoint
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 6 -format json > $data/setup.json
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack -digits 6 -format json > $data/hold.json
+
+# Worst path from the inputs and to the outputs of each port group
+foreach {group patterns} $port_groups($design) {
+    foreach {side direction option} {in input -from out output -to} {
+        set ports [group_ports $design $group $direction]
+        foreach check {max min} {
+            set file $data/port_${group}_${side}_$check.json
+            if {[llength $ports]} {
+                report_checks -path_delay $check $option $ports -group_path_count 1 -endpoint_path_count 1 \
+                    -sort_by_slack -digits 6 -format json > $file
+            } else {
+                close [open $file w]
+            }
+        }
+    }
+}
+puts "timing: $design $stage $mode $corner written to $data"

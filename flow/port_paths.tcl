@@ -1,0 +1,46 @@
+# Worst paths of each port group of a level at one corner, timed flat across its blocks or by the level's own
+# Liberty view, as raw reports for the comparison of the two
+set view $::env(VIEW)
+if {$view eq "flat"} {
+    source [file join [file dirname [info script]] flat_setup.tcl]
+} else {
+    source $::env(KIT_TCL)
+    set design $::env(DESIGN_NAME)
+    set corner $::env(CORNER)
+    set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+    foreach lib $kit_libs($corner) {
+        read_liberty $lib
+    }
+    read_liberty $::env(MODEL_LIB)
+    read_verilog $::env(WRAPPER)
+    link_design $::env(WRAPPER_TOP)
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+
+    # The model's arcs were written with the constraints' derates, so they are not derated a second time.
+    set model [get_lib_cells */$design]
+    set_timing_derate -early 1.0 -cell_delay $model
+    set_timing_derate -late 1.0 -cell_delay $model
+}
+source [file join [file dirname [info script]] port_groups.tcl]
+set data $::env(PATHS_DATA)
+file mkdir $data
+
+# The flat run keeps the worst paths to distinct endpoints, of which several can start at one input, so it keeps
+# enough of them to find the worst few inputs. The model has one endpoint for each input.
+set count [expr {$view eq "flat" ? 300 : 100000}]
+foreach {group patterns} $port_groups($design) {
+    foreach {side direction option} {in input -from out output -to} {
+        set ports [group_ports $design $group $direction]
+        foreach check {max min} {
+            set file $data/${group}_${side}_$check.json
+            if {[llength $ports]} {
+                report_checks -path_delay $check $option $ports -group_path_count $count -endpoint_path_count 1 \
+                    -sort_by_slack -digits 6 -format json > $file
+            } else {
+                close [open $file w]
+            }
+        }
+    }
+}
+puts "port paths: $design $view $corner written to $data"
