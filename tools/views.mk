@@ -1,0 +1,183 @@
+# Hand-off views and reports of both levels from their final databases (laypnr), with the LEF outline, listing,
+# drop maps and Vt counts in Python
+
+BUILD ?= build
+KIT_DIR ?= $(BUILD)/kit
+VIEWS_STAGE ?= 11_final
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_WORK ?= $(BUILD)/views-work
+REPORTS_DIR ?= $(BUILD)/reports
+VIEWS_THREADS ?= 1
+VIEWS_RUN ?= unnamed
+VIEWS_LEVELS := rtu_slice paterna_rtu
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES := func shift
+REPORT_CORNERS := SS FF
+TIMING_DIR ?= $(BUILD)/timing
+
+# The top links each slice by the slice's own views from this hand-off.
+VIEWS_BLOCKS_rtu_slice :=
+VIEWS_BLOCKS_paterna_rtu := rtu_slice
+
+views_odb = $(BUILD)/$(1)/$(VIEWS_STAGE).odb
+views_libs = $(foreach block,$(VIEWS_BLOCKS_$(1)),$(VIEWS_DIR)/$(block)_$(2).lib)
+views_env = KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) NUM_CORES=$(VIEWS_THREADS) \
+    STAGE=$(VIEWS_STAGE) BLOCKS="$(addprefix $(VIEWS_DIR)/,$(VIEWS_BLOCKS_$(1)))"
+
+# $(1) log, then the session's command; the log's tail is shown when it fails
+views_run = { $(2); } > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
+
+VIEWS_FILES = $(foreach level,$(VIEWS_LEVELS),$(addprefix $(VIEWS_DIR)/$(level),.gds .v .lvs.v .lef \
+    $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(VIEWS_MODES),.$(mode).sdc)))
+
+.PHONY: views reports views-compare $(addprefix reports-,$(VIEWS_LEVELS))
+
+views: $(VIEWS_DIR)/LISTING.txt
+	tail -n 1 $<
+
+# Views of one level: $(1) level
+define views_level
+$(VIEWS_DIR)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(VIEWS_DIR)/$(1).v $(VIEWS_DIR)/$(1).lvs.v $(VIEWS_WORK)/$(1)/outline.tsv &: $(call views_odb,$(1)) flow/views.tcl flow/setup.tcl \
+    $(call views_libs,$(1),SS)
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)/$(1)
+	$$(call views_run,$(VIEWS_WORK)/$(1)/views.log,$(call views_env,$(1)) NETLIST_FILE=$(VIEWS_DIR)/$(1).v \
+	    LVS_NETLIST_FILE=$(VIEWS_DIR)/$(1).lvs.v OUTLINE_FILE=$(VIEWS_WORK)/$(1)/outline.tsv laypnr -exit flow/views.tcl)
+
+# The timing views are written from a copy of the functional constraints without the port driver.
+$(VIEWS_WORK)/$(1)/$(1).func.sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@
+	@if grep -n 'set_driving_cell' $$@; then echo "views: a driver is left in $$@"; exit 1; fi
+
+$(VIEWS_WORK)/$(1)/$(1).lef: $(VIEWS_WORK)/$(1)/$(1)_SS.lib
+	test -s $$@
+
+$(VIEWS_DIR)/$(1).lef: $(VIEWS_WORK)/$(1)/$(1).lef $(VIEWS_WORK)/$(1)/outline.tsv scripts/lef_outline.py
+	python3 scripts/lef_outline.py $(VIEWS_WORK)/$(1)/$(1).lef $(VIEWS_WORK)/$(1)/outline.tsv $$@
+
+$(foreach mode,$(VIEWS_MODES),
+$(VIEWS_DIR)/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc
+	@mkdir -p $$(@D)
+	cp $$< $$@
+)
+endef
+
+# Parasitics and Liberty of one level at one corner, a session each: $(1) level, $(2) corner
+define views_corner
+$(VIEWS_DIR)/$(1)_$(2).spef: $(call views_odb,$(1)) flow/spef.tcl flow/setup.tcl $(call views_libs,$(1),$(2))
+	@mkdir -p $$(@D) $(VIEWS_WORK)/$(1)
+	$$(call views_run,$(VIEWS_WORK)/$(1)/spef_$(2).log,$(call views_env,$(1)) CORNER=$(2) \
+	    SDC_FILE=constraints/$(1).func.sdc PARASITICS=extract SPEF_FILE=$$@ laypnr -exit flow/spef.tcl)
+
+$(VIEWS_WORK)/$(1)/$(1)_$(2).lib: $(call views_odb,$(1)) flow/abstract.tcl flow/setup.tcl $(VIEWS_WORK)/$(1)/$(1).func.sdc \
+    $(call views_libs,$(1),$(2))
+	$$(call views_run,$(VIEWS_WORK)/$(1)/abstract_$(2).log,$(call views_env,$(1)) CORNER=$(2) \
+	    SDC_FILE=$(VIEWS_WORK)/$(1)/$(1).func.sdc ABSTRACT_DIR=$(VIEWS_WORK)/$(1) laypnr -exit flow/abstract.tcl)
+
+$(VIEWS_DIR)/$(1)_$(2).lib: $(VIEWS_WORK)/$(1)/$(1)_$(2).lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
+$(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(level),$(corner)))))
+
+$(VIEWS_DIR)/LISTING.txt: $(VIEWS_FILES) scripts/views_listing.py
+	python3 scripts/views_listing.py $(VIEWS_DIR) --stage $(VIEWS_STAGE) --run $(VIEWS_RUN) \
+	    --levels $(VIEWS_LEVELS) > $@.new
+	mv $@.new $@
+
+# Reports
+# Timing of each mode at the slow and the fast corner on the handed-off parasitics, static IR drop at the typical
+# corner, and the Vt mix. Each report ends with its PASS or FAIL line, and a FAIL fails make after the report is written.
+# The drop limits are the plan's shares of the 3% per rail (Paterna-RTU plan, section Power grid). Each supply pin is
+# fed every 10.8 um, the pitch of the parent's straps that land on it.
+IR_LIMIT_rtu_slice := 1.0
+IR_LIMIT_paterna_rtu := 2.0
+IR_SOURCE_PITCH := 10.8
+IR_MACRO_MW := fakeram_256x128=2.0 fakeram_256x64=1.2 fakeram7_64x256=1.2 fakeregfile_128x64=0.8 fakeregfile_32x46=0.3
+IR_BLOCK_MW = $(shell python3 -c 'import sys, tomllib; \
+    print(" ".join(f"{k}={v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' \
+    signoff/paterna_rtu.toml)
+
+reports: $(addprefix reports-,$(VIEWS_LEVELS))
+
+# $(1) level
+define views_reports
+reports-$(1): $(addprefix $(REPORTS_DIR)/$(1),.timing.rpt .ir.rpt .ir.png .vt.rpt)
+	@for kind in timing ir vt; do tail -n 1 $(REPORTS_DIR)/$(1).$$$$kind.rpt; done
+
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(REPORT_CORNERS),
+$(REPORTS_DIR)/$(1)/timing/$(mode)_$(corner)/summary.tcl: $(call views_odb,$(1)) $(VIEWS_DIR)/$(1)_$(corner).spef \
+    constraints/$(1).$(mode).sdc $(call views_libs,$(1),$(corner)) flow/level_timing.tcl flow/port_groups.tcl
+	@mkdir -p $$(@D)
+	$$(call views_run,$$(@D).log,$(call views_env,$(1)) CORNER=$(corner) MODE=$(mode) SDC_FILE=constraints/$(1).$(mode).sdc \
+	    SPEF_FILE=$(VIEWS_DIR)/$(1)_$(corner).spef TIMING_DATA=$$(@D) laypnr -exit flow/level_timing.tcl)
+))
+
+$(REPORTS_DIR)/$(1).timing.rpt: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(REPORT_CORNERS),\
+    $(REPORTS_DIR)/$(1)/timing/$(mode)_$(corner)/summary.tcl)) scripts/timing_report.py
+	python3 scripts/timing_report.py $(1) $(REPORTS_DIR)/$(1)/timing --stage $(VIEWS_STAGE) \
+	    --modes $(VIEWS_MODES) --corners $(REPORT_CORNERS) $(if $(VIEWS_BLOCKS_$(1)),--flat $(TIMING_DIR)) --output $$@
+
+$(REPORTS_DIR)/$(1)/ir/VDD.voltage.csv: $(call views_odb,$(1)) $(VIEWS_DIR)/$(1)_TT.spef $(call views_libs,$(1),TT) \
+    flow/ir.tcl signoff/paterna_rtu.toml
+	@mkdir -p $$(@D)
+	$$(call views_run,$$(@D)/ir.log,$(call views_env,$(1)) CORNER=TT SDC_FILE=constraints/$(1).func.sdc \
+	    SPEF_FILE=$(VIEWS_DIR)/$(1)_TT.spef MACRO_MW="$(IR_MACRO_MW) $$(IR_BLOCK_MW)" SOURCE_PITCH=$(IR_SOURCE_PITCH) \
+	    IR_DATA=$$(@D) laypnr -exit flow/ir.tcl)
+
+$(REPORTS_DIR)/$(1).ir.rpt $(REPORTS_DIR)/$(1).ir.png &: $(REPORTS_DIR)/$(1)/ir/VDD.voltage.csv \
+    $(VIEWS_WORK)/$(1)/outline.tsv scripts/ir_report.py
+	python3 scripts/ir_report.py $(1) $(REPORTS_DIR)/$(1)/ir --limit $(IR_LIMIT_$(1)) --outline $(VIEWS_WORK)/$(1)/outline.tsv \
+	    --picture $(REPORTS_DIR)/$(1).ir.png --output $(REPORTS_DIR)/$(1).ir.rpt
+
+$(REPORTS_DIR)/$(1).vt.rpt: $(VIEWS_DIR)/$(1).gds $(VIEWS_DIR)/$(1).lvs.v $(foreach block,$(VIEWS_BLOCKS_$(1)),$(VIEWS_DIR)/$(block).lvs.v) \
+    scripts/vt_report.py scripts/vt_check.py
+	python3 scripts/vt_report.py $(1) $(VIEWS_DIR)/$(1).gds $(VIEWS_DIR)/$(1).lvs.v \
+	    $(foreach block,$(VIEWS_BLOCKS_$(1)),--block $(block)=$(VIEWS_DIR)/$(block).lvs.v) --output $$@
+endef
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call views_reports,$(level))))
+
+# Liberty view of the top against flat timing across its slices, on the worst port paths of each port group: setup
+# at the slow corner and hold at the fast one. The flat run takes the flow's timed stage (TIMING_STAGE_paterna_rtu).
+COMPARE_DIR := $(REPORTS_DIR)/compare
+COMPARE_CHECK_SS := max
+COMPARE_CHECK_FF := min
+
+views-compare: $(COMPARE_DIR)/paterna_rtu_SS.txt $(COMPARE_DIR)/paterna_rtu_FF.txt
+	cat $^
+
+$(COMPARE_DIR)/paterna_rtu.func.sdc: constraints/paterna_rtu.func.sdc scripts/views_compare.py
+	@mkdir -p $(@D)
+	python3 scripts/views_compare.py sdc $< $@
+
+$(COMPARE_DIR)/paterna_rtu_model.v: $(VIEWS_DIR)/paterna_rtu.v scripts/views_compare.py
+	@mkdir -p $(@D)
+	python3 scripts/views_compare.py wrapper $< $@ --cell paterna_rtu --top paterna_rtu_model
+
+# $(1) corner
+define views_compare
+$(COMPARE_DIR)/flat_$(1)/l1_in_max.json: $(call timing_inputs,paterna_rtu,$(1)) $(COMPARE_DIR)/paterna_rtu.func.sdc \
+    flow/port_paths.tcl flow/flat_setup.tcl flow/port_groups.tcl
+	@mkdir -p $$(@D)
+	$(call timing_session,paterna_rtu,$(1)) NUM_CORES=$(VIEWS_THREADS) VIEW=flat SDC_FILE=$(COMPARE_DIR)/paterna_rtu.func.sdc \
+	    PATHS_DATA=$$(@D) laypnr -exit flow/port_paths.tcl > $$(@D).log 2>&1 || { tail -n 30 $$(@D).log; exit 1; }
+
+$(COMPARE_DIR)/liberty_$(1)/l1_in_max.json: $(VIEWS_DIR)/paterna_rtu_$(1).lib $(COMPARE_DIR)/paterna_rtu_model.v \
+    $(COMPARE_DIR)/paterna_rtu.func.sdc flow/port_paths.tcl flow/port_groups.tcl
+	@mkdir -p $$(@D)
+	$$(call views_run,$$(@D).log,KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=paterna_rtu CORNER=$(1) NUM_CORES=$(VIEWS_THREADS) \
+	    VIEW=liberty MODEL_LIB=$(VIEWS_DIR)/paterna_rtu_$(1).lib WRAPPER=$(COMPARE_DIR)/paterna_rtu_model.v \
+	    WRAPPER_TOP=paterna_rtu_model SDC_FILE=$(COMPARE_DIR)/paterna_rtu.func.sdc PATHS_DATA=$$(@D) \
+	    laypnr -exit flow/port_paths.tcl)
+
+$(COMPARE_DIR)/paterna_rtu_$(1).txt: $(COMPARE_DIR)/flat_$(1)/l1_in_max.json $(COMPARE_DIR)/liberty_$(1)/l1_in_max.json \
+    scripts/views_compare.py
+	python3 scripts/views_compare.py table $(COMPARE_DIR)/flat_$(1) $(COMPARE_DIR)/liberty_$(1) $$@ \
+	    --check $(COMPARE_CHECK_$(1))
+endef
+$(foreach corner,SS FF,$(eval $(call views_compare,$(corner))))
