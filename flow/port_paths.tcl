@@ -1,5 +1,6 @@
 # Worst paths of each port group of a level at one corner, timed flat across its blocks or by the level's own
 # Liberty view, as raw reports for the comparison of the two
+# The model's delay arcs carry no derate, so the constraints derate them like any cell's, as a parent would.
 set view $::env(VIEW)
 if {$view eq "flat"} {
     source [file join [file dirname [info script]] flat_setup.tcl]
@@ -16,11 +17,6 @@ if {$view eq "flat"} {
     link_design $::env(WRAPPER_TOP)
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
-
-    # The model's arcs were written with the constraints' derates, so they are not derated a second time.
-    set model [get_lib_cells */$design]
-    set_timing_derate -early 1.0 -cell_delay $model
-    set_timing_derate -late 1.0 -cell_delay $model
 }
 source [file join [file dirname [info script]] port_groups.tcl]
 set data $::env(PATHS_DATA)

@@ -69,7 +69,7 @@ def liberty_arc(check, side):
     output."""
     if side == "in":
         return check["margin"] * PS
-    points = check["source_path"]
+    points = (check.get("source_clock_path") or [])[-1:] + check["source_path"]
     for before, after in zip(points, points[1:]):
         if "capacitance" in after and after["instance"] == "u_model":
             return (after["arrival"] - before["arrival"]) * PS
@@ -107,7 +107,7 @@ def make_table(args):
     kinds = {("in", "max"): "setup", ("in", "min"): "hold", ("out", "max"): "clock to output, latest",
              ("out", "min"): "clock to output, earliest"}
     lines = [f"{'group':<6} {'path':<26} {'port':<22} {'flat slack':>10} {'Lib slack':>10} {'Lib arc':>8} "
-             f"{'flat arc':>8} {'Lib-flat':>8}"]
+             f"{'flat arc':>8} {'gap':>7}"]
     missing = 0
     order = {("in", "max"): 0, ("out", "max"): 1, ("in", "min"): 2, ("out", "min"): 3}
     for group, side, check, port, flat_slack, model_slack, arc, equivalent in sorted(
@@ -118,11 +118,12 @@ def make_table(args):
             continue
         arc_text = "-" if arc is None else f"{arc:.1f}"
         equivalent_text = "-" if equivalent is None else f"{equivalent:.1f}"
-        difference = "-" if equivalent is None else f"{arc - equivalent:+.1f}"
+        difference = f"{model_slack - flat_slack:+.1f}"
         lines.append(f"{group:<6} {kinds[(side, check)]:<26} {port:<22} {flat_slack:>10.1f} {model_slack:>10.1f} "
-                     f"{arc_text:>8} {equivalent_text:>8} {difference:>8}")
+                     f"{arc_text:>8} {equivalent_text:>8} {difference:>7}")
     gaps = [row[5] - row[4] for row in rows if row[5] is not None]
     lines.append("")
+    lines.append("gap: Liberty slack minus flat slack, positive where the Liberty view is optimistic")
     lines.append(f"views compare: {len(rows)} port paths, Liberty slack minus flat slack from {min(gaps):+.1f} to "
                  f"{max(gaps):+.1f} ps" + (f", {missing} ports without a Liberty path" if missing else ""))
     args.output.write_text("\n".join(lines) + "\n")
