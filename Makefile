@@ -8,7 +8,7 @@ SYNTH_DESIGN_paterna_rtu := design.json
 # The top is synthesized against the placed slice's slow view.
 SYNTH_BOX_LIBS_paterna_rtu := $(BUILD)/rtu_slice/rtu_slice_SS.lib
 
-.PHONY: all ci ci-function ci-layout model cases bench mutants early checks views signoff clean
+.PHONY: all ci ci-function ci-layout model cases bench mutants early checks signoff clean
 
 all: route-rtu_slice pnr-paterna_rtu
 
@@ -22,6 +22,7 @@ include tools/equiv.mk
 include tools/timing.mk
 include tools/scan.mk
 include tools/fourstate.mk
+include tools/views.mk
 
 $(BUILD)/paterna_rtu/synth.sha256: $(BUILD)/rtu_slice/rtu_slice_SS.lib
 
@@ -74,22 +75,6 @@ ci-layout:
 	$(MAKE) early-rtu_slice
 	$(MAKE) equiv-rtu_slice || python3 scripts/listed_miss.py equiv_rtu_slice
 	$(MAKE) early-paterna_rtu
-
-# Hand-off views of both levels: GDS, netlist, SPEF a corner, the constraints by mode, and the slice's LEF and
-# Liberty a corner
-VIEWS := $(BUILD)/views
-
-views: route parasitics
-	mkdir -p $(VIEWS)
-	for level in $(LEVELS); do \
-	    cp $(BUILD)/$$level/final.gds $(VIEWS)/$$level.gds; \
-	    cp $(BUILD)/$$level/11_final.v $(VIEWS)/$$level.v; \
-	    for corner in SS FF; do cp $(BUILD)/$$level/11_final_$$corner.spef $(VIEWS)/$${level}_$$corner.spef; done; \
-	    for mode in func shift; do cp constraints/$$level.$$mode.sdc $(VIEWS)/$$level.$$mode.sdc; done; \
-	done
-	cp $(BUILD)/rtu_slice/rtu_slice.lef $(BUILD)/rtu_slice/rtu_slice_SS.lib $(BUILD)/rtu_slice/rtu_slice_TT.lib \
-	    $(BUILD)/rtu_slice/rtu_slice_FF.lib $(VIEWS)/
-	ls $(VIEWS)
 
 # Whole sign-off of both levels from a clean build, the slice first, then the own scripts
 # Every step runs whatever the others gave. The command's own misses pass only as SIGNOFF OPEN, where
