@@ -308,6 +308,28 @@ reached.
      - 0
      - 54.5% placed
      - ``signoff_2.rst``
+   * - views-1
+     - ``009f366``
+     - rtu_slice
+     - hand-off views and reports of stage 11_final
+     - +48.9
+     - 0
+     - +9.0 (FF)
+     - 
+     - 
+     - 
+     - ``views_check.rst``
+   * - views-1
+     - ``009f366``
+     - paterna_rtu
+     - hand-off views and reports of stage 11_final
+     - +23.1 (flat +23.1)
+     - 0
+     - +11.7 (FF, flat +9.0)
+     - 
+     - 
+     - 
+     - ``views_check.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
