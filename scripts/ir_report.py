@@ -149,11 +149,13 @@ def main():
         if percent > args.limit:
             failed.append(f"{net} {percent:.2f}%")
 
-    lines += ["", "Macro powers assumed", f"{'instance':<40} {'master':<20} {'mW':>6}"]
+    lines += ["", f"Macro powers assumed, and the current that each draws at {supply:.2f} V",
+              f"{'instance':<40} {'master':<20} {'mW':>6} {'mA':>7}"]
     macros = list(csv.reader((args.data / "macros.tsv").open(), delimiter="\t"))[1:]
     for instance, master, mw in macros:
-        lines.append(f"{instance:<40} {master:<20} {float(mw):>6.1f}")
-    lines.append(f"{'all macros':<40} {'':<20} {sum(float(row[2]) for row in macros):>6.1f}")
+        lines.append(f"{instance:<40} {master:<20} {float(mw):>6.1f} {float(mw) / supply:>7.2f}")
+    total = sum(float(row[2]) for row in macros)
+    lines.append(f"{'all macros':<40} {'':<20} {total:>6.1f} {total / supply:>7.2f}")
 
     scale = max(drop for drops in nets.values() for _, _, drop in drops) * 1e3
     width, height = drop_map(args.picture, read_die(args.outline), nets, scale)
