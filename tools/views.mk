@@ -24,7 +24,7 @@ views_libs = $(foreach block,$(VIEWS_BLOCKS_$(1)),$(VIEWS_DIR)/$(block)_$(2).lib
 views_env = KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) NUM_CORES=$(VIEWS_THREADS) \
     STAGE=$(VIEWS_STAGE) BLOCKS="$(addprefix $(VIEWS_DIR)/,$(VIEWS_BLOCKS_$(1)))"
 
-# $(1) log, then the session's command; the log's tail is shown when it fails
+# One session into its log, whose tail is shown when it fails: $(1) log, $(2) command
 views_run = { $(2); } > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
 VIEWS_FILES = $(foreach level,$(VIEWS_LEVELS),$(addprefix $(VIEWS_DIR)/$(level),.gds .v .lvs.v .lef \
