@@ -309,7 +309,7 @@ reached.
      - 54.5% placed
      - ``signoff_2.rst``
    * - views-1
-     - ``009f366``
+     - ``a02b637``
      - rtu_slice
      - hand-off views and reports of stage 11_final
      - +48.9
@@ -320,7 +320,7 @@ reached.
      - 
      - ``views_check.rst``
    * - views-1
-     - ``009f366``
+     - ``a02b637``
      - paterna_rtu
      - hand-off views and reports of stage 11_final
      - +23.1 (flat +23.1)
@@ -330,6 +330,61 @@ reached.
      - 
      - 
      - ``views_check.rst``
+   * - route-11
+     - ``e8e1725`` and the outline and tree changes of ``58d6a73``
+     - rtu_slice
+     - GDS
+     - +40.2
+     - 0
+     - +7.9 (FF)
+     - none
+     - 0 (router)
+     - 
+     - ``clock_tree.rst``
+   * - route-11
+     - same
+     - paterna_rtu
+     - GDS
+     - +36.3
+     - 0
+     - +13.4 (FF)
+     - none
+     - 0 (router)
+     - 
+     - ``clock_tree.rst``
+   * - route-12
+     - same
+     - rtu_slice
+     - GDS
+     - +38.5
+     - 0
+     - +7.9 (FF)
+     - none
+     - 0 (router)
+     - 52.2% placed
+     - ``clock_tree.rst``
+   * - route-12
+     - same
+     - paterna_rtu
+     - global route, stopped on overflow
+     - +31.5 (global route)
+     - 0
+     - -25.4 (FF, global route)
+     - 453 edges
+     - 
+     - 
+     - ``clock_tree.rst``
+   * - route-13
+     - ``58d6a73``
+     - paterna_rtu
+     - GDS
+     - -3.2
+     - -3.2
+     - +13.5 (FF)
+     - none
+     - 0 (router)
+     - 54.0% placed
+     - ``clock_tree.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
