@@ -641,6 +641,23 @@ and with slices of that size the top's L at 54% has a 648.7 x 326.5 um
 bounding box. The run record RTL freeze and measured areas gives every
 figure.
 
+Since then the outlines are fixed in the level settings (``die_size``)
+instead of being sized again from each synthesis. For the slice, the
+5,550 um2 of placed cells and 4,850 um2 of SRAMs at 52% need a core of
+20,000 um2, which at 1.3:1 with the 2.16 um core margin gives
+165.6 x 128.4 um. The floorplan rounds that to 460 rows and whole sites,
+with the die width 18 nm past a multiple of 144 nm so that mirrored copies
+keep their pins on the M3 and M5 tracks: 165.618 x 128.52 um (21,285 um2).
+For the top, its own 4,685 um2 of placed cells, the 2,809 um2 of page banks
+and four slice outlines at 54% need an L of about 171,300 um2. The L is
+1.65 H\ :sup:`2` (a 2:1 box less the notch), which gives a
+648.7 x 326.5 um box, rounded to 648.702 x 326.7 um (211,931 um2). The lower
+slice row then sits 7.83 um above the core, so that both edges of the
+spine stay on the global router's 0.57 um grid. The locked limits hold
+both outlines as die-area goals (slice 20,850 to 21,700 um2, top 207,600 to
+216,000 um2), and the floorplan check holds the placed utilization within
+one point of its target.
+
 Placed cells
 ~~~~~~~~~~~~
 
