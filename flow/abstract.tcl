@@ -1,6 +1,6 @@
 # Abstract of a routed level: the LEF, and the Liberty view of this session's corner
 source [file join [file dirname [info script]] setup.tcl]
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "11_final"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "12_final"}]
 set out [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : $results}]
 read_db $results/$stage.odb
 

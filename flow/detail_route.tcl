@@ -10,29 +10,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 detailed_route -output_drc $results/10_droute_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
-
-# Repair on extracted wires
-# A level whose settings ask for it repairs setup, hold and limits on the routed wires, in rounds that route and
-# extract again. Hold gets its full margin here.
-if {[info exists routed_repair] && $routed_repair} {
-    set_dont_use {SDF* DFF* DHL* DLL* ICG* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}
-    if {[info exists hold_cells]} {
-        unset_dont_use $hold_cells
-    }
-    if {[info exists unbuffered_nets]} {
-        set_dont_touch [get_nets $unbuffered_nets]
-    }
-    # The scan enable, which the functional constraints hold, is freed so that its tree gets the slew repair too.
-    foreach {port value} $case_held_ports {
-        unset_case_analysis [get_ports $port]
-    }
-    repair_on_routed_wires -hold_margin $hold_margin -extract_args [list -ext_model_file $kit_platform/rcx_patterns.rules] \
-        -route_args [list -output_drc $results/10_droute_drc.rpt -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer]
-    foreach {port value} $case_held_ports {
-        set_case_analysis $value [get_ports $port]
-    }
-}
 source $flow_dir/drc_count.tcl
 puts "detailed_route: [drc_count $results/10_droute_drc.rpt] violations, [check_antennas -report_file $results/10_droute_antenna.rpt] antenna violations"
 

@@ -90,9 +90,9 @@ set hold_margin 5
 # Hold repair takes the delay cells, which give several times the delay of a buffer for their area, so the input
 # ports and the short paths of the spine need far fewer cells.
 set hold_cells {HB*xp67_ASAP7_75t_R}
-# The top is repaired on extracted wires after detailed routing instead of on the global routes. There the hold
-# repair added 1,600 to 1,900 delay cells even with hold met, and every repair, however small, overflowed the
-# corner of slice 1 at the inner end of the spine in the incremental route.
+# The top is repaired on extracted wires in the ECO stage after detailed routing instead of on the global routes.
+# There the hold repair added 1,600 to 1,900 delay cells even with hold met, and every repair, however small,
+# overflowed the corner of slice 1 at the inner end of the spine in the incremental route.
 set groute_repair 0
 set routed_repair 1
 # Buffering against crosstalk on the nets into and over the slices took 11,430 buffers at global route and
