@@ -1,4 +1,4 @@
-# Floorplan, pins, scan swap, taps, grid, placement, clock tree and routing of both levels (laypnr), pictures
+# Floorplan, pins, scan swap, taps, grid, placement, clock tree, routing and ECO of both levels (laypnr), pictures
 # (openroad) and the GDS merge (KLayout)
 
 BUILD ?= build
@@ -16,7 +16,7 @@ PNR_PICTURE_RESOLUTION_rtu_slice := 0.25
 PNR_PICTURE_RESOLUTION_paterna_rtu := 0.8
 
 # Stages, each with its script and the files that it reads besides the previous stage's database
-PNR_STAGES := 1_floorplan 2_pins 3_scan 4_taps 5_grid 6_gplace 7_dplace 8_cts 9_groute 10_droute 11_final
+PNR_STAGES := 1_floorplan 2_pins 3_scan 4_taps 5_grid 6_gplace 7_dplace 8_cts 9_groute 10_droute 11_eco 12_final
 PNR_PREVIOUS_2_pins := 1_floorplan
 PNR_PREVIOUS_3_scan := 2_pins
 PNR_PREVIOUS_4_taps := 3_scan
@@ -26,7 +26,8 @@ PNR_PREVIOUS_7_dplace := 6_gplace
 PNR_PREVIOUS_8_cts := 7_dplace
 PNR_PREVIOUS_9_groute := 8_cts
 PNR_PREVIOUS_10_droute := 9_groute
-PNR_PREVIOUS_11_final := 10_droute
+PNR_PREVIOUS_11_eco := 10_droute
+PNR_PREVIOUS_12_final := 11_eco
 PNR_SCRIPT_1_floorplan := flow/floorplan.tcl
 PNR_SCRIPT_2_pins := flow/pins.tcl
 PNR_SCRIPT_3_scan := flow/scan_swap.tcl
@@ -37,7 +38,8 @@ PNR_SCRIPT_7_dplace := flow/detail_place.tcl
 PNR_SCRIPT_8_cts := flow/clock_tree.tcl
 PNR_SCRIPT_9_groute := flow/global_route.tcl
 PNR_SCRIPT_10_droute := flow/detail_route.tcl
-PNR_SCRIPT_11_final := flow/final.tcl
+PNR_SCRIPT_11_eco := flow/eco.tcl
+PNR_SCRIPT_12_final := flow/final.tcl
 PNR_READS_1_floorplan = flow/floorplan.py flow/settings.py flow/tracks.tcl $(PNR_NETLIST_$(1)) $(addsuffix .lef,$(PNR_BLOCKS_$(1)))
 PNR_READS_2_pins = flow/pins.py flow/settings.py $(BUILD)/$(1)/floorplan.json
 PNR_READS_5_grid = flow/$(1).grid.tcl
@@ -47,13 +49,15 @@ PNR_READS_8_cts = flow/timing_report.tcl flow/drc_count.tcl $(PNR_SDC_$(1)) /opt
     $(addsuffix _SS_insertion.tcl,$(PNR_BLOCKS_$(1)))
 PNR_READS_9_groute = $(PNR_READS_8_cts)
 PNR_READS_10_droute = $(PNR_READS_8_cts)
-PNR_READS_11_final = $(PNR_READS_8_cts)
+PNR_READS_11_eco = $(PNR_READS_8_cts)
+PNR_READS_12_final = $(PNR_READS_8_cts)
 
 # From the clock tree on, a session loads the slow and the fast corner together.
 PNR_VIEWS_8_cts := SS FF
 PNR_VIEWS_9_groute := SS FF
 PNR_VIEWS_10_droute := SS FF
-PNR_VIEWS_11_final := SS FF
+PNR_VIEWS_11_eco := SS FF
+PNR_VIEWS_12_final := SS FF
 
 pnr_env = KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1) NUM_CORES=$(PNR_THREADS) \
     SYNTH_NETLIST_FILES=$(PNR_NETLIST_$(1)) SDC_FILE=$(PNR_SDC_$(1)) BLOCKS="$(PNR_BLOCKS_$(1))"
@@ -100,7 +104,7 @@ $(foreach level,$(PNR_LEVELS),$(foreach stage,7_dplace 9_groute,$(eval $(call pn
 # The kit ships no drawing of the fakeram and fakeregfile macros, so those stay empty cells in the GDS.
 PNR_GDS_ALLOW_EMPTY := fake(ram|regfile).*
 define pnr_gds
-$(BUILD)/$(1)/gds.sha256: pnr-force $(BUILD)/$(1)/11_final.odb
+$(BUILD)/$(1)/gds.sha256: pnr-force $(BUILD)/$(1)/12_final.odb
 	$$(call pnr_stamp,$(KIT_DIR)/kit.json flow/merge_gds.py $(BUILD)/$(1)/final.def \
 	    $(foreach views,$(PNR_BLOCKS_$(1)),$(views).lef $(dir $(views))final.gds),$$(shell klayout -v))
 
@@ -114,9 +118,9 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_gds,$(level))))
 $(BUILD)/paterna_rtu/gds.sha256: $(BUILD)/rtu_slice/final.gds
 
 # Slice abstract of the routed slice: the LEF, and Liberty from one session a corner
-$(BUILD)/rtu_slice/abstract.sha256: pnr-force $(BUILD)/rtu_slice/11_final.odb
+$(BUILD)/rtu_slice/abstract.sha256: pnr-force $(BUILD)/rtu_slice/12_final.odb
 	$(call pnr_stamp,$(KIT_DIR)/kit.json flow/setup.tcl flow/rtu_slice.settings.tcl flow/abstract.tcl \
-	    $(BUILD)/rtu_slice/11_final.odb $(PNR_SDC_rtu_slice) /opt/signoff/sdc.tcl,$(shell laypnr -version))
+	    $(BUILD)/rtu_slice/12_final.odb $(PNR_SDC_rtu_slice) /opt/signoff/sdc.tcl,$(shell laypnr -version))
 
 $(BUILD)/rtu_slice/rtu_slice.lef: $(BUILD)/rtu_slice/abstract.sha256
 	$(foreach corner,$(PNR_CORNERS),CORNER=$(corner) $(call pnr_env,rtu_slice) laypnr -exit flow/abstract.tcl \

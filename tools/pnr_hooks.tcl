@@ -5,11 +5,6 @@ proc crosstalk_buffering {on} {
     set_signoff_parts -noise_cures $on
 }
 
-# Repair of setup, hold and limits on extracted wires, in rounds that route and extract again
-proc repair_on_routed_wires {args} {
-    repair_routed_timing {*}$args
-}
-
 # Estimates of wires from the kit's extraction rules, in place of one resistance and capacitance a layer
 proc estimate_from_extraction_rules {rules} {
     set_extraction_rules_file $rules

@@ -9,13 +9,13 @@ TIMING_CORNERS := SS FF
 TIMING_MODES := func shift
 
 # Stage of each level that is timed, and the blocks that the top links as netlists
-TIMING_STAGE_rtu_slice ?= 11_final
-TIMING_STAGE_paterna_rtu ?= 11_final
+TIMING_STAGE_rtu_slice ?= 12_final
+TIMING_STAGE_paterna_rtu ?= 12_final
 TIMING_BLOCKS_rtu_slice :=
 TIMING_BLOCKS_paterna_rtu := rtu_slice
 
 # Routed stages are extracted; earlier ones get an estimate from the global routes or the placement.
-timing_source = $(if $(filter 10_droute 11_final,$(1)),extract,$(if $(filter 9_groute,$(1)),global_routing,placement))
+timing_source = $(if $(filter 10_droute 11_eco 12_final,$(1)),extract,$(if $(filter 9_groute,$(1)),global_routing,placement))
 timing_label = $(1) $(TIMING_STAGE_$(1)) $(if $(filter extract,$(call timing_source,$(TIMING_STAGE_$(1)))),extracted,estimated from $(subst _, ,$(call timing_source,$(TIMING_STAGE_$(1)))))
 
 timing_spef = $(BUILD)/$(1)/$(TIMING_STAGE_$(1))_$(2).spef
