@@ -385,6 +385,28 @@ reached.
      - 0 (router)
      - 54.0% placed
      - ``clock_tree.rst``
+   * - eco-1
+     - ``f89dad0``
+     - rtu_slice
+     - GDS, with the ECO stage (nothing to repair)
+     - +48.9
+     - 0
+     - +9.0 (FF)
+     - none
+     - 0 (router)
+     - 
+     - ECO stage after detailed routing
+   * - eco-1
+     - ``f89dad0``
+     - paterna_rtu
+     - GDS, with the ECO stage
+     - +23.1
+     - 0
+     - +9.4 (FF)
+     - none
+     - 0 (router)
+     - 
+     - ECO stage after detailed routing
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
