@@ -1,4 +1,4 @@
-# ECO on the routed level: timing and limits repaired on extracted wires, only the touched nets routed again
+# Repair of timing and limits on the routed level's extracted wires, with only the touched nets routed again
 source [file join [file dirname [info script]] setup.tcl]
 read_db $results/10_droute.odb
 set ::clock_tree_built 1
@@ -204,6 +204,9 @@ puts "eco: $violations router violations, $antennas antenna violations"
 # Saved ahead of extraction, which drops the router's patches. A layout with violations is kept under another name,
 # so that the stage runs again.
 set saved [expr {$violations > 0 ? "11_eco_failed" : "11_eco"}]
+if {$violations > 0} {
+    file delete $results/11_eco.odb $results/11_eco.def
+}
 write_db $results/$saved.odb
 write_def $results/$saved.def
 
