@@ -29,7 +29,9 @@ Run eco-1
 
 Run eco-1 built both levels from the floorplan with ``make route`` at 4
 threads, at commit ``f89dad0``. It took 7 minutes 10 seconds for both
-levels, GDS merges and pictures included. The slice's netlist and
+levels, GDS merges and pictures included. After a later change to the
+stage's handling of a failed route, both levels ran the stage again and
+wrote byte-identical databases. The slice's netlist and
 parasitics came out identical to those of the earlier build, so its views
 and the top's synthesis stayed as they were. The top's summary line
 reads:
