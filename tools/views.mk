@@ -3,7 +3,7 @@
 
 BUILD ?= build
 KIT_DIR ?= $(BUILD)/kit
-VIEWS_STAGE ?= 11_final
+VIEWS_STAGE ?= 12_final
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_WORK ?= $(BUILD)/views-work
 REPORTS_DIR ?= $(BUILD)/reports
