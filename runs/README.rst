@@ -309,7 +309,7 @@ reached.
      - 54.5% placed
      - ``signoff_2.rst``
    * - views-1
-     - ``a02b637``
+     - ``a02b637`` (layouts of route-9 and route-10)
      - rtu_slice
      - hand-off views and reports of stage 11_final
      - +48.9
@@ -320,7 +320,7 @@ reached.
      - 
      - ``views_check.rst``
    * - views-1
-     - ``a02b637``
+     - ``a02b637`` (layouts of route-9 and route-10)
      - paterna_rtu
      - hand-off views and reports of stage 11_final
      - +23.1 (flat +23.1)
@@ -386,7 +386,7 @@ reached.
      - 54.0% placed
      - ``clock_tree.rst``
    * - eco-1
-     - ``f89dad0``
+     - ``e8e1725`` with the ECO stage of ``e80dd52``
      - rtu_slice
      - GDS, with the ECO stage (nothing to repair)
      - +48.9
@@ -397,7 +397,7 @@ reached.
      - 
      - ECO stage after detailed routing
    * - eco-1
-     - ``f89dad0``
+     - ``e8e1725`` with the ECO stage of ``e80dd52``
      - paterna_rtu
      - GDS, with the ECO stage
      - +23.1

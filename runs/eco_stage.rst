@@ -28,7 +28,7 @@ Run eco-1
 ---------
 
 Run eco-1 built both levels from the floorplan with ``make route`` at 4
-threads, at commit ``f89dad0``. It took 7 minutes 10 seconds for both
+threads, at commit ``e8e1725`` with the ECO stage of ``e80dd52``. It took 7 minutes 10 seconds for both
 levels, GDS merges and pictures included. After a later change to the
 stage's handling of a failed route, both levels ran the stage again and
 wrote byte-identical databases. The slice's netlist and

@@ -3,7 +3,7 @@ Hand-off views and reports of both levels
 
 Run views-1 built the hand-off views and the reports of both levels from the
 final databases (stage ``11_final``) in the build folder, at commit
-``009f366`` with a clean tree. The layouts were not run again: make was
+``a02b637`` with a clean tree. The layouts were not run again: make was
 given the databases, the GDS files and the slice's flow views as old
 (``-o``), as the section Views and reports of the notes on the tools
 describes. The whole run took 2 minutes 24 seconds with three sessions side
