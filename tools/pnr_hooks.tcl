@@ -9,3 +9,8 @@ proc crosstalk_buffering {on} {
 proc estimate_from_extraction_rules {rules} {
     set_extraction_rules_file $rules
 }
+
+# Routing layers of given nets, which global and detailed routing keep to as far as they can
+proc route_nets_on_layers {nets layers} {
+    set_net_routing -layers $layers $nets
+}
