@@ -10,6 +10,10 @@ source $flow_dir/drc_count.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# A level may repair hold on its routed wires with more in hand than before routing.
+if {[info exists routed_hold_margin]} {
+    set hold_margin $routed_hold_margin
+}
 set slow [lindex $corners 0]
 set fast [lindex $corners end]
 set drc_report $results/11_eco_drc.rpt
@@ -189,14 +193,39 @@ while {$repair && $rounds < 3 && [eco_open $after]} {
 check_placement -verbose
 
 # Router check
-# A level that was not routed again is checked as it stands.
-if {!$routed} {
+# The router's full check also counts opens, which the report of an incremental route leaves out. In run route-14
+# that route left one pin of scan_en and one of a data net unconnected, both nets that the repair had not touched,
+# so nets with an open lose their wires and are routed again, at most twice.
+proc open_nets {path} {
+    set file [open $path]
+    set nets [regexp -all -inline -line {^violation type: Open\s*\n\s*srcs: net:(\S+)} [read $file]]
+    close $file
+    lsort -unique [lmap {match net} $nets {set net}]
+}
+
+for {set pass 0} {1} {incr pass} {
     file delete $drc_report
     detailed_route -check_only -output_drc $drc_report
+    if {![file exists $drc_report]} {
+        error "eco: the router wrote no report"
+    }
     set violations [drc_count $drc_report]
-}
-if {![file exists $drc_report]} {
-    error "eco: the router wrote no report"
+    set opens [open_nets $drc_report]
+    if {!$routed || ![llength $opens] || $pass == 2} {
+        break
+    }
+    puts "eco: [llength $opens] nets with an open routed again: [join $opens]"
+    global_route -start_incremental
+    foreach name $opens {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        dict set rerouted $name 1
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -verbose 1
 }
 set antennas [check_antennas -report_file $results/11_eco_antenna.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
