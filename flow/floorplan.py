@@ -204,6 +204,15 @@ def top_plan(config, masters, macros):
     # The channel between the slice columns stays free of cells.
     blockages = [[x0 + slice_width, y0, x1, y0 + slice_height], [x0 + slice_width, y1, x1, y1 + slice_height]]
 
+    # A strap layer whose offset is "channel" has a strap pair in the middle of the channel between the slice
+    # columns, where it takes no track from the box wires that run down close to the channel on both sides.
+    strap_offsets = {}
+    for name, values in config.items():
+        if name.startswith("grid_m") and isinstance(values, list) and values[3] == "channel":
+            width, spacing, pitch = (um(value) for value in values[:3])
+            middle = (x0 + slice_width + x1) // 2
+            strap_offsets[name[len("grid_"):].upper()] = (middle - (2 * width + spacing) // 2 - left) % pitch
+
     area = fixed + taps
     return {
         "level": "paterna_rtu",
@@ -218,6 +227,7 @@ def top_plan(config, masters, macros):
         "spine": [y0 + slice_height, y1],
         "channel": [x0 + slice_width, x1],
         "notch": [left + notch_x + margin, bottom + notch_y + margin],
+        "strap_offsets": strap_offsets,
     }
 
 
@@ -234,6 +244,8 @@ def write_tcl(plan, path):
     lines.append(f"set macro_places {{{places}}}")
     regions = " ".join("{" + " ".join(text(value) for value in region) + "}" for region in plan["blockages"])
     lines.append(f"set placement_blockages {{{regions}}}")
+    offsets = " ".join(f"{layer} {text(offset)}" for layer, offset in plan.get("strap_offsets", {}).items())
+    lines.append(f"set strap_offsets {{{offsets}}}")
     path.write_text("\n".join(lines) + "\n")
 
 

@@ -50,6 +50,16 @@ if {[info exists closed_channels] && $closed_channels} {
     }
 }
 
+# Nets held to layers
+# The settings can hold nets to a range of layers, as the box ready and valid inputs to M7. Left free, the ready
+# input of slice 2 ran up the edge of the channel on M5 and back over the spine, 290 um in place of 180 um, and
+# missed setup by 3.3 ps at 389 ps of slew (run route-14).
+if {[info exists held_nets]} {
+    foreach {pattern layers} $held_nets {
+        route_nets_on_layers [get_nets $pattern] $layers
+    }
+}
+
 # Wide nets
 # Nets that the settings name are routed at twice the width and spacing, which halves their resistance.
 if {[info exists wide_nets]} {

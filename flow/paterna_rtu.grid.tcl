@@ -5,8 +5,15 @@
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+# An offset of "channel" is the floorplan's, which puts a strap pair in the middle of the channel between the slice
+# columns. A pair on the edge of slice 0 took the tracks of the box wires that run down there, and global routing
+# overflowed on the three gcell columns at that edge (run route-16).
+source $results/floorplan_plan.tcl
 foreach layer {M5 M6 M7 M8 M9} {
     lassign [set grid_[string tolower $layer]] width spacing pitch offset
+    if {$offset eq "channel"} {
+        set offset [dict get $strap_offsets $layer]
+    }
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
 add_pdn_connect -grid core -layers {M1 M2}

@@ -34,12 +34,13 @@ set notch_pin_gap 0.1
 set tap_distance 25
 
 # Power grid
-# Straps are width, spacing between VDD and VSS, pitch and offset from the core, in microns.
+# Straps are width, spacing between VDD and VSS, pitch and offset from the core, in microns, or "channel" (see the
+# grid script).
 # M5 and M6 straps stand 10.8 um apart. At 5.4 um the stacked vias from the rails to each M5 strap took a track
 # from every row along the strap, and the spine overflowed by one track at those columns.
 set grid_m5 {0.12 0.072 10.8 0.3}
 set grid_m6 {0.288 0.096 10.8 0.513}
-set grid_m7 {0.544 0.544 10.8 1.0}
+set grid_m7 {0.544 0.544 10.8 channel}
 set grid_m8 {1.6 1.6 21.6 2.0}
 set grid_m9 {1.6 1.6 21.6 2.0}
 
@@ -87,6 +88,11 @@ set block_pin_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUF
 # Timing repair
 set setup_margin 10
 set hold_margin 5
+# Counted flat with the slices, whose registers come about 10 ps before the top's at FF, the port budgets start from
+# a mean clock arrival 9 ps earlier than the top alone sees, and inputs that met hold by 7 ps alone missed it by
+# 3.1 ps flat (run route-17). The repair on the routed wires keeps that much more in hand. Before routing, a margin
+# of 15 ps took 2,465 delay cells and global routing overflowed (run route-18).
+set routed_hold_margin 15
 # Hold repair takes the delay cells, which give several times the delay of a buffer for their area, so the input
 # ports and the short paths of the spine need far fewer cells.
 set hold_cells {HB*xp67_ASAP7_75t_R}
@@ -115,5 +121,7 @@ set closed_channels 1
 set closed_channels_between rtu_slice
 # Grid of the global router (um), to which the closed channels keep
 set gcell_size 0.57
-# The box ready and valid inputs run from their port buffers to the slice pins on double-width M7.
+# The box ready and valid inputs run from their port buffers to the slice pins on double-width M7, to which they are
+# held.
 set wide_nets {box*_req_readyrun* box*_rsp_validrun*}
+set held_nets {box*_req_readyrun* M7 box*_rsp_validrun* M7}

@@ -44,6 +44,8 @@ class Straps:
         for layer in TRACKS:
             values = config.get(f"grid_{layer.lower()}")
             if values:
+                if values[3] == "channel":
+                    values = values[:3] + [plan["strap_offsets"][layer] / 1000]
                 self.straps[layer] = [int(round(float(value) * 1000)) for value in values]
 
     def clear(self, layer, position):
