@@ -407,6 +407,105 @@ reached.
      - 0 (router)
      - 
      - ECO stage after detailed routing
+   * - route-14
+     - ``e80dd52`` (ECO stage on the route-13 flow)
+     - paterna_rtu
+     - GDS
+     - -3.3
+     - -3.3
+     - +13.1 (FF)
+     - none
+     - 2 (opens after fill)
+     - 54.0% placed
+     - ``route_closure.rst``
+   * - route-15
+     - working tree after ``d8d2a9f``
+     - paterna_rtu
+     - global route, stopped on overflow
+     - 
+     - 
+     - 
+     - 453 edges
+     - 
+     - 
+     - ``route_closure.rst``
+   * - route-16
+     - working tree after ``d8d2a9f``
+     - paterna_rtu
+     - global route, stopped on overflow
+     - 
+     - 
+     - 
+     - 679 edges
+     - 
+     - 
+     - ``route_closure.rst``
+   * - route-17
+     - working tree after ``d8d2a9f``
+     - paterna_rtu
+     - GDS
+     - +44.3 (flat +38.5)
+     - 0
+     - +7.1 (FF; flat -3.1)
+     - none
+     - 0 (router)
+     - 54.0% placed
+     - ``route_closure.rst``
+   * - route-18
+     - working tree after ``d8d2a9f``
+     - paterna_rtu
+     - global route, stopped on overflow
+     - 
+     - 
+     - 
+     - 226 edges
+     - 
+     - 
+     - ``route_closure.rst``
+   * - route-19
+     - working tree after ``d8d2a9f``
+     - paterna_rtu
+     - global route, stopped on overflow
+     - 
+     - 
+     - 
+     - 1 edge
+     - 
+     - 
+     - ``route_closure.rst``
+   * - route-20
+     - working tree after ``d8d2a9f``
+     - paterna_rtu
+     - global route, stopped on overflow
+     - +5.4 (global route)
+     - 0
+     - -13.7 (FF, global route)
+     - 1 edge
+     - 
+     - 
+     - ``route_closure.rst``
+   * - route-21
+     - ``97f194a``
+     - rtu_slice
+     - GDS
+     - +38.5
+     - 0
+     - +7.9 (FF)
+     - none
+     - 0 (router)
+     - 52.2% placed
+     - ``route_closure.rst``
+   * - route-21
+     - ``97f194a``
+     - paterna_rtu
+     - GDS
+     - +43.9 (flat +38.5)
+     - 0
+     - +19.3 (FF; flat +8.1)
+     - none
+     - 0 (router)
+     - 54.0% placed
+     - ``route_closure.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
