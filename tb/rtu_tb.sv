@@ -468,12 +468,14 @@ module rtu_tb;
     end
   end
 
-  // Node visits for the throughput figure
+  // Node visits for the throughput figure, and hit updates that carry a hit
   int visit_transfers = 0;
+  int hit_transfers = 0;
 
   always @(posedge clk) begin
     for (int k = 0; k < 4; k++)
       if (box_req_valid[k] && box_req_ready[k] && !box_req_data[k][389]) visit_transfers++;
+    if (hit_valid && hit_ready && hit_data[88]) hit_transfers++;
   end
 
 
@@ -775,7 +777,9 @@ module rtu_tb;
   task automatic run_workload();
     longint start_cycle;
     int     visits_before;
+    int     hits_before;
     int     fewest;
+    int     lost;
     real    rate;
     box_latency_min = 3;
     box_latency_max = 10;
@@ -800,6 +804,27 @@ module rtu_tb;
     rate = real'(visit_transfers - visits_before) / real'(WINDOW);
     $display("workload window: cycles %0d..%0d, %0d visits, fewest rays in flight %0d", start_cycle,
              cycle, visit_transfers - visits_before, fewest);
+
+    // The window has no leaves yet, so hit updates are measured from its end until every ray is sent.
+    // A visit takes two cycles of its slice. An update's read holds the pick for one issue slot, and
+    // its write must not hold another, so the slices may lose at most three cycles for each update.
+    start_cycle = cycle;
+    visits_before = visit_transfers;
+    hits_before = hit_transfers;
+    fewest = live;
+    while (dispatch_next < dispatch_end || ray_valid) begin
+      @(posedge clk);
+      if (live < fewest) fewest = live;
+    end
+    lost = 4 * int'(cycle - start_cycle) - 2 * (visit_transfers - visits_before);
+    $display("workload with hit updates: cycles %0d..%0d, %0d visits, %0d hit updates, %0d %s %0d",
+             start_cycle, cycle, visit_transfers - visits_before, hit_transfers - hits_before, lost,
+             "issue cycles lost, fewest rays in flight", fewest);
+    if (hit_transfers - hits_before < 100 || fewest < 4 * SLOTS - 8)
+      fail("the second workload window had too few hit updates or too few rays in flight");
+    if (lost > 3 * (hit_transfers - hits_before))
+      fail($sformatf("%0d issue cycles lost to %0d hit updates, more than three each", lost,
+                     hit_transfers - hits_before));
     wait_done("workload");
     check_counters();
     if (leaves_after_hit == 0 || hits_kept == 0)
