@@ -282,6 +282,13 @@ module rtu_tb;
   longint first_dispatch_cycle = -1;
   longint last_completion_cycle = 0;
 
+  // Part of the workload run, for monitors of issue slots outside the bench: start, window, after it,
+  // drain once every ray is sent, and done
+  int account_phase = -1;
+
+  always @(posedge clk)
+    if (account_phase == 2 && dispatch_next >= dispatch_end && !ray_valid) account_phase = 3;
+
   always @(posedge clk) begin
     if (ray_valid && ray_ready) begin
       if (invalidate_strict) fail("ray taken while an invalidate waits for rays in flight");
@@ -789,16 +796,19 @@ module rtu_tb;
     hit_delay_max = 8;
     configure();
     dispatch(0, ray_count());
+    account_phase = 0;
     while (live != 4 * SLOTS) @(posedge clk);
     wait_cycles(1000);
     while (live != 4 * SLOTS) @(posedge clk);
     start_cycle = cycle;
     visits_before = visit_transfers;
     fewest = live;
+    account_phase = 1;
     repeat (WINDOW) begin
       @(posedge clk);
       if (live < fewest) fewest = live;
     end
+    account_phase = 2;
     if (dispatch_next >= dispatch_end)
       fail("the workload ran out of rays before the measurement window closed");
     rate = real'(visit_transfers - visits_before) / real'(WINDOW);
@@ -826,6 +836,8 @@ module rtu_tb;
       fail($sformatf("%0d issue cycles lost to %0d hit updates, more than three each", lost,
                      hit_transfers - hits_before));
     wait_done("workload");
+    account_phase = 4;
+    @(posedge clk);
     check_counters();
     if (leaves_after_hit == 0 || hits_kept == 0)
       fail("no hand-off followed a hit, or no completion kept a hit over a later leaf without one");
