@@ -85,7 +85,7 @@ module box_tester
         rsp_valid <= 0;
       end
       if (!rsp_valid || rsp_ready) begin
-        chosen = pick_due();
+        chosen = int'(port) == box_hold_port && cycle < box_hold_until ? -1 : pick_due();
         if (chosen >= 0) begin
           rsp_valid <= 1;
           rsp_data <= waiting[chosen].data;

@@ -342,6 +342,19 @@ module l1_model
     return last;
   endfunction
 
+  // Memory depths written under one ray number, in issue order, taken out of the log
+  function automatic void take_number_writes(int number, ref int depths [$]);
+    for (int k = 0; k < log_number.size(); k++) begin
+      if (log_number[k] == number) begin
+        depths.push_back(log_depth[k]);
+        log_number.delete(k);
+        log_depth.delete(k);
+        log_cycle.delete(k);
+        k--;
+      end
+    end
+  endfunction
+
   function automatic void clear_log();
     log_number.delete();
     log_depth.delete();

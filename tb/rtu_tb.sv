@@ -1400,6 +1400,61 @@ module rtu_tb;
     dispatch(start[7], start[8]);
     wait_done("busy mix");
     l1_hold_writes = 0;
+
+    // Clear behind a stalled spill. An overflowing ray runs beside a ray of 13 entries in another
+    // slice, which shares its page lane (slot 0). The L1 holds the acknowledgement of the short
+    // ray's one memory write, so that its fill from memory holds the lane's write-back stage, and
+    // the overflowing ray's box results wait 300 cycles from its write at memory depth 62. Its
+    // last spill then waits in the lane's first stage when the ray ends, and the slot's next ray
+    // must still start from depth 0. The short ray is sent when the overflowing ray writes depth
+    // 47, so that its fill comes between the last two spills; the mutant runs failed from 45 to 50.
+    begin
+      int overflow_number;
+      int overflow_depths [$];
+      int next_depths [$];
+      int held_before;
+      int last_depth;
+      longint last_cycle;
+      u_l1.clear_log();
+      dispatch(start[3], start[3] + 1);
+      while (u_l1.log_depth.size() == 0 || u_l1.log_depth[$] < 47) @(posedge clk);
+      held_before = u_l1.held_writes;
+      l1_hold_writes = 1;
+      l1_hold_depth = 0;
+      l1_hold_cycles = 1000;
+      dispatch(start[0], start[0] + 1);
+      while (u_l1.log_depth[$] < 62) @(posedge clk);
+      box_hold_port = u_l1.log_number[$] / 32;
+      box_hold_until = cycle + 300;
+      wait_done("stalled spill");
+      l1_hold_writes = 0;
+      l1_hold_depth = -1;
+      overflow_number = inst[instances - 2].number;
+      if (inst[instances - 2].ray != start[3] || u_l1.held_writes != held_before + 1)
+        fail("stalled spill: the overflowing ray was not sent first, or no write was held");
+      last_depth = u_l1.log_depth[$];
+      last_cycle = u_l1.log_cycle[$];
+      same_slot(start[4], overflow_number, "ray after a stalled spill");
+      u_l1.take_number_writes(overflow_number, overflow_depths);
+      for (int k = 0; k < overflow_depths.size(); k++) begin
+        if (k < memory_entries(start[3]) && overflow_depths[k] == k) continue;
+        if (k >= memory_entries(start[3]) && overflow_depths[k] == k - memory_entries(start[3])) begin
+          next_depths.push_back(overflow_depths[k]);
+          continue;
+        end
+        fail($sformatf("stalled spill: write %0d of ray number 0x%02h at memory depth %0d, %s", k,
+                       overflow_number, overflow_depths[k], "out of order for both rays of the slot"));
+      end
+      if (overflow_depths.size() != memory_entries(start[3]) + memory_entries(start[4]))
+        fail($sformatf("stalled spill: %0d memory writes of ray number 0x%02h, %s %0d and %0d",
+                       overflow_depths.size(), overflow_number, "the two rays of the slot want",
+                       memory_entries(start[3]), memory_entries(start[4])));
+      if (last_depth != memory_entries(start[3]) - 1 || last_cycle < u_l1.last_held_ack)
+        fail("stalled spill: the last spill of the overflowing ray did not wait for the held write");
+      $display("stack: stalled spill, ray number 0x%02h wrote memory depths 0 to %0d, then 0 to %0d",
+               overflow_number, memory_entries(start[3]) - 1, next_depths.size() - 1);
+    end
+
     $display("stack: %0d stack reads in all", u_l1.stack_reads);
     $display("stack: pushes that spill at head 0, 1 and 2: %0d %0d %0d", spill_pushes[0],
              spill_pushes[1], spill_pushes[2]);
