@@ -125,6 +125,7 @@ module box_tester
           answer.data[140:136] = req_data[388:384];
           answer.ident = beat0[271:256];
           answer.due = cycle + longint'(random_range(box_latency_min, box_latency_max));
+          if (box_burst > 0) answer.due += longint'(box_burst) - answer.due % longint'(box_burst);
           waiting.push_back(answer);
           outstanding[req_data[388:384]] = 1'b1;
           beat1_due = 0;

@@ -719,6 +719,12 @@ module rtu_tb;
     dispatch_end = last;
   endtask
 
+  // Rays sent in order, each range once the one before is taken
+  task automatic send(input int first, input int last);
+    dispatch(first, last);
+    while (dispatch_next < dispatch_end || ray_valid) @(posedge clk);
+  endtask
+
   task automatic wait_done(input string what);
     longint start_cycle;
     start_cycle = cycle;
@@ -891,6 +897,40 @@ module rtu_tb;
              spill_pushes[1], spill_pushes[2]);
     for (int h = 0; h < 3; h++)
       if (spill_pushes[h] == 0) fail($sformatf("no push spilled at head %0d", h));
+
+    // Replays after a fill in slot 17. The slices are kept full of rays with 12 entries, whose
+    // fills come from the pages, and a ray with 30 entries sits in slot 1 (the page lane of slot
+    // 17). Its stack writes are acknowledged 400 cycles late, so its first fill from memory holds
+    // the lane and results park behind the fills that wait there. Box results are answered in
+    // bursts on a grid of 32 cycles, so that the injected turn is often busy when a fill lets a
+    // parked result go. A replay that is lost leaves its ray hanging. Each of the two rounds
+    // caught the mutant alone in about half of the trials.
+    box_latency_min = 1;
+    box_latency_max = 3;
+    box_burst = 32;
+    l1_hold_writes = 1 << 20;
+    l1_hold_depth = -1;
+    l1_hold_cycles = 400;
+    for (int round = 0; round < 2; round++) begin
+      int first_instance;
+      int in_slot_17;
+      first_instance = instances;
+      u_l1.clear_log();
+      send(32, 36);
+      send(19 + round, 20 + round);
+      send(36, 60);
+      send(76, loop_rays);
+      send(60, 76);
+      wait_done("replays in slot 17");
+      in_slot_17 = 0;
+      for (int i = first_instance; i < instances; i++) if (inst[i].number % 64 == 17) in_slot_17++;
+      $display("deep: replay round %0d, %0d rays in slot 17, %0d memory writes in slot %0d", round,
+               in_slot_17, u_l1.log_number.size(), u_l1.log_number.size() > 0 ? u_l1.log_number[0] % 64 : -1);
+      if (in_slot_17 < 4 || u_l1.log_number.size() == 0 || u_l1.log_number[0] % 64 != 1)
+        fail("replays in slot 17: too few rays in slot 17, or the ray with memory entries not in slot 1");
+    end
+    box_burst = 0;
+    l1_hold_writes = 0;
 
     // Loop latency of a lone ray whose nodes are cached, with pops that empty the local levels
     box_latency_min = 1;
@@ -1424,7 +1464,7 @@ module rtu_tb;
       l1_hold_cycles = 1000;
       dispatch(start[0], start[0] + 1);
       while (u_l1.log_depth[$] < 62) @(posedge clk);
-      box_hold_port = u_l1.log_number[$] / 32;
+      box_hold_port = u_l1.log_number[$] / 64;
       box_hold_until = cycle + 300;
       wait_done("stalled spill");
       l1_hold_writes = 0;

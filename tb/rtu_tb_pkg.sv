@@ -102,6 +102,7 @@ package rtu_tb_pkg;
   int box_ready_pct = 100;
   int box_stall_pct = 0;
   int box_stall_max = 0;
+  int box_burst = 0;
   int box_hold_port = -1;
   longint box_hold_until = 0;
   int l1_latency_min = 8;
