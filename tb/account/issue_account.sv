@@ -36,6 +36,7 @@ package issue_account_pkg;
   // Half slots, so that a lost cycle counts 1 and a lost visit 2
   longint half_slots [4][PHASES][CAUSES];
   longint cycles [PHASES];
+  longint updates [PHASES];
 
 endpackage
 
@@ -59,7 +60,8 @@ module issue_account
   input logic [RAYS-1:0] fill_pending,
   input logic [RAYS-1:0] leaf_parked,
   input logic            lookup_done,
-  input logic            lookup_hit
+  input logic            lookup_hit,
+  input logic            update_writing
 );
 
   int slice;
@@ -88,6 +90,7 @@ module issue_account
     phase = $root.rtu_tb.account_phase;
     if (!rst && phase >= 0 && phase < PHASES) begin
       if (slice == 0) cycles[phase]++;
+      if (update_writing) updates[phase]++;
       if (lookup_done && !lookup_hit) half_slots[slice][phase][LOOKUP_MISS] += 2;
       if (lookup_done && lookup_hit) half_slots[slice][phase][VISIT] += 2;
       if (pick_valid && !advance) half_slots[slice][phase][PORT_STALL]++;
@@ -115,8 +118,8 @@ module issue_report
       for (int phase = 0; phase < PHASES; phase++) begin
         automatic longint lost = 0;
         for (int cause = LOOKUP_MISS; cause < CAUSES; cause++) lost += total(phase, cause);
-        $display("ACCOUNT %s cycles %0d visits %0d lost_slots %0.1f", PHASE_NAME[phase], cycles[phase],
-                 total(phase, VISIT) / 2, real'(lost) / 2.0);
+        $display("ACCOUNT %s cycles %0d visits %0d hit_updates %0d lost_slots %0.1f", PHASE_NAME[phase],
+                 cycles[phase], total(phase, VISIT) / 2, updates[phase], real'(lost) / 2.0);
         for (int cause = LOOKUP_MISS; cause < CAUSES; cause++)
           $display("ACCOUNT %s %s %0.1f", PHASE_NAME[phase], CAUSE_NAME[cause],
                    real'(total(phase, cause)) / 2.0);
@@ -143,7 +146,8 @@ bind rtu_slice issue_account u_issue_account (
   .fill_pending  (u_stack.fill_pending),
   .leaf_parked   (u_leaf.leaf_pending | u_leaf.hit_waiting),
   .lookup_done   (u_fetch.lookup_done),
-  .lookup_hit    (u_fetch.lookup_hit)
+  .lookup_hit    (u_fetch.lookup_hit),
+  .update_writing (u_rays.update_writing)
 );
 
 bind paterna_rtu issue_report u_issue_report ();
