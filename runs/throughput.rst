@@ -116,3 +116,106 @@ looked at, the top was not placed again, the four-state run and sign-off were
 not run, and equivalence of the netlist was not checked. The probe has no
 bench run of its own beyond the existing cases, which include long L1
 latencies, port stalls and back-pressure.
+
+Account at 1.990
+----------------
+
+Since the change after the freeze in which a fill's last beat waits while a
+read may meet its set (run record RTL freeze and measured areas), the
+workload prints 1.990, against 1.992 before it, so 40 of the window's 8,000
+issue slots are lost. We counted every free issue slot of the run by cause
+with the monitor
+``tb/account/issue_account.sv``, which is bound into each slice and reads
+the scheduler, the node fetch, the ray state and the stack. It is built
+with the bench for this account only, because sign-off does not let the
+bench reach inside ``dut``, so it costs the sign-off runs no time. A cycle
+in which no pick was made and none was in flight counts half a slot under
+the first cause that holds: box port stall, fill beat (split by whether the
+last beat waited for a read of its set), hit update, and, with no ready ray,
+rays waiting for a line, for a stack fill, at a leaf or for its hit update,
+or slots not yet taken. A pick whose lookup missed counts a whole slot. The
+counts add up to the visits that the bench counts at the box ports.
+
+The run was ``+test=workload`` in Verilator 5.046, the sign-off simulator,
+at commit ``c149892``. It gave the same 1.990 and 19,186 cycles as the
+sign-off bench.
+
+.. list-table:: Lost slots in the measurement window (4,000 cycles, 7,960 visits)
+   :header-rows: 1
+
+   * - Cause
+     - Slots
+     - Share of the loss
+   * - Fill beat waiting for a free data-macro cycle
+     - 26
+     - 65%
+   * - Pick whose lookup missed
+     - 12
+     - 30%
+   * - Last fill beat held while a read may meet its set
+     - 2
+     - 5%
+   * - Hit update, box port stall, no ready ray
+     - 0
+     - 0%
+   * - Total
+     - 40
+     - 100% (0.50% of 8,000)
+
+The window has no hit updates at all. It starts 1,000 cycles after the
+slots are full, while the rays are still walking down the comb, and the
+first leaves come after it. Every slot that it loses goes to lines that a
+slice meets for the first time: their fill beats take the data macros and
+the first rays to reach them miss. The hold of the last beat costs two
+slots directly. The other six of the eight slots lost since 1.992 come
+through fills that now end a cycle later, but the RTL before the hold
+cannot be run against the current register-file models, which return X for
+a row read and written at one edge, so that split was not measured.
+
+The rest of the run looks different:
+
+.. list-table:: Lost slots in each part of the run
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+     - Visits
+     - Lost slots
+     - Main causes (slots)
+   * - From the first dispatch to the window
+     - 1,228
+     - 1,826
+     - 626
+     - rays waiting for a line 292.5, hit updates 155, fill beats 66.5, leaves 53.5, misses 35
+   * - Window
+     - 4,000
+     - 7,960
+     - 40
+     - as above
+   * - From the window to the last dispatch
+     - 6,812
+     - 13,484
+     - 141
+     - hit updates 141
+   * - Drain
+     - 7,158
+     - 11,560
+     - 2,759
+     - slots not taken 2,524, stack fills 124.5, hit updates 105
+
+Between the window and the last dispatch, with every slot full and every
+line cached, the only loss is the hit update, one slot (two cycles) for each
+update that carries a hit (141 slots for 139 updates). At full rate every
+cycle carries either a tag lookup or a visit's ray-state read, so the
+update's read goes in only once a pick is held, and the next pick comes two
+cycles late. This part runs at 1.979 visits per cycle. The start is the cold
+cache and the drain is the end of the ray supply, neither of which RTL work
+would change.
+
+So no RTL change is justified for the figure. The window meets the goal
+exactly, and what it loses is cold-line fill and miss work that a warmer or
+later window would not see. If the goal were meant for a workload with
+leaves, the hit update would be the cause worth working on: letting the
+write use the free cycle of the next issue slot instead of holding a pick
+would recover about 1% there. The bench now checks that an update costs no
+more than one issue slot (testbench README, section Runs).
