@@ -1443,34 +1443,48 @@ module rtu_tb;
 
     // Clear behind a stalled spill. An overflowing ray runs beside a ray of 13 entries in another
     // slice, which shares its page lane (slot 0). The L1 holds the acknowledgement of the short
-    // ray's one memory write, so that its fill from memory holds the lane's write-back stage, and
-    // the overflowing ray's box results wait 300 cycles from its write at memory depth 62. Its
-    // last spill then waits in the lane's first stage when the ray ends, and the slot's next ray
-    // must still start from depth 0. The short ray is sent when the overflowing ray writes depth
-    // 47, so that its fill comes between the last two spills; the mutant runs failed from 45 to 50.
+    // ray's one memory write, and its box results wait from that write until the overflowing ray
+    // writes memory depth 62, so that its fill from memory then holds the lane's write-back stage.
+    // The overflowing ray's box results wait 300 cycles from that write, so its last spill waits
+    // in the lane's first stage when the ray ends, and the slot's next ray must still start from
+    // depth 0.
     begin
       int overflow_number;
       int overflow_depths [$];
       int next_depths [$];
       int held_before;
       int last_depth;
+      bit other_seen;
       longint last_cycle;
       u_l1.clear_log();
       dispatch(start[3], start[3] + 1);
-      while (u_l1.log_depth.size() == 0 || u_l1.log_depth[$] < 47) @(posedge clk);
+      while (u_l1.log_depth.size() == 0 || u_l1.log_depth[$] < 30) @(posedge clk);
+      overflow_number = u_l1.log_number[$];
       held_before = u_l1.held_writes;
       l1_hold_writes = 1;
       l1_hold_depth = 0;
-      l1_hold_cycles = 1000;
+      l1_hold_cycles = 1200;
       dispatch(start[0], start[0] + 1);
-      while (u_l1.log_depth[$] < 62) @(posedge clk);
-      box_hold_port = u_l1.log_number[$] / 64;
+      do begin
+        @(posedge clk);
+        other_seen = 0;
+        foreach (u_l1.log_number[k]) begin
+          if (u_l1.log_number[k] != overflow_number) begin
+            other_seen = 1;
+            box_hold_port = u_l1.log_number[k] / 64;
+          end
+        end
+      end while (!other_seen);
+      box_hold_until = cycle + 100000;
+      while (u_l1.log_number[$] != overflow_number || u_l1.log_depth[$] < 62) @(posedge clk);
+      box_hold_port = overflow_number / 64;
       box_hold_until = cycle + 300;
       wait_done("stalled spill");
       l1_hold_writes = 0;
       l1_hold_depth = -1;
-      overflow_number = inst[instances - 2].number;
-      if (inst[instances - 2].ray != start[3] || u_l1.held_writes != held_before + 1)
+      box_hold_port = -1;
+      if (inst[instances - 2].ray != start[3] || inst[instances - 2].number != overflow_number
+          || u_l1.held_writes != held_before + 1)
         fail("stalled spill: the overflowing ray was not sent first, or no write was held");
       last_depth = u_l1.log_depth[$];
       last_cycle = u_l1.log_cycle[$];
