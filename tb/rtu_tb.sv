@@ -1331,10 +1331,13 @@ module rtu_tb;
     int     memory_fills_before;
     int     writes_before;
     int     blocked_before;
+    int     page_rays [$];
     longint phase_start;
     start[0] = 0;
     for (int g = 1; g < 8; g++) start[g] = int'(case_info[7 + g]);
     start[8] = ray_count();
+    for (int ray = start[7]; ray < start[8] && page_rays.size() < 3; ray++)
+      if (memory_entries(ray) == 0) page_rays.push_back(ray);
     box_latency_min = 1;
     box_latency_max = 3;
     l1_latency_min = 2;
@@ -1441,14 +1444,15 @@ module rtu_tb;
     wait_done("busy mix");
     l1_hold_writes = 0;
 
-    // Clear behind a stalled spill. An overflowing ray runs beside a ray of 13 entries in another
-    // slice, which shares its page lane (slot 0). The L1 holds the acknowledgement of the short
-    // ray's one memory write, and its box results wait from that write until the overflowing ray
-    // writes memory depth 62, so that its fill from memory then holds the lane's write-back stage.
-    // The overflowing ray's box results wait 300 cycles from that write, so its last spill waits
-    // in the lane's first stage when the ray ends, and the slot's next ray must still start from
-    // depth 0.
-    begin
+    // Clear behind a stalled spill, once in each slice. An overflowing ray runs beside a ray of 13
+    // entries in another slice, which shares its page lane (slot 0). The L1 holds the
+    // acknowledgement of the short ray's one memory write, and its box results wait from that write
+    // until the overflowing ray writes memory depth 62, so that its fill from memory then holds the
+    // lane's write-back stage. The overflowing ray's box results wait 300 cycles from that write, so
+    // its last spill waits in the lane's first stage when the ray ends, and the slot's next ray must
+    // still start from depth 0. Rays of 12 entries, which never reach memory, are sent first to put
+    // the two rays of the slot into the slice under test.
+    for (int slice = 0; slice < 4; slice++) begin
       int overflow_number;
       int overflow_depths [$];
       int next_depths [$];
@@ -1457,7 +1461,8 @@ module rtu_tb;
       bit other_seen;
       longint last_cycle;
       u_l1.clear_log();
-      dispatch(start[3], start[3] + 1);
+      for (int k = 0; k < slice; k++) send(page_rays[k], page_rays[k] + 1);
+      send(start[3], start[3] + 1);
       while (u_l1.log_depth.size() == 0 || u_l1.log_depth[$] < 30) @(posedge clk);
       overflow_number = u_l1.log_number[$];
       held_before = u_l1.held_writes;
@@ -1483,11 +1488,12 @@ module rtu_tb;
       l1_hold_writes = 0;
       l1_hold_depth = -1;
       box_hold_port = -1;
-      if (inst[instances - 2].ray != start[3] || inst[instances - 2].number != overflow_number
-          || u_l1.held_writes != held_before + 1)
-        fail("stalled spill: the overflowing ray was not sent first, or no write was held");
+      if (overflow_number / 64 != slice || u_l1.held_writes != held_before + 1)
+        fail($sformatf("stalled spill: the overflowing ray went to slice %0d, not %0d, or no write was held",
+                       overflow_number / 64, slice));
       last_depth = u_l1.log_depth[$];
       last_cycle = u_l1.log_cycle[$];
+      for (int k = 0; k < slice; k++) send(page_rays[k], page_rays[k] + 1);
       same_slot(start[4], overflow_number, "ray after a stalled spill");
       u_l1.take_number_writes(overflow_number, overflow_depths);
       for (int k = 0; k < overflow_depths.size(); k++) begin
