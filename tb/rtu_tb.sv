@@ -475,14 +475,23 @@ module rtu_tb;
     end
   end
 
-  // Node visits for the throughput figure, and hit updates that carry a hit
+  // Node visits for the throughput figure, and hit updates that carry a hit, in all and by slice
   int visit_transfers = 0;
   int hit_transfers = 0;
+  int slice_visits [4] = '{0, 0, 0, 0};
+  int slice_hits [4] = '{0, 0, 0, 0};
 
   always @(posedge clk) begin
-    for (int k = 0; k < 4; k++)
-      if (box_req_valid[k] && box_req_ready[k] && !box_req_data[k][389]) visit_transfers++;
-    if (hit_valid && hit_ready && hit_data[88]) hit_transfers++;
+    for (int k = 0; k < 4; k++) begin
+      if (box_req_valid[k] && box_req_ready[k] && !box_req_data[k][389]) begin
+        visit_transfers++;
+        slice_visits[k]++;
+      end
+    end
+    if (hit_valid && hit_ready && hit_data[88]) begin
+      hit_transfers++;
+      slice_hits[hit_data[87:86]]++;
+    end
   end
 
 
@@ -791,6 +800,8 @@ module rtu_tb;
     longint start_cycle;
     int     visits_before;
     int     hits_before;
+    int     slice_visits_before [4];
+    int     slice_hits_before [4];
     int     fewest;
     int     lost;
     real    rate;
@@ -823,10 +834,12 @@ module rtu_tb;
 
     // The window has no leaves yet, so hit updates are measured from its end until every ray is sent.
     // A visit takes two cycles of its slice. An update's read holds the pick for one issue slot, and
-    // its write must not hold another, so the slices may lose at most three cycles for each update.
+    // its write must not hold another, so each slice may lose at most three cycles for each update.
     start_cycle = cycle;
     visits_before = visit_transfers;
     hits_before = hit_transfers;
+    slice_visits_before = slice_visits;
+    slice_hits_before = slice_hits;
     fewest = live;
     while (dispatch_next < dispatch_end || ray_valid) begin
       @(posedge clk);
@@ -838,9 +851,20 @@ module rtu_tb;
              "issue cycles lost, fewest rays in flight", fewest);
     if (hit_transfers - hits_before < 100 || fewest < 4 * SLOTS - 8)
       fail("the second workload window had too few hit updates or too few rays in flight");
-    if (lost > 3 * (hit_transfers - hits_before))
-      fail($sformatf("%0d issue cycles lost to %0d hit updates, more than three each", lost,
-                     hit_transfers - hits_before));
+    for (int k = 0; k < 4; k++) begin
+      int slice_lost;
+      int slice_updates;
+      slice_lost = int'(cycle - start_cycle) - 2 * (slice_visits[k] - slice_visits_before[k]);
+      slice_updates = slice_hits[k] - slice_hits_before[k];
+      $display("workload with hit updates: slice %0d, %0d hit updates, %0d issue cycles lost", k,
+               slice_updates, slice_lost);
+      if (slice_updates < 20)
+        fail($sformatf("slice %0d had %0d hit updates after the window, too few to judge", k,
+                       slice_updates));
+      if (slice_lost > 3 * slice_updates)
+        fail($sformatf("slice %0d lost %0d issue cycles to %0d hit updates, more than three each", k,
+                       slice_lost, slice_updates));
+    end
     wait_done("workload");
     account_phase = 4;
     @(posedge clk);
