@@ -1474,14 +1474,17 @@ module rtu_tb;
     // until the overflowing ray writes memory depth 62, so that its fill from memory then holds the
     // lane's write-back stage. The overflowing ray's box results wait 300 cycles from that write, so
     // its last spill waits in the lane's first stage when the ray ends, and the slot's next ray must
-    // still start from depth 0. Rays of 12 entries, which never reach memory, are sent first to put
-    // the two rays of the slot into the slice under test.
+    // still start from depth 0. The overflowing ray must end within 200 cycles after the held write
+    // is acknowledged, which shows that it waited for that spill. Rays of 12 entries, which never
+    // reach memory, are sent first to put the two rays of the slot into the slice under test.
     for (int slice = 0; slice < 4; slice++) begin
       int overflow_number;
       int overflow_depths [$];
       int next_depths [$];
       int held_before;
       int last_depth;
+      int completions_before;
+      longint overflow_end;
       bit other_seen;
       longint last_cycle;
       u_l1.clear_log();
@@ -1492,7 +1495,7 @@ module rtu_tb;
       held_before = u_l1.held_writes;
       l1_hold_writes = 1;
       l1_hold_depth = 0;
-      l1_hold_cycles = 1200;
+      l1_hold_cycles = 1500;
       dispatch(start[0], start[0] + 1);
       do begin
         @(posedge clk);
@@ -1508,6 +1511,9 @@ module rtu_tb;
       while (u_l1.log_number[$] != overflow_number || u_l1.log_depth[$] < 62) @(posedge clk);
       box_hold_port = overflow_number / 64;
       box_hold_until = cycle + 300;
+      completions_before = completions;
+      while (completions == completions_before) @(posedge clk);
+      overflow_end = cycle;
       wait_done("stalled spill");
       l1_hold_writes = 0;
       l1_hold_depth = -1;
@@ -1518,7 +1524,7 @@ module rtu_tb;
       last_depth = u_l1.log_depth[$];
       last_cycle = u_l1.log_cycle[$];
       for (int k = 0; k < slice; k++) send(page_rays[k], page_rays[k] + 1);
-      same_slot(start[4], overflow_number, "ray after a stalled spill");
+      same_slot(start[0] + 1, overflow_number, "ray after a stalled spill");
       u_l1.take_number_writes(overflow_number, overflow_depths);
       for (int k = 0; k < overflow_depths.size(); k++) begin
         if (k < memory_entries(start[3]) && overflow_depths[k] == k) continue;
@@ -1529,12 +1535,14 @@ module rtu_tb;
         fail($sformatf("stalled spill: write %0d of ray number 0x%02h at memory depth %0d, %s", k,
                        overflow_number, overflow_depths[k], "out of order for both rays of the slot"));
       end
-      if (overflow_depths.size() != memory_entries(start[3]) + memory_entries(start[4]))
+      if (overflow_depths.size() != memory_entries(start[3]) + memory_entries(start[0] + 1))
         fail($sformatf("stalled spill: %0d memory writes of ray number 0x%02h, %s %0d and %0d",
                        overflow_depths.size(), overflow_number, "the two rays of the slot want",
-                       memory_entries(start[3]), memory_entries(start[4])));
-      if (last_depth != memory_entries(start[3]) - 1 || last_cycle < u_l1.last_held_ack)
-        fail("stalled spill: the last spill of the overflowing ray did not wait for the held write");
+                       memory_entries(start[3]), memory_entries(start[0] + 1)));
+      if (last_depth != memory_entries(start[3]) - 1 || last_cycle < u_l1.last_held_ack
+          || overflow_end < u_l1.last_held_ack || overflow_end > u_l1.last_held_ack + 200)
+        fail($sformatf("stalled spill: the overflowing ray ended in cycle %0d, %s %0d", overflow_end,
+                       "not just after its last spill waited for the write held until", u_l1.last_held_ack));
       $display("stack: stalled spill, ray number 0x%02h wrote memory depths 0 to %0d, then 0 to %0d",
                overflow_number, memory_entries(start[3]) - 1, next_depths.size() - 1);
     end
