@@ -215,7 +215,8 @@ would change.
 So no RTL change is justified for the figure. The window meets the goal
 exactly, and what it loses is cold-line fill and miss work that a warmer or
 later window would not see. If the goal were meant for a workload with
-leaves, the hit update would be the cause worth working on: letting the
-write use the free cycle of the next issue slot instead of holding a pick
-would recover about 1% there. The bench now checks that an update costs no
-more than one issue slot (testbench README, section Runs).
+leaves, the hit update would be the cause worth working on. Letting the
+update wait for the free cycle of a later issue slot instead of holding a
+pick would recover about 1% there (141 of 13,624 slots). The bench now fails
+a slice that loses more than three issue cycles for each hit update
+(testbench README, section Runs).
