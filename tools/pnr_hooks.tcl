@@ -14,3 +14,8 @@ proc estimate_from_extraction_rules {rules} {
 proc route_nets_on_layers {nets layers} {
     set_net_routing -layers $layers $nets
 }
+
+# Longest wire that global and detailed routing may give a net, in microns; such nets are routed first
+proc limit_net_length {net microns} {
+    set_net_routing -max_length $microns $net
+}
