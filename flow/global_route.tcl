@@ -60,6 +60,35 @@ if {[info exists held_nets]} {
     }
 }
 
+# Length limits
+# Nets that the settings name may be longer than the distance between their pins by a given allowance at most.
+# Without a limit, 84 of the 2,128 box wires took routes whose guides were over 30 um wide, up along the spine to a
+# free M7 column and back along the bottom edge, up to 140 um longer than the straight run, and three box outputs of
+# the upper slices came to the port buffers with 324 to 350 ps of slew at SS against 320 ps (run route-21).
+if {[info exists length_limited_nets]} {
+    lassign $length_limited_nets pattern allowance
+    set limited 0
+    foreach net [get_nets $pattern] {
+        set xs {}
+        set ys {}
+        foreach iterm [[[ord::get_db_block] findNet [get_full_name $net]] getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set distance [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        limit_net_length [get_full_name $net] [expr {$distance + $allowance}]
+        incr limited
+    }
+    puts "global_route: $limited nets limited to their pin distance and $allowance um"
+}
+
 # Wide nets
 # Nets that the settings name are routed at twice the width and spacing, which halves their resistance.
 if {[info exists wide_nets]} {

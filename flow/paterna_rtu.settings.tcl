@@ -125,3 +125,5 @@ set gcell_size 0.57
 # held.
 set wide_nets {box*_req_readyrun* box*_rsp_validrun*}
 set held_nets {box*_req_readyrun* M7 box*_rsp_validrun* M7}
+# Every box wire is at most 20 um longer than the distance between its slice pin and its port buffer.
+set length_limited_nets {box*run* 20}
