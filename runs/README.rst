@@ -506,6 +506,39 @@ reached.
      - 0 (router)
      - 54.0% placed
      - ``route_closure.rst``
+   * - check-21
+     - ``97f194a`` (layout of route-21)
+     - paterna_rtu
+     - sign-off, slack and electrical only: electrical fails (3 slews over)
+     - +53.4
+     - 0
+     - +17.4 (FF)
+     - 
+     - 
+     - 
+     - ``route_closure.rst``
+   * - route-22
+     - ``7ce2513``
+     - paterna_rtu
+     - GDS
+     - +47.7 (flat +38.5)
+     - 0
+     - +19.6 (FF; flat +8.1)
+     - none
+     - 0 (router)
+     - 54.0% placed
+     - ``route_closure.rst``
+   * - check-22
+     - ``7ce2513`` (layout of route-22)
+     - paterna_rtu
+     - sign-off, electrical only: pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``route_closure.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes

@@ -1,13 +1,14 @@
 Routing the enlarged top with the ECO stage
 ===========================================
 
-Runs route-14 to route-21 routed the top at its fixed outline (648.702 x
+Runs route-14 to route-22 routed the top at its fixed outline (648.702 x
 326.7 um, slices of 165.618 x 128.52 um) with the clock tree of run
 route-13 (``clock_tree.rst``) and the new ECO stage after detailed routing
 (``eco_stage.rst``). Every run used 4 threads. Three faults showed up in
 turn: a box input that missed setup on a detour, global-route overflow at
-the edge of the channel between the slice columns, and hold at the top's
-inputs once timed flat with the slices.
+the edge of the channel between the slice columns, hold at the top's
+inputs once timed flat with the slices, and box outputs over the slew limit
+on detours.
 
 Box input on a detour
 ---------------------
@@ -86,6 +87,31 @@ slice 0. Route-21 went back to route-17 and keeps the larger margin for the
 ECO stage alone (``routed_hold_margin``), where extraction shows the real
 paths.
 
+Box wires on detours
+--------------------
+
+A sign-off run of route-21 with ``--only slack,electrical`` (check-21)
+passed slack (+53.4 ps setup, +17.4 ps hold) and failed the slew limit on
+three pins, all at port buffers of box outputs of the upper slices:
+
+.. code-block:: text
+
+   fail slew/func/SS: 3 pins over; worst box2_req_data_312_port1159/A 0.3502 ns (at most 0.32),
+        box3_req_data_331_port1672/A 0.3236 ns (at most 0.32)
+
+The flow's own extraction had read them under the limit. Both wires were
+detours: ``box2_req_data_312`` left its slice pin at x = 127.2 um, ran along
+the spine on M6 to x = 175 um, down the column beside the channel on M7 and
+back along the bottom edge, 279 um in place of 181 um. Over the route-21
+layout, 84 of the 2,128 box wires had global-route guides more than 30 um
+wide, and 198 were over 200 um long. More M7 for global routing (a layer
+adjustment of 0.05 or 0) and holding every box wire to M6 and M7 changed
+those counts little (72 to 79 guides over 30 um) and each left an edge over.
+A length limit of the pin distance plus 20 um on every box wire, which the
+router takes first, left none over 30 um and no overflow (route-22): the
+longest box wire is now 191 um, and the sign-off's electrical check of
+route-22 (check-22) passes.
+
 Result
 ------
 
@@ -96,7 +122,9 @@ Result
      - route-14
      - route-17
      - route-21
+     - route-22
    * - Global route overflow
+     - none
      - none
      - none
      - none
@@ -104,32 +132,44 @@ Result
      - 1,741, 328
      - 2, 2
      - 4,086, 338
+     - 4,064, 339
    * - Nets routed again by the ECO
      - 3,912
      - 6
      - 7,748
+     - 7,736
    * - Router violations after fill
      - 2 (opens)
+     - 0
      - 0
      - 0
    * - Setup WNS, SS (flow)
      - -3.3 ps
      - +44.3 ps
      - +43.9 ps
+     - +47.7 ps
    * - Hold WNS, FF (flow)
      - +13.1 ps
      - +7.1 ps
      - +19.3 ps
+     - +19.6 ps
    * - Flat timing, setup SS / hold FF
      - not run
      - +38.5 / -3.1 ps
+     - +38.5 / +8.1 ps
      - +38.5 / +8.1 ps
    * - Clock skew flat, SS / FF
      - not run
      - 21.6 / 26.4 ps
      - 21.6 / 26.4 ps
+     - 19.7 / 27.4 ps
+   * - Slew at SS (sign-off electrical check)
+     - not run
+     - not run
+     - 3 pins over, worst 350 ps (check-21)
+     - pass (check-22)
 
 The ECO of route-21 added 4,086 cells, nearly all hold delay cells on paths
 that met hold by less than 15 ps, and rerouted 7,748 nets in one round with
-no violation. Placed utilization is 54.0% for the top and 52.2% for the
+no violation; route-22's added 4,064. Placed utilization is 54.0% for the top and 52.2% for the
 slice (floorplan check).
