@@ -564,9 +564,9 @@ the slice and the first whole run of the top (``signoff_1.rst``). The RTL
 was frozen at ``7a78bb6`` (``rtl_freeze.rst``). Line and branch coverage is
 100% at both levels, judged with the bench in CI. The pictures
 ``rtu_slice_routed.png`` and ``paterna_rtu_routed.png`` are the routed
-layouts of run signoff-2 (routes route-9 and route-10), drawn by
-``flow/picture.tcl`` and reduced to 64 colours with ImageMagick before they
-were committed.
+layouts of run signoff-3 (commit ``7ce2513``, the same layouts as route-22),
+drawn by ``flow/picture.tcl`` from each level's ``final.def`` and reduced to
+64 colours with ImageMagick before they were committed.
 
 The pictures ``rtu_slice_placed.png`` and ``paterna_rtu_placed.png`` are
 from runs place-3 (slice) and place-4 (top), drawn by ``make pnr`` (``flow/picture.tcl``); the slice's
