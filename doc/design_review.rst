@@ -24,7 +24,10 @@ the Paterna-RTU plan carries every fix.
      - Orientations ``MX``, ``R180``, ``MY`` and ``R0`` for slices 0 to 3,
        so each half of a lower slice carries one bus (536 wires, 47%).
      - Floorplan check (orientations). Top global route with no overflow
-       over the lower slices (run route-2, record Routing the top).
+       over the lower slices (run route-2, record Routing the top; again in
+       route-22 at the fixed outline, with every box wire within 20 um of
+       its straight run, record Routing the enlarged top with the ECO
+       stage).
    * - R2
      - Tag rows hold two ways in a macro without a write mask, so two
        misses to one set, filled in either order, leave one way's tag over
@@ -126,14 +129,16 @@ the Paterna-RTU plan carries every fix.
      - Banks and crossbar move to the lower-right part beside the inner
        corner, with a register stage for the far column.
      - Top global route with no overflow in the spine (run route-2,
-       record Routing the top).
+       record Routing the top; again in route-22 at the fixed outline).
    * - R13
      - The L was sized from slice cores, so with each slice's core margin
        the top comes out at about 57%, not 54%.
      - medium
      - The L is sized from slice outlines (about 142,000 um2) and set from
        measured areas at RTL freeze.
-     - Floorplan check (utilization at both levels).
+     - Floorplan check (utilization at both levels within one point of
+       the target at placement; its case of a slice sized from the
+       synthesized area fails). Run route-22: slice 52.2%, top 54.0%.
    * - Not adopted
      - The locked ``cells`` ceilings are twice the estimates (26,000 and
        16,000), so a level could grow far past its estimate and still pass
@@ -143,7 +148,9 @@ the Paterna-RTU plan carries every fix.
        synthesis settings alone move a count by half. The outline and
        utilization are held by the die-area goal that joins the limits at
        RTL freeze and by the floorplan check.
-     - Floorplan check (utilization at both levels). The die-area goal
+     - Floorplan check (utilization at both levels within one point of
+       the target at placement; its case of a slice sized from the
+       synthesized area fails). Run route-22: slice 52.2%, top 54.0%. The die-area goal
        from RTL freeze.
 
 Later changes
