@@ -13,13 +13,12 @@ inner edges of the notch for the L1 port. The main clock ``clk`` runs at
 fields and registers are in the Paterna-RTU interface document, and the
 reasons for the floorplan in the Paterna-RTU plan.
 
-Every figure below that comes from a layout is from run signoff-2, whose
-layouts are routes route-9 (slice) and route-10 (top) of commit
-``eef7bf4``. The tables between the ``integration_tables.py`` comments are
-written by ``scripts/integration_tables.py`` from a build folder. The
-outlines of both levels are being enlarged (about 165.6 x 128.4 um for the
-slice and a 648.7 x 326.5 um bounding box for the top), so these tables
-will change with the next run. After that run we write them again with::
+Every figure below that comes from a layout is from run signoff-3
+(``make signoff`` from a clean clone of commit ``7ce2513``), whose layouts
+are the same as routes route-21 (slice) and route-22 (top). The tables
+between the ``integration_tables.py`` comments are written by
+``scripts/integration_tables.py`` from a build folder; after a new run we
+write them again with::
 
    python3 scripts/integration_tables.py --build build --update doc/integration.rst
 
@@ -41,17 +40,17 @@ part of the L. The core is 2.16 um inside every edge, the notch's included.
    * - Item
      - ``paterna_rtu`` (um)
    * - Die corners
-     - (0, 0); (0, 320.22); (414.99, 320.22); (414.99, 162.27); (636.12, 162.27); (636.12, 0)
+     - (0, 0); (0, 326.7); (423.144, 326.7); (423.144, 165.51); (648.702, 165.51); (648.702, 0)
    * - Bounding box
-     - 636.12 x 320.22
+     - 648.702 x 326.7
    * - Core corners
-     - (2.16, 2.16); (633.96, 2.16); (633.96, 160.11); (412.83, 160.11); (412.83, 318.06); (2.16, 318.06)
+     - (2.16, 2.16); (646.542, 2.16); (646.542, 163.35); (420.984, 163.35); (420.984, 324.54); (2.16, 324.54)
    * - Notch (the die's upper right, outside it)
-     - x 414.99 to 636.12, y 162.27 to 320.22, 221.13 x 157.95
+     - x 423.144 to 648.702, y 165.51 to 326.7, 225.558 x 161.19
    * - Die area (um2)
-     - 168,770.9
+     - 175,573.2
    * - Core area (um2)
-     - 164,658.1
+     - 171,378.2
 
 .. end integration_tables.py paterna_rtu outline
 
@@ -71,42 +70,42 @@ faces the spine between the two rows.
      - Orientation
    * - ``slice[0].u_slice``
      - ``rtu_slice``
-     - (7.632, 7.56)
-     - 163.458 x 125.82
+     - (10.08, 9.99)
+     - 165.618 x 128.52
      - MX
    * - ``slice[1].u_slice``
      - ``rtu_slice``
-     - (183.024, 7.56)
-     - 163.458 x 125.82
+     - (187.632, 9.99)
+     - 165.618 x 128.52
      - R180
    * - ``slice[2].u_slice``
      - ``rtu_slice``
-     - (7.632, 182.97)
-     - 163.458 x 125.82
+     - (10.08, 188.1)
+     - 165.618 x 128.52
      - MY
    * - ``slice[3].u_slice``
      - ``rtu_slice``
-     - (183.024, 182.97)
-     - 163.458 x 125.82
+     - (187.632, 188.1)
+     - 165.618 x 128.52
      - R0
    * - ``u_pages.lane[0].u_bank.u_macro``
      - ``fakeram_256x64``
-     - (432.81, 92.88)
+     - (440.964, 96.096)
      - 16.72 x 42
      - MY
    * - ``u_pages.lane[1].u_bank.u_macro``
      - ``fakeram_256x64``
-     - (461.538, 92.88)
+     - (469.692, 96.096)
      - 16.72 x 42
      - R0
    * - ``u_pages.lane[2].u_bank.u_macro``
      - ``fakeram_256x64``
-     - (498.258, 92.88)
+     - (506.412, 96.096)
      - 16.72 x 42
      - MY
    * - ``u_pages.lane[3].u_bank.u_macro``
      - ``fakeram_256x64``
-     - (526.986, 92.88)
+     - (535.14, 96.096)
      - 16.72 x 42
      - R0
 
@@ -138,121 +137,121 @@ left and the notch's vertical edge).
      - M7
      - 536
      - 0.064
-     - 9.68 to 88.336
+     - 12.112 to 91.856
    * - Box tester 1
      - bottom
      - M7
      - 536
      - 0.064
-     - 265.808 to 344.4
+     - 271.504 to 351.184
    * - Box tester 2
      - bottom
      - M7
      - 536
      - 0.064
-     - 91.024 to 169.04
+     - 93.904 to 173.648
    * - Box tester 3
      - bottom
      - M7
      - 536
      - 0.064
-     - 185.104 to 263.056
+     - 189.712 to 269.392
    * - Clocks, resets and ties
      - left
      - M4
      - 2
-     - 12
-     - 141.708 to 153.708
+     - 7.2
+     - 151.788 to 158.988
    * - Clocks, resets and ties
      - left
      - M6
      - 2
-     - 6.912
-     - 146.704 to 153.616
+     - 11.904
+     - 147.088 to 158.992
    * - Hit update
      - left
      - M4
-     - 59
+     - 57
      - 0.096
-     - 146.796 to 153.612
+     - 151.98 to 158.892
    * - Hit update
      - left
      - M6
-     - 39
+     - 41
      - 0.128
-     - 146.832 to 153.488
+     - 151.824 to 158.864
    * - Leaf hand-off
+     - left
+     - M4
+     - 79
+     - 0.096
+     - 159.18 to 168.492
+   * - Leaf hand-off
+     - left
+     - M6
+     - 51
+     - 0.128
+     - 159.248 to 168.464
+   * - Ray dispatch
+     - left
+     - M4
+     - 150
+     - 0.096
+     - 168.588 to 187.02
+   * - Ray dispatch
+     - left
+     - M6
+     - 108
+     - 0.128
+     - 168.72 to 187.024
+   * - Register ring
+     - left
+     - M4
+     - 37
+     - 0.096
+     - 147.276 to 151.692
+   * - Register ring
+     - left
+     - M6
+     - 29
+     - 0.128
+     - 147.216 to 151.696
+   * - Scan
      - left
      - M4
      - 63
      - 0.096
-     - 153.996 to 163.212
-   * - Leaf hand-off
-     - left
-     - M6
-     - 67
-     - 0.128
-     - 154.512 to 163.088
-   * - Ray dispatch
-     - left
-     - M4
-     - 157
-     - 0.096
-     - 163.308 to 181.932
-   * - Ray dispatch
-     - left
-     - M6
-     - 101
-     - 0.128
-     - 163.344 to 181.904
-   * - Register ring
-     - left
-     - M4
-     - 36
-     - 0.096
-     - 141.804 to 146.7
-   * - Register ring
-     - left
-     - M6
-     - 30
-     - 0.128
-     - 141.712 to 146.576
-   * - Scan
-     - left
-     - M4
-     - 50
-     - 0.096
-     - 134.412 to 153.9
+     - 139.596 to 147.084
    * - Scan
      - left
      - M6
-     - 55
+     - 42
      - 0.128
-     - 134.416 to 141.584
+     - 139.536 to 159.12
    * - L1
      - notch, horizontal edge
      - M5
-     - 197
+     - 200
      - 0.096
-     - 417.033 to 436.713
+     - 425.193 to 444.681
    * - L1
      - notch, horizontal edge
      - M7
-     - 134
+     - 131
      - 0.128
-     - 417.04 to 436.752
+     - 425.232 to 444.56
    * - L1
      - notch, vertical edge
      - M4
-     - 159
+     - 156
      - 0.096
-     - 164.364 to 179.532
+     - 167.532 to 182.412
    * - L1
      - notch, vertical edge
      - M6
-     - 107
+     - 110
      - 0.128
-     - 164.368 to 179.6
+     - 167.568 to 182.288
    * - Total
      -
      -
@@ -348,9 +347,9 @@ kit's macro views have none: 2 mW per 256x128, 1.2 mW per 256x64 or
 the SRAMs of a slice and 4.8 mW for the page banks. The top's analysis
 draws each slice's sign-off power on the workload, 37.7 mW, at its
 outline. The mean current per rail is the power over 0.7 V, about 245 mA
-for the whole unit in run signoff-2 (derived).
+for the whole unit in run signoff-3 (derived).
 
-.. begin integration_tables.py paterna_rtu supply signoff/top.ir signoff/rtu_slice
+.. begin integration_tables.py paterna_rtu supply signoff/paterna_rtu signoff/rtu_slice
 
 .. list-table::
    :header-rows: 1
@@ -361,26 +360,24 @@ for the whole unit in run signoff-2 (derived).
      - Worst static drop
      - Drop (mV)
      - Share held to
-   * - ``paterna_rtu`` (top.ir)
+   * - ``paterna_rtu`` (paterna_rtu)
      - 171.5
      - 165.5
-     - 1.79%
-     - 12.6
+     - 2.11%
+     - 14.8
      - 2%
    * - ``rtu_slice`` (rtu_slice)
-     - 37.7
+     - 37.9
      - 29.0
-     - 0.64%
-     - 4.5
+     - 0.69%
+     - 4.8
      - 1%
 
-.. end integration_tables.py paterna_rtu supply signoff/top.ir signoff/rtu_slice
+.. end integration_tables.py paterna_rtu supply signoff/paterna_rtu signoff/rtu_slice
 
-The top's report is the run of the power and IR checks alone on the same
-layout, with the slices' power in its configuration. The whole run of
-signoff-2 had given each slice 0 W (run record Second sign-off, section
-Top sign-off). Once a whole run of the top draws the slices' power, the
-comments around the table should name ``signoff/paterna_rtu`` instead.
+Both rows are from the whole runs of signoff-3. The top's VSS drop,
+2.11% at the current point of slice 1, is over its 2.0% share (see Open
+below); the top's own cells see at most 3.1 mV of it.
 
 Clocks
 ------
@@ -397,29 +394,29 @@ Clocks
      - Shape (um)
    * - ``clk``
      - left
-     - M6
-     - (0.2, 153.616)
-     - 0.4 x 0.032
+     - M4
+     - (0.2, 158.988)
+     - 0.4 x 0.024
    * - ``ring_clk``
      - left
-     - M4
-     - (0.2, 141.708)
-     - 0.4 x 0.024
+     - M6
+     - (0.2, 147.088)
+     - 0.4 x 0.032
    * - ``rst_n``
      - left
-     - M4
-     - (0.2, 153.708)
-     - 0.4 x 0.024
+     - M6
+     - (0.2, 158.992)
+     - 0.4 x 0.032
    * - ``ring_rst_n``
      - left
-     - M6
-     - (0.2, 146.704)
-     - 0.4 x 0.032
+     - M4
+     - (0.2, 151.788)
+     - 0.4 x 0.024
    * - ``scan_en``
      - left
-     - M4
-     - (0.2, 153.9)
-     - 0.4 x 0.024
+     - M6
+     - (0.2, 159.12)
+     - 0.4 x 0.032
 
 .. end integration_tables.py paterna_rtu clock-pins
 
@@ -451,19 +448,19 @@ represented by their timing views.
    * - ``clk``
      - SS
      - 38,849
-     - 492.8
-     - 511.9
-     - 538.5
-     - 45.7
-     - 529.7
+     - 431.4
+     - 442.1
+     - 451.2
+     - 19.7
+     - 452.8
    * - ``ring_clk``
      - SS
      - 144
-     - 238.1
-     - 241.6
-     - 243.9
-     - 5.8
-     - 243.2
+     - 151.9
+     - 153.2
+     - 154.3
+     - 2.4
+     - 153.1
    * - ``clk``
      - TT
      -
@@ -471,7 +468,7 @@ represented by their timing views.
      -
      -
      -
-     - 378.6
+     - 341.9
    * - ``ring_clk``
      - TT
      -
@@ -479,23 +476,23 @@ represented by their timing views.
      -
      -
      -
-     - 165.8
+     - 108.7
    * - ``clk``
      - FF
      - 38,849
-     - 268.6
-     - 280.8
-     - 293.2
-     - 24.6
-     - 292.7
+     - 249.7
+     - 260.2
+     - 277.1
+     - 27.4
+     - 278.2
    * - ``ring_clk``
      - FF
      - 144
-     - 119.2
-     - 120.9
-     - 122.5
-     - 3.3
-     - 122.3
+     - 81.0
+     - 83.8
+     - 85.9
+     - 4.9
+     - 84.0
 
 .. end integration_tables.py paterna_rtu clocks
 
@@ -691,8 +688,8 @@ real parts.
   left out.
 - The kit has no layout of the SRAMs. They are empty cells in the GDS,
   and DRC takes them as their LEF pins.
-- DRC ran on a sample of windows, 410 of the top's 2,048 and 42 of the
-  slice's 208, drawn by seed.
+- DRC ran on a sample of windows, 429 of the top's 2,145 and 45 of the
+  slice's 221, drawn by seed (run signoff-3).
 
 Open
 ----
@@ -703,14 +700,9 @@ Open
 
    * - Item
      - State
-   * - Clock skew of the top, counted flat with its slices
-     - 45.7 ps at SS against the plan's 35 ps (24.6 ps at FF passes). The
-       top's own registers spread over 40.8 ps once routed, although its
-       tree was built within its 25 ps. Being worked on.
-   * - Whole sign-off of the top
-     - No single whole run of the top has passed with every fix in place.
-       The ``sdc`` and ``levels`` fixes and the slices' power were judged
-       by runs of those checks alone on the same layout.
-   * - Outlines
-     - Being enlarged to about 165.6 x 128.4 um (slice) and a 648.7 x
-       326.5 um bounding box (top). Every table above changes with them.
+   * - Static IR drop of the top
+     - VSS 2.11% against the top's 2.0% share in run signoff-3 (VDD
+       1.86%), worst at the current point of slice 1 (270.4, 76.4 um); the
+       top's own cells see at most 3.1 mV. The sign-off of the top fails on
+       this check alone. signoff-2, with the smaller outline and the M7
+       straps at another offset, gave 1.79%.

@@ -667,26 +667,27 @@ Placed cells
 
 The estimate above counted only what synthesis makes, about 26,000 cells
 a slice and 16,000 for the top, or about 120,000 for the unit. Synthesis
-now gives 28,184 and 17,797. Layout then adds cells that synthesis never
+now gives 28,184 and 17,582. Layout then adds cells that synthesis never
 sees: taps and end caps in every row, the clock trees, hold buffers, port
 buffers and the buffers of slew, load and timing repair. The scan swap
 replaces each flop by its scan twin and adds none. So the planned size of
-the unit is corrected, not its design: a slice places about 39,000 cells,
-28,000 of them from synthesis, and the top about 42,000 of its own, for
-about 199,000 in the whole unit. The sign-off's count of placed cells
-leaves the taps and end caps out, which gives 36,847 for a slice.
+the unit is corrected, not its design: a slice places about 39,700 cells,
+28,000 of them from synthesis, and the top about 44,600 of its own, for
+about 203,000 in the whole unit. The sign-off's count of placed cells
+leaves the taps and end caps out, which gives 37,205 for a slice and
+33,815 for the top.
 
-The first table counts the cells of the routed layouts of run signoff-2
-(routes route-9 and route-10, commit ``eef7bf4``) by class, with fill and
-macros left out. The classes follow the names that the flow gives. Taps
-and end caps are ``TAP_*`` and ``PHY_*``, the tree builder's cells
-``clkbuf_*``, hold buffers ``hold*``, port buffers ``input*``,
-``output*``, the box ports' ``*port*`` and the scan stitch's
+The first table counts the cells of the routed layouts of run signoff-3
+(commit ``7ce2513``, the layouts of routes route-21 and route-22) by
+class, with fill and macros left out. The classes follow the names that
+the flow gives. Taps and end caps are ``TAP_*`` and ``PHY_*``, the tree
+builder's cells ``clkbuf_*``, hold buffers ``hold*``, port buffers
+``input*``, ``output*``, the box ports' ``*port*`` and the scan stitch's
 ``scan_out_*_buffer``, and repair buffers ``rebuffer*`` and
-``load_slew*``. Logic includes the few gates that timing repair remapped
-(23 in a slice and 36 in the top). At the top, hold repair turned 328 of
-the port buffers into delay cells, and they are counted as port buffers.
-The last column adds the four slices to the top's own cells.
+``load_slew*``. Logic includes the few gates that timing repair remapped.
+At the top, hold repair turns some port buffers into delay cells, and they
+are counted as port buffers. The last column adds the four slices to the
+top's own cells.
 
 .. begin cell_classes.py rtu_slice=build/rtu_slice/final.def paterna_rtu=build/paterna_rtu/final.def
 
@@ -701,19 +702,19 @@ The last column adds the four slices to the top's own cells.
      - ``paterna_rtu`` with 4 x ``rtu_slice`` cells
      - Area (um2)
    * - Logic (synthesized gates and ties)
-     - 19,727
-     - 2,083.0
-     - 11,346
-     - 1,077.1
-     - 90,254
-     - 9,409.2
+     - 19,717
+     - 2,098.1
+     - 11,168
+     - 1,067.1
+     - 90,036
+     - 9,459.6
    * - Scan flops
      - 8,322
      - 3,033.7
      - 5,673
-     - 2,067.9
+     - 2,068.0
      - 38,961
-     - 14,202.7
+     - 14,202.8
    * - Flops off the chains (reset synchronizers)
      - 0
      - 0.0
@@ -729,52 +730,52 @@ The last column adds the four slices to the top's own cells.
      - 542
      - 142.2
    * - Taps and end caps
-     - 2,332
-     - 68.0
-     - 10,604
-     - 309.2
-     - 19,932
-     - 581.2
+     - 2,451
+     - 71.5
+     - 10,795
+     - 314.8
+     - 20,599
+     - 600.7
    * - Clock tree buffers and inverters
-     - 817
-     - 124.2
-     - 540
-     - 99.7
-     - 3,808
-     - 596.5
+     - 920
+     - 137.3
+     - 567
+     - 90.4
+     - 4,247
+     - 639.7
    * - Hold buffers and delay cells
-     - 4,407
-     - 362.1
-     - 3,622
-     - 247.4
-     - 21,250
-     - 1,695.6
+     - 4,690
+     - 375.2
+     - 6,143
+     - 400.8
+     - 24,903
+     - 1,901.7
    * - Port buffers
-     - 1,347
-     - 176.2
-     - 3,361
-     - 650.7
-     - 8,749
-     - 1,355.5
+     - 1,398
+     - 187.7
+     - 3,372
+     - 653.5
+     - 8,964
+     - 1,404.5
    * - Repair buffers
-     - 2,103
-     - 186.7
-     - 6,953
-     - 569.9
-     - 15,365
-     - 1,316.8
+     - 2,034
+     - 187.2
+     - 6,842
+     - 528.4
+     - 14,978
+     - 1,277.3
    * - Total
-     - 39,179
-     - 6,066.5
-     - 42,149
-     - 5,035.5
-     - 198,865
-     - 29,301.3
+     - 39,656
+     - 6,123.4
+     - 44,610
+     - 5,136.5
+     - 203,234
+     - 29,629.9
    * - Fill, not counted above
-     - 260,628
-     - 7,439.8
-     - 2,290,586
-     - 66,599.1
+     - 282,561
+     - 8,080.9
+     - 2,415,433
+     - 70,218.7
      -
      -
 
@@ -796,19 +797,19 @@ same layouts had the cells below.
      - ``paterna_rtu`` with 4 x ``rtu_slice`` cells
      - Area (um2)
    * - Logic (synthesized gates and ties)
-     - 19,752
-     - 2,096.1
-     - 11,396
-     - 1,074.9
-     - 90,404
-     - 9,459.3
+     - 19,715
+     - 2,093.5
+     - 11,202
+     - 1,065.5
+     - 90,062
+     - 9,439.6
    * - Scan flops
      - 8,322
      - 3,033.7
      - 5,673
-     - 2,067.9
+     - 2,068.0
      - 38,961
-     - 14,202.7
+     - 14,202.8
    * - Flops off the chains (reset synchronizers)
      - 0
      - 0.0
@@ -824,33 +825,33 @@ same layouts had the cells below.
      - 542
      - 142.2
    * - Taps and end caps
-     - 2,332
-     - 68.0
-     - 10,604
-     - 309.2
-     - 19,932
-     - 581.2
+     - 2,451
+     - 71.5
+     - 10,795
+     - 314.8
+     - 20,599
+     - 600.7
    * - Port buffers
-     - 1,347
-     - 186.4
-     - 3,384
-     - 655.3
-     - 8,772
-     - 1,401.0
+     - 1,398
+     - 190.9
+     - 3,385
+     - 654.1
+     - 8,977
+     - 1,417.7
    * - Repair buffers
-     - 2,289
-     - 196.3
-     - 7,036
-     - 561.7
-     - 16,192
-     - 1,347.0
+     - 2,055
+     - 182.0
+     - 6,750
+     - 537.6
+     - 14,970
+     - 1,265.7
    * - Total
-     - 34,166
-     - 5,613.1
-     - 38,143
-     - 4,682.6
-     - 174,807
-     - 27,135.0
+     - 34,065
+     - 5,604.2
+     - 37,855
+     - 4,653.5
+     - 174,115
+     - 27,070.2
 
 .. end cell_classes.py rtu_slice=build/rtu_slice/7_dplace.def paterna_rtu=build/paterna_rtu/7_dplace.def
 

@@ -1,30 +1,30 @@
 name,figure,value
 paterna_rtu,bench_cycles,19186
 paterna_rtu,bench_visits_per_cycle,1.99
-paterna_rtu,cell_area_um2,4726.27
-paterna_rtu,core_area_um2,199586
-paterna_rtu,die_area_um2,203698
+paterna_rtu,cell_area_um2,4821.74
+paterna_rtu,core_area_um2,207736
+paterna_rtu,die_area_um2,211931
 paterna_rtu,excepted_endpoints,650
 paterna_rtu,exceptions,15
-paterna_rtu,hold_slack_ns,0.010608
+paterna_rtu,hold_slack_ns,0.018741
 paterna_rtu,max_delays_ns,6.64286
 paterna_rtu,period_ns,1.14286
-paterna_rtu,power_mw,20.6582
-paterna_rtu,setup_slack_ns,0.014361
-paterna_rtu,synth_cells,17797
+paterna_rtu,power_mw,171.542
+paterna_rtu,setup_slack_ns,0.053971
+paterna_rtu,synth_cells,17582
 paterna_rtu,timed_endpoints,34544
-paterna_rtu,wire_length_um,1.14218e+06
+paterna_rtu,wire_length_um,1.14367e+06
 rtu_slice,bench_cycles,19186
 rtu_slice,bench_visits_per_cycle,1.99
-rtu_slice,cell_area_um2,5998.46
-rtu_slice,core_area_um2,19335.3
-rtu_slice,die_area_um2,20566.3
+rtu_slice,cell_area_um2,6051.88
+rtu_slice,core_area_um2,20033.2
+rtu_slice,die_area_um2,21285.2
 rtu_slice,excepted_endpoints,0
 rtu_slice,exceptions,2
-rtu_slice,hold_slack_ns,0.008816
+rtu_slice,hold_slack_ns,0.008253
 rtu_slice,period_ns,1.14286
-rtu_slice,power_mw,37.6847
-rtu_slice,setup_slack_ns,0.056288
+rtu_slice,power_mw,37.9244
+rtu_slice,setup_slack_ns,0.045735
 rtu_slice,synth_cells,28184
 rtu_slice,timed_endpoints,36455
-rtu_slice,wire_length_um,368498
+rtu_slice,wire_length_um,370225
