@@ -539,6 +539,39 @@ reached.
      - 
      - 
      - ``route_closure.rst``
+   * - signoff-3
+     - ``7ce2513`` (clean clone, ``make signoff``)
+     - rtu_slice
+     - whole sign-off: SIGNOFF PASS
+     - +45.7
+     - 0
+     - +8.3 (FF)
+     - none
+     - 0
+     - 52.2% placed, 54.8% routed
+     - ``signoff_3.rst``
+   * - signoff-3
+     - ``7ce2513`` (clean clone, ``make signoff``)
+     - paterna_rtu
+     - whole sign-off: fails ir (VSS 2.11%)
+     - +54.0 (flat +38.5)
+     - 0
+     - +18.7 (FF; flat +8.1)
+     - none
+     - 0
+     - 54.0% placed, 54.1% routed
+     - ``signoff_3.rst``
+   * - views-2
+     - ``7ce2513`` (same clone, after signoff-3)
+     - both
+     - hand-off views and reports of stage 12_final
+     - +38.5 slice, +47.7 top
+     - 0
+     - +8.1 slice, +19.5 top (FF)
+     - 
+     - 
+     - 
+     - ``signoff_3.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
@@ -556,7 +589,7 @@ equivalence and coverage, and failed structure, parasitics, power, IR,
 electrical and LVS (``signoff_slice_1.rst``).
 
 ``signoff.csv`` is written by ``signoff run --record`` (here from run
-signoff-2 of both levels) and holds the figures that the record check
+signoff-3 of both levels) and holds the figures that the record check
 compares later runs with.
 
 Run signoff-1 (``make signoff`` from a clean clone) gave SIGNOFF PASS for
