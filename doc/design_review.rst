@@ -253,7 +253,9 @@ and the rows say what that check found.
        instance's power in the analysis, and the top's drop is 1.79% of
        its 2.0% share.
      - Top power and IR checks of run signoff-2, run again with the slices'
-       power (``runs/signoff_2.rst``).
+       power (``runs/signoff_2.rst``). The whole run signoff-3 draws the
+       slices' power too; at the fixed outline it gives 2.11% on VSS, over
+       the share, and that item is open (``runs/signoff_3.rst``).
    * - After ``rst_n`` the unit numbers rays from 0 again while a requester
        that keeps counting names its next ray 1,000, so every later
        completion is matched to the wrong ray.
