@@ -572,6 +572,17 @@ reached.
      - 
      - 
      - ``signoff_3.rst``
+   * - check-ir-2
+     - ``7ce2513`` with M8 and M9 straps at 10.8 um (not adopted)
+     - paterna_rtu
+     - sign-off, power and IR only: IR passes (VSS 1.49%); own clock skew fails at FF (37.3 ps)
+     - +63.3 (flow)
+     - 0
+     - +19.7 (FF, flow)
+     - none
+     - 0 (router)
+     - 
+     - ``signoff_3.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes

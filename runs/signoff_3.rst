@@ -258,7 +258,17 @@ What failed or went unchecked
   into the slice. signoff-2 gave 1.79% with the smaller outline and the M7
   straps at another offset, so the strap pair that now stands in the
   middle of the slice channel is the likely cause. It is listed in
-  ``signoff/pending``; one attempt on this layout was made.
+  ``signoff/pending`` with the second attempt below.
+- A second attempt at the IR drop was made after the run, on a copy of
+  the layout (run check-ir-2): M8 and M9 straps at 10.8 um in place of
+  21.6 um, which also doubles the M9 supply pins to 60 a rail. The power
+  and IR checks alone then gave VSS 1.49% and VDD 1.31% (``PASS ir 2 of 2
+  items``). The grid change moved the placement, though, and the own clock
+  skew check failed at FF: the slices' registers came 18 ps before the
+  top's, and the flat skew was 37.3 ps against 35 ps (26.3 ps at SS). The
+  change was not adopted. The next attempt is that grid with the slice
+  pins aligned at FF as well as at SS, since the clock tree script lines
+  them up at SS only.
 - The top's power check still takes each slice at 37.7 mW from the
   configuration; the slice's own run now gives 37.9 mW.
 - DRC ran on a sample of windows at each level (45 of 221 and 429 of
