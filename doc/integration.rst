@@ -705,4 +705,7 @@ Open
        1.86%), worst at the current point of slice 1 (270.4, 76.4 um); the
        top's own cells see at most 3.1 mV. The sign-off of the top fails on
        this check alone. signoff-2, with the smaller outline and the M7
-       straps at another offset, gave 1.79%.
+       straps at another offset, gave 1.79%. M8 and M9 straps at half the
+       pitch gave 1.49% in a run of the power and IR checks alone, but
+       moved the placement and broke the flat clock skew at FF, so the
+       grid of this document is still the one of signoff-3.
