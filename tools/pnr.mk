@@ -46,7 +46,7 @@ PNR_READS_5_grid = flow/$(1).grid.tcl
 PNR_READS_6_gplace = flow/scan_stitch.tcl $(PNR_SDC_$(1)) /opt/signoff/sdc.tcl
 PNR_READS_7_dplace = $(PNR_SDC_$(1)) /opt/signoff/sdc.tcl
 PNR_READS_8_cts = flow/timing_report.tcl flow/drc_count.tcl $(PNR_SDC_$(1)) /opt/signoff/sdc.tcl \
-    $(addsuffix _SS_insertion.tcl,$(PNR_BLOCKS_$(1)))
+    $(addsuffix _SS_insertion.tcl,$(PNR_BLOCKS_$(1))) $(addsuffix _FF_insertion.tcl,$(PNR_BLOCKS_$(1)))
 PNR_READS_9_groute = $(PNR_READS_8_cts)
 PNR_READS_10_droute = $(PNR_READS_8_cts)
 PNR_READS_11_eco = $(PNR_READS_8_cts)
