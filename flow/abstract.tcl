@@ -16,19 +16,26 @@ extract_parasitics -for_timing -ext_model_file $kit_platform/rcx_patterns.rules
 # One corner a session, because with several loaded every view takes the slow corner's clock-to-output.
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
-# Mean late clock arrival at the level's registers, from which the top's clock tree sets a slice's pin arrival
-set arrivals {}
+# Mean clock arrival at the level's registers, late and early, from which the top's clock tree sets a slice's pin
+# arrival at the slow and the fast corner
+set late_arrivals {}
+set early_arrivals {}
 foreach pin [all_registers -clock_pins] {
     set late [get_property $pin arrival_max_rise]
-    if {$late ne ""} {
-        lappend arrivals $late
+    set early [get_property $pin arrival_min_rise]
+    if {$late ne "" && $early ne ""} {
+        lappend late_arrivals $late
+        lappend early_arrivals $early
     }
 }
-if {![llength $arrivals]} {
+if {![llength $late_arrivals]} {
     error "abstract: no clock arrival at a register of $design"
 }
 set file [open $out/${design}_${corner}_insertion.tcl w]
-puts $file [format "set block_insertion(%s) %.1f" $design [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+foreach {kind times} [list late $late_arrivals early $early_arrivals] {
+    puts $file [format "set block_insertion(%s,%s,%s) %.1f" $design $corner $kind \
+        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
 close $file
 
 if {$corner eq "SS"} {

@@ -47,15 +47,13 @@ estimate_parasitics -placement
 # registers, so the block's registers come early by about half its own skew (the slices' by 12 ps in run route-10,
 # and those of slice 3 by another 10 ps). Each block's clock pin gets buffers until the mean arrival at its
 # registers, its pin arrival plus the mean insertion from its abstract, comes nearest the mean arrival at this
-# level's registers. Late arrivals at the slow corner serve on both sides.
-proc late_arrival {pin} {
-    get_property $pin arrival_max_rise
-}
-
-proc mean_late_arrival {pins} {
+# level's registers. The slices' own tree speeds up more from SS to FF than the top's wires do, so a block that is
+# lined up at SS alone comes about 11 ps early at FF (run check-ir-2). The larger of the two errors is taken, the
+# late arrival at SS and the early one at FF, both of which this session holds.
+proc mean_arrival {pins property} {
     set times {}
     foreach pin $pins {
-        set time [late_arrival $pin]
+        set time [get_property $pin $property]
         if {$time ne ""} {
             lappend times $time
         }
@@ -63,14 +61,29 @@ proc mean_late_arrival {pins} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
+proc block_errors {pin} {
+    set name [[[[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]] getMaster] getName]
+    list [expr {[get_property $pin arrival_max_rise] + $::block_insertion($name,SS,late) - $::target_late}] \
+        [expr {[get_property $pin arrival_min_rise] + $::block_insertion($name,FF,early) - $::target_early}]
+}
+
+proc worst_error {pins} {
+    set errors {}
+    foreach pin $pins {
+        lappend errors {*}[block_errors $pin]
+    }
+    tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]
+}
+
 foreach block_views $blocks {
     source ${block_views}_SS_insertion.tcl
+    source ${block_views}_FF_insertion.tcl
 }
 set block_pins {}
 set level_pins {}
 foreach pin [all_registers -clock_pins] {
     set master [[[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]] getMaster]
-    if {[$master isBlock] && [info exists block_insertion([$master getName])]} {
+    if {[$master isBlock] && [info exists block_insertion([$master getName],SS,late)]} {
         lappend block_pins $pin
     } elseif {![$master isBlock]} {
         lappend level_pins $pin
@@ -95,21 +108,60 @@ proc remove_clock_buffer {buffer} {
 }
 
 if {[llength $block_pins]} {
-    set target [mean_late_arrival $level_pins]
+    set target_late [mean_arrival $level_pins arrival_max_rise]
+    set target_early [mean_arrival $level_pins arrival_min_rise]
+
+    # Drivers of nets that feed only block clock pins
+    # A buffer at a pin adds about 22 ps at SS and 10 ps at FF (run route-24), more than a slice lacks at SS. The
+    # driver of the slices' own leaf net is resized or given the other Vt instead, in steps of a few ps.
+    set groups {}
+    foreach pin $block_pins {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net_name pins} $groups {
+        set driver {}
+        set only_blocks 1
+        foreach iterm [[[ord::get_db_block] findNet $net_name] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {![info exists ::block_insertion([[[$iterm getInst] getMaster] getName],SS,late)]} {
+                set only_blocks 0
+            }
+        }
+        if {$driver eq "" || !$only_blocks} {
+            continue
+        }
+        set cell [get_cells [$driver getName]]
+        set first [list [[$driver getMaster] getName] [worst_error $pins]]
+        set best $first
+        foreach master $block_pin_drivers {
+            replace_cell $cell $master
+            estimate_parasitics -placement
+            set trial [worst_error $pins]
+            if {$trial < [lindex $best 1]} {
+                set best [list $master $trial]
+            }
+        }
+        replace_cell $cell [lindex $best 0]
+        estimate_parasitics -placement
+        puts [format "clock tree: %s drives %d block pins, %s off by up to %.1f ps, %s by %.1f ps" \
+            [$driver getName] [llength $pins] {*}$first {*}$best]
+    }
+
+    # Buffers at block pins
     foreach pin $block_pins {
         set instance [get_full_name [get_property $pin instance]]
-        set insertion $block_insertion([[[[ord::get_db_block] findInst $instance] getMaster] getName])
-        set first [expr {[late_arrival $pin] + $insertion}]
+        set first [block_errors $pin]
         set added 0
         while {$added < 4} {
-            set error [expr {abs($target - [late_arrival $pin] - $insertion)}]
+            set error [worst_error [list $pin]]
             set buffer [insert_buffer -buffer_cell [lindex $block_pin_buffers 0] -load_pins $pin \
                 -buffer_name [string map {/ _ . _ [ _ ] _} $instance]_clock_delay -net_name clock_delay]
             set best {}
             foreach cell $block_pin_buffers {
                 replace_cell $buffer $cell
                 estimate_parasitics -placement
-                set trial [expr {abs($target - [late_arrival $pin] - $insertion)}]
+                set trial [worst_error [list $pin]]
                 if {$best eq "" || $trial < [lindex $best 1]} {
                     set best [list $cell $trial]
                 }
@@ -123,8 +175,8 @@ if {[llength $block_pins]} {
             estimate_parasitics -placement
             incr added
         }
-        puts [format "clock tree: %s registers at %.1f ps, %.1f ps with %d buffers, against %.1f ps" $instance \
-            $first [expr {[late_arrival $pin] + $insertion}] $added $target]
+        puts [format "clock tree: %s registers off by %+.1f ps at SS and %+.1f ps at FF, %+.1f and %+.1f ps with %d buffers" \
+            $instance {*}$first {*}[block_errors $pin] $added]
     }
     detailed_placement
     estimate_parasitics -placement

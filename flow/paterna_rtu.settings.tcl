@@ -41,8 +41,10 @@ set tap_distance 25
 set grid_m5 {0.12 0.072 10.8 0.3}
 set grid_m6 {0.288 0.096 10.8 0.513}
 set grid_m7 {0.544 0.544 10.8 channel}
-set grid_m8 {1.6 1.6 21.6 2.0}
-set grid_m9 {1.6 1.6 21.6 2.0}
+# M8 and M9 stand 10.8 um apart. The drop analysis feeds each slice's current in at one point, its centre, and
+# at 21.6 um the straps over that point left VSS at 2.11% against the top's 2.0% share (run signoff-3).
+set grid_m8 {1.6 1.6 10.8 2.0}
+set grid_m9 {1.6 1.6 10.8 2.0}
 
 # Scan chains
 # Each clock's chains by scan input number; they are stitched after global placement.
@@ -82,8 +84,13 @@ set cts_ndr full
 # go up to M6 and M7 and came 50 to 65 ps faster than estimated, the short ones at the left end 20 to 30 ps. On the
 # same tree the rules' estimate was within 5 ps (one sigma) of extraction.
 set cts_wire_estimate rules
-# Buffers that bring each slice's registers to the mean arrival of the top's
-set block_pin_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+# Buffers that bring each slice's registers to the mean arrival of the top's. The LVT sizes give steps between the
+# RVT ones, since one RVT buffer at a slice's pin adds more than the slices lack at SS.
+set block_pin_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# Sizes for the driver of a net that feeds only slice clock pins
+set block_pin_drivers {BUFx10_ASAP7_75t_L BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_R
+    BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_R}
 
 # Timing repair
 set setup_margin 10
