@@ -583,6 +583,39 @@ reached.
      - 0 (router)
      - 
      - ``signoff_3.rst``
+   * - route-24
+     - ``535150b`` without the driver step (buffers of both Vt at the slice pins)
+     - paterna_rtu
+     - GDS
+     - +75.0 (flow)
+     - 0
+     - +19.8 (FF, flow)
+     - none
+     - 0 (router)
+     - 
+     - ``top_ir.rst``
+   * - route-25
+     - ``535150b``
+     - paterna_rtu
+     - GDS
+     - +73.5 (flat +38.5)
+     - 0
+     - +18.1 (FF, flow; flat +8.1)
+     - none
+     - 0 (router)
+     - 
+     - ``top_ir.rst``
+   * - check-ir-3
+     - ``535150b`` (layout of route-25)
+     - paterna_rtu
+     - sign-off, power, IR, slack and electrical only: pass (VSS 1.49%)
+     - +70.5
+     - 0
+     - +16.2 (FF)
+     - 
+     - 
+     - 
+     - ``top_ir.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
