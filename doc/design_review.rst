@@ -254,8 +254,10 @@ and the rows say what that check found.
        its 2.0% share.
      - Top power and IR checks of run signoff-2, run again with the slices'
        power (``runs/signoff_2.rst``). The whole run signoff-3 draws the
-       slices' power too; at the fixed outline it gives 2.11% on VSS, over
-       the share, and that item is open (``runs/signoff_3.rst``).
+       slices' power too; at the fixed outline it gave 2.11% on VSS, over
+       the share (``runs/signoff_3.rst``). With the top's M8 and M9 straps
+       at 10.8 um it is 1.49% (run check-ir-3, ``runs/top_ir.rst``, and
+       the whole run signoff-4).
    * - After ``rst_n`` the unit numbers rays from 0 again while a requester
        that keeps counting names its next ray 1,000, so every later
        completion is matched to the wrong ray.

@@ -13,9 +13,10 @@ inner edges of the notch for the L1 port. The main clock ``clk`` runs at
 fields and registers are in the Paterna-RTU interface document, and the
 reasons for the floorplan in the Paterna-RTU plan.
 
-Every figure below that comes from a layout is from run signoff-3
-(``make signoff`` from a clean clone of commit ``7ce2513``), whose layouts
-are the same as routes route-21 (slice) and route-22 (top). The tables
+Every figure below that comes from a layout is from run signoff-4
+(``make signoff`` from a clean clone of commit ``49ceba9``), whose layouts
+are the same as routes route-21 (slice) and route-25 (top). Both levels
+gave SIGNOFF PASS in that run. The tables
 between the ``integration_tables.py`` comments are written by
 ``scripts/integration_tables.py`` from a build folder; after a new run we
 write them again with::
@@ -293,42 +294,42 @@ pitch and offsets or come down onto them from above.
    * - M8
      - VDD
      - horizontal
-     - 15
+     - 30
      - 1.6
-     - 21.6
-     - 7.36 to 309.76
+     - 10.8
+     - 7.36 to 320.56
    * - M8
      - VSS
      - horizontal
-     - 15
+     - 30
      - 1.6
-     - 21.6
-     - 4.16 to 306.56
+     - 10.8
+     - 4.16 to 317.36
    * - M9
      - VDD
      - vertical
-     - 30
+     - 60
      - 1.6
-     - 21.6
-     - 7.36 to 633.76
+     - 10.8
+     - 7.36 to 644.56
    * - M9
      - VSS
      - vertical
-     - 30
+     - 60
      - 1.6
-     - 21.6
-     - 4.16 to 630.56
+     - 10.8
+     - 4.16 to 641.36
    * - M9
      - VDD
      - supply pin shapes
-     - 30
+     - 60
      -
      -
      -
    * - M9
      - VSS
      - supply pin shapes
-     - 30
+     - 60
      -
      -
      -
@@ -347,7 +348,7 @@ kit's macro views have none: 2 mW per 256x128, 1.2 mW per 256x64 or
 the SRAMs of a slice and 4.8 mW for the page banks. The top's analysis
 draws each slice's sign-off power on the workload, 37.7 mW, at its
 outline. The mean current per rail is the power over 0.7 V, about 245 mA
-for the whole unit in run signoff-3 (derived).
+for the whole unit in run signoff-4 (derived).
 
 .. begin integration_tables.py paterna_rtu supply signoff/paterna_rtu signoff/rtu_slice
 
@@ -363,8 +364,8 @@ for the whole unit in run signoff-3 (derived).
    * - ``paterna_rtu`` (paterna_rtu)
      - 171.5
      - 165.5
-     - 2.11%
-     - 14.8
+     - 1.49%
+     - 10.4
      - 2%
    * - ``rtu_slice`` (rtu_slice)
      - 37.9
@@ -375,9 +376,11 @@ for the whole unit in run signoff-3 (derived).
 
 .. end integration_tables.py paterna_rtu supply signoff/paterna_rtu signoff/rtu_slice
 
-Both rows are from the whole runs of signoff-3. The top's VSS drop,
-2.11% at the current point of slice 1, is over its 2.0% share (see Open
-below); the top's own cells see at most 3.1 mV of it.
+Both rows are from the whole runs of signoff-4. The top's worst node is
+the current point of slice 3, where the analysis feeds in that slice's
+whole current. The M8 and M9 straps stand 10.8 um apart for that reason;
+at 21.6 um the same point dropped 2.11%, over the top's share (run record
+Static IR drop of the top).
 
 Clocks
 ------
@@ -448,19 +451,19 @@ represented by their timing views.
    * - ``clk``
      - SS
      - 38,849
-     - 431.4
-     - 442.1
-     - 451.2
-     - 19.7
-     - 452.8
+     - 460.3
+     - 480.5
+     - 491.1
+     - 30.8
+     - 480.3
    * - ``ring_clk``
      - SS
      - 144
-     - 151.9
-     - 153.2
-     - 154.3
-     - 2.4
-     - 153.1
+     - 164.8
+     - 165.9
+     - 166.9
+     - 2.1
+     - 165.8
    * - ``clk``
      - TT
      -
@@ -468,7 +471,7 @@ represented by their timing views.
      -
      -
      -
-     - 341.9
+     - 365.0
    * - ``ring_clk``
      - TT
      -
@@ -476,23 +479,23 @@ represented by their timing views.
      -
      -
      -
-     - 108.7
+     - 118.9
    * - ``clk``
      - FF
      - 38,849
-     - 249.7
-     - 260.2
-     - 277.1
-     - 27.4
-     - 278.2
+     - 271.8
+     - 282.1
+     - 300.9
+     - 29.1
+     - 298.3
    * - ``ring_clk``
      - FF
      - 144
-     - 81.0
-     - 83.8
-     - 85.9
-     - 4.9
-     - 84.0
+     - 90.1
+     - 92.2
+     - 94.6
+     - 4.5
+     - 92.4
 
 .. end integration_tables.py paterna_rtu clocks
 
@@ -608,6 +611,22 @@ a port buffer and a long wire (see `Box tester wires`_), which their
 budget already allows for. ``rst_n`` and ``ring_rst_n`` are not timed
 against a clock. Their path to the synchronizers is held under 500 ps.
 
+The top's Liberty view (``make views``) stands in for the layout at the
+ports that carry a budget to within a few picoseconds. Against flat
+timing of both levels' netlists with extracted parasitics (run
+release-1.0, ``make views-compare``), its slack on the worst box, L1,
+leaf, ray and scan paths lay from 3.0 ps under to 9.0 ps over the flat
+slack at SS, and from 1.4 ps under to 2.6 ps over at FF. The 9 ps are
+optimistic and fall on the box response inputs (``box2_rsp_valid``,
+``box3_rsp_valid``), so a chip that times the unit by its view should
+keep 10 ps of margin on the box inputs at SS and 3 ps elsewhere. The view
+carries no derate, and the chip's own derate must apply to its arcs. It
+does not hold the 500 ps bound on the resets, which the chip must keep on
+``rst_n`` and ``ring_rst_n`` itself, nor the crossing bounds of the ring
+ports, where the view differs from the layout by up to 200 ps either way.
+Those ports run on the 100 MHz ``ring_clk``, and their setup paths have
+more than 8 ns of slack in both.
+
 Box tester wires
 ----------------
 
@@ -689,7 +708,7 @@ real parts.
 - The kit has no layout of the SRAMs. They are empty cells in the GDS,
   and DRC takes them as their LEF pins.
 - DRC ran on a sample of windows, 429 of the top's 2,145 and 45 of the
-  slice's 221, drawn by seed (run signoff-3).
+  slice's 221, drawn by seed (run signoff-4).
 
 Open
 ----
@@ -700,12 +719,14 @@ Open
 
    * - Item
      - State
-   * - Static IR drop of the top
-     - VSS 2.11% against the top's 2.0% share in run signoff-3 (VDD
-       1.86%), worst at the current point of slice 1 (270.4, 76.4 um); the
-       top's own cells see at most 3.1 mV. The sign-off of the top fails on
-       this check alone. signoff-2, with the smaller outline and the M7
-       straps at another offset, gave 1.79%. M8 and M9 straps at half the
-       pitch gave 1.49% in a run of the power and IR checks alone, but
-       moved the placement and broke the flat clock skew at FF, so the
-       grid of this document is still the one of signoff-3.
+   * - Sign-off
+     - Nothing: both levels gave SIGNOFF PASS in run signoff-4, and the
+       pending list is empty. The estimates above stay estimates.
+   * - Slice power in the top's analysis
+     - The top's power and IR checks take each slice at 37.7 mW from the
+       top's configuration, while the slice's own run now gives 37.9 mW.
+   * - Flat clock skew
+     - 30.8 ps at SS and 29.1 ps at FF against the plan's 35 ps, so 4 ps
+       are left. A change to the top's placement can use them up, as the
+       M8 and M9 change did before the slices were lined up at both
+       corners.

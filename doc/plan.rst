@@ -385,7 +385,12 @@ uncertainty is 35 ps and hold uncertainty 8 ps in both modes, with 5% OCV
 on cells and nets. In ``shift`` both clocks run at 200 MHz from their own
 ports. The top's clock tree treats each slice's ``clk`` pin as a sink with
 that slice's insertion delay, and registers on both sides of a slice port
-thus see the same mean arrival.
+thus see the same mean arrival. The slice's own tree speeds up more from
+SS to FF than the top's long clock wires, by about 10 ps, so the slices'
+pins are lined up at both corners together. The driver of the leaf net
+that feeds two slice pins is resized or given the other Vt, which moves
+them in steps of a few picoseconds, where a buffer at a pin would add
+about 22 ps at SS (run record Static IR drop of the top).
 
 Each level's tree is built for at most 25 ps of skew among its own
 registers and SRAM clock pins. The project's skew script measures that at
@@ -672,14 +677,14 @@ sees: taps and end caps in every row, the clock trees, hold buffers, port
 buffers and the buffers of slew, load and timing repair. The scan swap
 replaces each flop by its scan twin and adds none. So the planned size of
 the unit is corrected, not its design: a slice places about 39,700 cells,
-28,000 of them from synthesis, and the top about 44,600 of its own, for
+28,000 of them from synthesis, and the top about 44,800 of its own, for
 about 203,000 in the whole unit. The sign-off's count of placed cells
 leaves the taps and end caps out, which gives 37,205 for a slice and
-33,815 for the top.
+34,021 for the top.
 
-The first table counts the cells of the routed layouts of run signoff-3
-(commit ``7ce2513``, the layouts of routes route-21 and route-22) by
-class, with fill and macros left out. The classes follow the names that
+The first table counts the cells of the routed layouts of run signoff-4
+(commit ``49ceba9``; the slice's layout is the one of route-21, the top's
+that of route-25) by class, with fill and macros left out. The classes follow the names that
 the flow gives. Taps and end caps are ``TAP_*`` and ``PHY_*``, the tree
 builder's cells ``clkbuf_*``, hold buffers ``hold*``, port buffers
 ``input*``, ``output*``, the box ports' ``*port*`` and the scan stitch's
@@ -704,10 +709,10 @@ top's own cells.
    * - Logic (synthesized gates and ties)
      - 19,717
      - 2,098.1
-     - 11,168
-     - 1,067.1
-     - 90,036
-     - 9,459.6
+     - 11,159
+     - 1,070.3
+     - 90,027
+     - 9,462.8
    * - Scan flops
      - 8,322
      - 3,033.7
@@ -739,43 +744,43 @@ top's own cells.
    * - Clock tree buffers and inverters
      - 920
      - 137.3
-     - 567
-     - 90.4
-     - 4,247
-     - 639.7
+     - 569
+     - 88.0
+     - 4,249
+     - 637.3
    * - Hold buffers and delay cells
      - 4,690
      - 375.2
-     - 6,143
-     - 400.8
-     - 24,903
-     - 1,901.7
+     - 6,443
+     - 417.9
+     - 25,203
+     - 1,918.8
    * - Port buffers
      - 1,398
      - 187.7
-     - 3,372
-     - 653.5
-     - 8,964
-     - 1,404.5
+     - 3,368
+     - 653.3
+     - 8,960
+     - 1,404.3
    * - Repair buffers
      - 2,034
      - 187.2
-     - 6,842
-     - 528.4
-     - 14,978
-     - 1,277.3
+     - 6,759
+     - 535.9
+     - 14,895
+     - 1,284.8
    * - Total
      - 39,656
      - 6,123.4
-     - 44,610
-     - 5,136.5
-     - 203,234
-     - 29,629.9
+     - 44,816
+     - 5,161.7
+     - 203,440
+     - 29,655.1
    * - Fill, not counted above
      - 282,561
      - 8,080.9
-     - 2,415,433
-     - 70,218.7
+     - 2,414,519
+     - 70,193.6
      -
      -
 
@@ -800,9 +805,9 @@ same layouts had the cells below.
      - 19,715
      - 2,093.5
      - 11,202
-     - 1,065.5
+     - 1,065.4
      - 90,062
-     - 9,439.6
+     - 9,439.5
    * - Scan flops
      - 8,322
      - 3,033.7
@@ -841,17 +846,17 @@ same layouts had the cells below.
    * - Repair buffers
      - 2,055
      - 182.0
-     - 6,750
-     - 537.6
-     - 14,970
-     - 1,265.7
+     - 6,759
+     - 538.4
+     - 14,979
+     - 1,266.5
    * - Total
      - 34,065
      - 5,604.2
-     - 37,855
-     - 4,653.5
-     - 174,115
-     - 27,070.2
+     - 37,864
+     - 4,654.2
+     - 174,124
+     - 27,070.9
 
 .. end cell_classes.py rtu_slice=build/rtu_slice/7_dplace.def paterna_rtu=build/paterna_rtu/7_dplace.def
 
@@ -979,7 +984,10 @@ whole L. As built, the slice's M5 straps stand 1.8 um apart, because at
 5.4 um its drop beside the tag macros was 1.83%, and the top's M5 and M6
 straps 10.8 um apart, because at 5.4 um their rail vias took an M4 track in
 every row of the spine (run records Second whole sign-off run of the slice
-and Routing the top).
+and Routing the top). The top's M8 and M9 straps also stand 10.8 um apart.
+The analysis feeds each slice's current in at the slice's centre, and at
+21.6 um the straps over that point gave 2.11% on VSS, over the top's
+share, against 1.49% at 10.8 um (run record Static IR drop of the top).
 
 Static IR drop is limited to 3% per rail. Because the drops add, we give
 1.0% to a slice (from its M6 pins to its cells) and 2.0% to the top (from

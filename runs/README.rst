@@ -616,6 +616,39 @@ reached.
      - 
      - 
      - ``top_ir.rst``
+   * - signoff-4
+     - ``49ceba9`` (clean clone, ``make signoff``)
+     - rtu_slice
+     - whole sign-off: SIGNOFF PASS
+     - +45.7
+     - 0
+     - +8.3 (FF)
+     - none
+     - 0
+     - 52.2% placed, 54.8% routed
+     - ``signoff_4.rst``
+   * - signoff-4
+     - ``49ceba9`` (clean clone, ``make signoff``)
+     - paterna_rtu
+     - whole sign-off: SIGNOFF PASS
+     - +70.5 (flat +38.5)
+     - 0
+     - +16.2 (FF; flat +8.1)
+     - none
+     - 0
+     - 54.0% placed, 54.1% routed
+     - ``signoff_4.rst``
+   * - release-1.0 (views)
+     - ``65b3ab0`` (same clone, after signoff-4)
+     - both
+     - hand-off views and reports of stage 12_final
+     - +38.5 slice, +76.8 top
+     - 0
+     - +8.1 slice, +15.9 top (FF)
+     - 
+     - 
+     - 
+     - ``signoff_4.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
@@ -633,7 +666,7 @@ equivalence and coverage, and failed structure, parasitics, power, IR,
 electrical and LVS (``signoff_slice_1.rst``).
 
 ``signoff.csv`` is written by ``signoff run --record`` (here from run
-signoff-3 of both levels) and holds the figures that the record check
+signoff-4 of both levels) and holds the figures that the record check
 compares later runs with.
 
 Run signoff-1 (``make signoff`` from a clean clone) gave SIGNOFF PASS for
@@ -641,7 +674,8 @@ the slice and the first whole run of the top (``signoff_1.rst``). The RTL
 was frozen at ``7a78bb6`` (``rtl_freeze.rst``). Line and branch coverage is
 100% at both levels, judged with the bench in CI. The pictures
 ``rtu_slice_routed.png`` and ``paterna_rtu_routed.png`` are the routed
-layouts of run signoff-3 (commit ``7ce2513``, the same layouts as route-22),
+layouts of runs signoff-3 (slice, commit ``7ce2513``) and signoff-4 (top,
+commit ``49ceba9``); the slice's layout is the same in both runs. They are
 drawn by ``flow/picture.tcl`` from each level's ``final.def`` and reduced to
 64 colours with ImageMagick before they were committed.
 

@@ -244,9 +244,14 @@ level's own margin and the top sees the same figure flat.
 Liberty view against flat timing
 --------------------------------
 
-``make views-compare`` timed 34 port paths of the top by its own Liberty
-view and flat: the view's slack lay between 1.4 ps under and 2.6 ps over
-the flat slack at SS and FF.
+``make views-compare`` timed the worst port paths of the top by its own
+Liberty view and flat. At FF the view's slack lay between 1.4 ps under and
+2.6 ps over the flat slack on all 34 paths. At SS it lay between 1.0 ps
+under and 10.0 ps over on the ports that carry a budget
+(``box2_rsp_valid`` +10.0 ps), and the resets and ring ports differed by
+up to 403 ps for the reasons that the run record Hand-off views and
+reports of both levels gives. An earlier version of this paragraph gave
+the FF range for both corners.
 
 What failed or went unchecked
 -----------------------------
