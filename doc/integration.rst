@@ -16,7 +16,8 @@ reasons for the floorplan in the Paterna-RTU plan.
 Every figure below that comes from a layout is from run signoff-4
 (``make signoff`` from a clean clone of commit ``49ceba9``), whose layouts
 are the same as routes route-21 (slice) and route-25 (top). Both levels
-gave SIGNOFF PASS in that run. The tables
+gave SIGNOFF PASS in that run, and again in ``signoff run --release`` at
+commit ``65b3ab0``, release 1.0. The tables
 between the ``integration_tables.py`` comments are written by
 ``scripts/integration_tables.py`` from a build folder; after a new run we
 write them again with::

@@ -649,6 +649,28 @@ reached.
      - 
      - 
      - ``signoff_4.rst``
+   * - release-1.0
+     - ``65b3ab0`` (same clone, ``signoff run --release``)
+     - rtu_slice
+     - release sign-off: SIGNOFF PASS
+     - +45.7
+     - 0
+     - +8.3 (FF)
+     - none
+     - 0
+     - 
+     - ``release_1_0.rst``
+   * - release-1.0
+     - ``65b3ab0`` (same clone, ``signoff run --release``)
+     - paterna_rtu
+     - release sign-off: SIGNOFF PASS
+     - +70.5
+     - 0
+     - +16.2 (FF)
+     - none
+     - 0
+     - 
+     - ``release_1_0.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
