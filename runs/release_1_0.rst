@@ -47,7 +47,7 @@ checks held them to ``runs/signoff.csv``. The slice's release took 19
 minutes and the top's 112. The landing check (``.ci/run``) ran on a clean
 clone of ``6931290``, a later commit that changes only documents, while
 the top's release ran beside it, and passed in 20 minutes 11 seconds
-(15.5 minutes on a quiet machine in the previous session).
+(15.5 minutes on a quiet machine for commit ``502062c``).
 
 Every own script of step 1 passed (the lines are in ``signoff_4.rst``).
 
