@@ -8,7 +8,7 @@ SYNTH_DESIGN_paterna_rtu := design.json
 # The top is synthesized against the placed slice's slow view.
 SYNTH_BOX_LIBS_paterna_rtu := $(BUILD)/rtu_slice/rtu_slice_SS.lib
 
-.PHONY: all ci ci-function ci-layout model cases bench mutants early checks signoff clean
+.PHONY: all ci ci-function ci-layout model cases bench mutants early checks slice-power slice-power-cases signoff clean
 
 all: route-rtu_slice pnr-paterna_rtu
 
@@ -56,8 +56,16 @@ early-rtu_slice: $(BUILD)/rtu_slice/6_gplace.odb
 early-paterna_rtu: $(BUILD)/paterna_rtu/synth.v
 	signoff run signoff/paterna_rtu.toml --early $(BUILD)/paterna_rtu/synth.v -j $(THREADS) --out $(BUILD)/signoff/paterna_rtu.early
 
-# Own checks: Vt mix, floorplan, four-state reset runs and their bad cases
-checks: vt-check-cases floorplan-check-cases fourstate-rtu_slice fourstate-paterna_rtu fourstate-cases
+# Own checks: Vt mix, floorplan, four-state reset runs, the top's slice power and their bad cases
+checks: vt-check-cases floorplan-check-cases fourstate-rtu_slice fourstate-paterna_rtu fourstate-cases \
+    slice-power slice-power-cases
+
+# The top's power and IR analysis takes each slice at the slice's recorded sign-off power.
+slice-power:
+	python3 scripts/slice_power.py check
+
+slice-power-cases:
+	bash scripts/slice_power_cases.sh $(BUILD)/slice_power
 
 # The landing check: the function checks beside the slice's layout checks
 # A failed own check passes only where signoff/pending lists it with its reason.
@@ -89,6 +97,7 @@ signoff:
 	    $(MAKE) --no-print-directory route-$$level || status=1; \
 	    signoff run signoff/$$level.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$level $(SIGNOFF_RECORD) \
 	        || status=1; \
+	    if [ $$level = rtu_slice ]; then python3 scripts/slice_power.py update || status=1; fi; \
 	done; \
 	for step in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$step || python3 scripts/listed_miss.py $$step || status=1; \

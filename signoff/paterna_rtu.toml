@@ -53,11 +53,11 @@ modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# Power of each slice for the top's power and IR analysis: the slice's own sign-off on the workload (run signoff-2,
-# 37.7 mW, 29.0 mW of it in its SRAMs). Without it the analysis gave each slice 0 W, and the top's grid carried only
-# the page banks and its own cells.
+# Power of each slice for the top's power and IR analysis: the slice's own sign-off figure on the workload, written
+# here from runs/signoff.csv by scripts/slice_power.py (make slice-power checks that the two agree). Without it the
+# analysis gave each slice 0 W, and the top's grid carried only the page banks and its own cells.
 [power]
-macro_mw = { rtu_slice = 37.7 }
+macro_mw = { rtu_slice = 37.9244 }
 
 [[inserted]]
 hold = { scan_en = 0 }
