@@ -16,7 +16,7 @@ KINDS = [
     (r"\.lef$", "LEF abstract"),
     (r"_(SS|TT|FF)\.spef$", "extracted parasitics"),
     (r"_(SS|TT|FF)\.lib$", "Liberty timing view"),
-    (r"\.(func|shift)\.sdc$", "constraints"),
+    (r"_(SS|TT|FF)\.(func|shift)\.sdc$", "constraints, self-contained"),
 ]
 
 
@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--stage", required=True, help="layout stage that the views come from")
     parser.add_argument("--run", required=True, help="name of the run")
     parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--macros", nargs="*", default=[], help="SRAM Liberty files of the folder that both levels read")
     args = parser.parse_args()
 
     commit = git("rev-parse", "--short", "HEAD")
@@ -51,11 +52,17 @@ def main():
             for pattern, kind in KINDS:
                 found = re.search(pattern, name)
                 if found:
-                    which = found.group(1) if found.groups() else "-"
+                    which = " ".join(found.groups()) if found.groups() else "-"
                     rows.append((path.name, level, kind, which, path.stat().st_size, digest(path)))
                     break
         if not any(row[1] == level for row in rows):
             missing.append(level)
+    for name in args.macros:
+        path = args.folder / name
+        if not path.is_file():
+            missing.append(name)
+            continue
+        rows.append((name, "-", "SRAM Liberty, typical, read at every corner", "-", path.stat().st_size, digest(path)))
 
     print(f"Hand-off views of {', '.join(args.levels)}")
     print(f"run {args.run}, layout stage {args.stage}, commit {commit} ({tree})")
