@@ -27,10 +27,15 @@ views_env = KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1
 # One session into its log, whose tail is shown when it fails: $(1) log, $(2) command
 views_run = { $(2); } > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
-VIEWS_FILES = $(foreach level,$(VIEWS_LEVELS),$(addprefix $(VIEWS_DIR)/$(level),.gds .v .lvs.v .lef \
-    $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(VIEWS_MODES),.$(mode).sdc)))
+# SRAM views that both levels read, copied into the hand-off
+VIEWS_MACROS := fakeram7_64x256 fakeram_256x128 fakeregfile_32x46 fakeregfile_128x64 fakeram_256x64
+VIEWS_MACRO_FILES = $(foreach macro,$(VIEWS_MACROS),$(VIEWS_DIR)/$(macro).lib)
 
-.PHONY: views reports views-compare $(addprefix reports-,$(VIEWS_LEVELS))
+VIEWS_FILES = $(foreach level,$(VIEWS_LEVELS),$(addprefix $(VIEWS_DIR)/$(level),.gds .v .lvs.v .lef \
+    $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib $(foreach mode,$(VIEWS_MODES),_$(corner).$(mode).sdc)))) \
+    $(VIEWS_MACRO_FILES)
+
+.PHONY: views reports views-compare views-check views-check-cases $(addprefix reports-,$(VIEWS_LEVELS))
 
 views: $(VIEWS_DIR)/LISTING.txt
 	tail -n 1 $<
@@ -58,12 +63,6 @@ $(VIEWS_WORK)/$(1)/$(1).lef: $(VIEWS_WORK)/$(1)/$(1)_SS.lib
 
 $(VIEWS_DIR)/$(1).lef: $(VIEWS_WORK)/$(1)/$(1).lef $(VIEWS_WORK)/$(1)/outline.tsv scripts/lef_outline.py
 	python3 scripts/lef_outline.py $(VIEWS_WORK)/$(1)/$(1).lef $(VIEWS_WORK)/$(1)/outline.tsv $$@
-
-$(foreach mode,$(VIEWS_MODES),
-$(VIEWS_DIR)/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc
-	@mkdir -p $$(@D)
-	cp $$< $$@
-)
 endef
 
 # Parasitics and Liberty of one level at one corner, a session each: $(1) level, $(2) corner
@@ -82,13 +81,91 @@ $(VIEWS_DIR)/$(1)_$(2).lib: $(VIEWS_WORK)/$(1)/$(1)_$(2).lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
+
+# Constraints of one level, mode and corner without anything of this machine: the flow's timing session of that
+# corner evaluates the project's constraints, the timer writes them out, and the script turns the reference register's
+# clock arrival into numbers. $(1) level, $(2) mode, $(3) corner
+define views_sdc
+$(VIEWS_WORK)/$(1)/sdc/$(2)_$(3)/raw.sdc: $(call views_odb,$(1)) $(VIEWS_DIR)/$(1)_$(3).spef constraints/$(1).$(2).sdc \
+    $(call views_libs,$(1),$(3)) flow/views_sdc.tcl flow/level_timing.tcl flow/port_groups.tcl flow/setup.tcl
+	@mkdir -p $$(@D)
+	$$(call views_run,$$(@D)/session.log,$(call views_env,$(1)) CORNER=$(3) MODE=$(2) SDC_FILE=constraints/$(1).$(2).sdc \
+	    SPEF_FILE=$(VIEWS_DIR)/$(1)_$(3).spef TIMING_DATA=$$(@D)/timing RAW_SDC_FILE=$$@ \
+	    ARRIVALS_FILE=$$(@D)/arrivals.tsv laypnr -exit flow/views_sdc.tcl)
+
+$(VIEWS_DIR)/$(1)_$(3).$(2).sdc: $(VIEWS_WORK)/$(1)/sdc/$(2)_$(3)/raw.sdc scripts/views_sdc.py
+	python3 scripts/views_sdc.py $$< $$(<D)/arrivals.tsv constraints/$(1).$(2).sdc --level $(1) --mode $(2) \
+	    --corner $(3) --stage $(VIEWS_STAGE) --run $(VIEWS_RUN) --output $$@
+endef
+
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_level,$(level))))
 $(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_corner,$(level),$(corner)))))
+$(foreach level,$(VIEWS_LEVELS),$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+    $(eval $(call views_sdc,$(level),$(mode),$(corner))))))
+
+$(VIEWS_MACRO_FILES): $(VIEWS_DIR)/%.lib: $(KIT_DIR)/kit.mk
+	@mkdir -p $(@D)
+	source=$$(sed -n 's/^KIT_MACRO_LIBS := //p' $< | tr ' ' '\n' | grep '/$*\.lib$$'); \
+	    test -n "$$source" || { echo "views: the kit names no Liberty for $*"; exit 1; }; cp $$source $@
 
 $(VIEWS_DIR)/LISTING.txt: $(VIEWS_FILES) scripts/views_listing.py
 	python3 scripts/views_listing.py $(VIEWS_DIR) --stage $(VIEWS_STAGE) --run $(VIEWS_RUN) \
-	    --levels $(VIEWS_LEVELS) > $@.new
+	    --levels $(VIEWS_LEVELS) --macros $(notdir $(VIEWS_MACRO_FILES)) > $@.new
 	mv $@.new $@
+
+# Views check
+# Each level is timed from build/views alone with the kit's standard-cell Liberty, at the report corners in both
+# modes, and every port group must come within 1 ps of the flow's report. It runs after make views reports.
+VIEWS_CHECK_DIR ?= $(BUILD)/views-check
+VIEWS_CHECK_TOLERANCE := 1.0
+# The views carry no LEF, so the session links from Liberty alone and says so. The top's slices have their
+# identity pins tied, which the flow's own session warns of as well.
+VIEWS_CHECK_ALLOW := LPN-0068 STA-3793
+
+views_check_env = KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=$(1) VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(VIEWS_THREADS) \
+    BLOCKS="$(VIEWS_BLOCKS_$(1))" MACRO_LIBS="$(VIEWS_MACRO_FILES)"
+
+# One level from the constraints in a folder: $(1) level, $(2) constraints folder, $(3) output folder, $(4) modes,
+# $(5) corners. A session that stops leaves its log without the closing line, which the script fails.
+views_check_level = mkdir -p $(3); for mode in $(4); do for corner in $(5); do \
+    rm -rf $(3)/$${mode}_$$corner; \
+    $(call views_check_env,$(1)) CORNER=$$corner SDC_FILE=$(2)/$(1)_$$corner.$$mode.sdc CHECK_DATA=$(3)/$${mode}_$$corner \
+        laypnr -exit flow/views_check.tcl > $(3)/$${mode}_$$corner.log 2>&1; \
+    done; done; \
+    python3 scripts/views_check.py $(1) --flow $(REPORTS_DIR)/$(1)/timing --views $(3) --modes $(4) --corners $(5) \
+        --sdc $(foreach mode,$(4),$(foreach corner,$(5),$(2)/$(1)_$(corner).$(mode).sdc)) \
+        --allow $(VIEWS_CHECK_ALLOW) --tolerance $(VIEWS_CHECK_TOLERANCE) > $(3).txt; \
+    status=$$?; cat $(3).txt; exit $$status
+
+views-check: $(VIEWS_DIR)/LISTING.txt $(foreach level,$(VIEWS_LEVELS),$(REPORTS_DIR)/$(level).timing.rpt) \
+    flow/views_check.tcl scripts/views_check.py
+	status=0; \
+	for level in $(VIEWS_LEVELS); do \
+	    $(MAKE) --no-print-directory views-check-$$level || status=1; \
+	done; exit $$status
+
+$(addprefix views-check-,$(VIEWS_LEVELS)): views-check-%:
+	@$(call views_check_level,$*,$(VIEWS_DIR),$(VIEWS_CHECK_DIR)/$*,$(VIEWS_MODES),$(REPORT_CORNERS))
+
+# Bad cases, each a copy of the slice's functional constraints at SS that must fail: without the box inputs' setup
+# budget, and with the sign-off command's helper sourced again. $(1) case, $(2) expected FAIL line
+VIEWS_CHECK_CASES := $(VIEWS_CHECK_DIR)/cases
+views_check_expect_fail = if ($(call views_check_level,rtu_slice,$(VIEWS_CHECK_CASES)/$(1),$(VIEWS_CHECK_CASES)/$(1)_run,func,SS)) \
+    > $(VIEWS_CHECK_CASES)/$(1).log 2>&1; then \
+    cat $(VIEWS_CHECK_CASES)/$(1).log; echo "views-check-cases: $(1) did not fail"; exit 1; fi; \
+    grep '^FAIL\|^views-check' $(VIEWS_CHECK_CASES)/$(1).log; \
+    if ! grep -q '^FAIL $(2)' $(VIEWS_CHECK_CASES)/$(1).log; then \
+    echo "views-check-cases: $(1) failed, but not with '$(2)'"; exit 1; fi; \
+    echo "views-check-cases: $(1) failed as expected"
+
+views-check-cases: $(VIEWS_DIR)/rtu_slice_SS.func.sdc $(REPORTS_DIR)/rtu_slice.timing.rpt
+	@mkdir -p $(VIEWS_CHECK_CASES)/no_box_budget $(VIEWS_CHECK_CASES)/sourced
+	grep -v -E '^set_input_delay .* -max .*\[get_ports \{box_' $< > $(VIEWS_CHECK_CASES)/no_box_budget/rtu_slice_SS.func.sdc
+	@if cmp -s $< $(VIEWS_CHECK_CASES)/no_box_budget/rtu_slice_SS.func.sdc; then \
+	    echo "views-check-cases: no box budget was removed"; exit 1; fi
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $<; } > $(VIEWS_CHECK_CASES)/sourced/rtu_slice_SS.func.sdc
+	@$(call views_check_expect_fail,no_box_budget,group box in max func SS)
+	@$(call views_check_expect_fail,sourced,unparsed line rtu_slice_SS.func.sdc:1)
 
 # Reports
 # Timing of each mode at the slow and the fast corner on the handed-off parasitics, static IR drop at the typical
