@@ -6,7 +6,10 @@ set corner $::env(CORNER)
 set views $::env(VIEWS_DIR)
 set data $::env(CHECK_DATA)
 file mkdir $data
-set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
+# A plain timer has no thread setting, and the session also runs there.
+if {[info commands set_thread_count] ne ""} {
+    set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
+}
 
 # Libraries and netlist
 foreach lib $kit_libs($corner) {

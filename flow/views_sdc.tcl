@@ -31,4 +31,10 @@ foreach name $references {
     }
 }
 close $file
+
+# Worst path to each output, whose clock path credit against the reference register the output budgets keep
+foreach check {max min} {
+    report_checks -path_delay $check -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1 \
+        -digits 6 -format json > $::env(OUTPUT_PATHS_DIR)/outputs_$check.json
+}
 puts "views_sdc: $::env(DESIGN_NAME) $::env(MODE) $::env(CORNER), [llength $references] reference pins"

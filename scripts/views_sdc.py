@@ -4,6 +4,7 @@ wrote after the flow's own timing session. Reference pins become plain numbers o
 carries the reason that the project's constraints give for it."""
 
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -18,6 +19,7 @@ SECTIONS = [
     ("Port drive and load", ("set_driving_cell", "set_input_transition", "set_load")),
     ("Exceptions", EXCEPTIONS),
 ]
+PS = 1e12
 MODES = {"func": "functional mode", "shift": "scan shift mode"}
 REFERENCE = re.compile(r" -reference_pin \[get_pins \{([^}]+)\}\]")
 
@@ -86,19 +88,40 @@ def reasons(constraints):
     return found
 
 
-def plain_delay(line, arrivals):
-    """An input delay with its reference pin's arrival at this corner added in. Output delays keep their reference
-    pin, because the timer credits them the clock path that the launching register shares with that pin, which no
-    plain number can give."""
+def read_credits(path):
+    """{(port, clock): ps} of the clock path credit on the worst path to each output, signed as the timer adds it to
+    the required time."""
+    credits = {}
+    try:
+        checks = json.loads(path.read_text())["checks"]
+    except (ValueError, KeyError) as error:
+        fail(f"unparsed report {path}: {error}")
+    for check in checks:
+        credits[check["endpoint"], check["target_clock"]] = float(check["crpr"]) * PS
+    return credits
+
+
+def plain_delay(line, arrivals, credits):
+    """The port delay with its reference pin's arrival at this corner written in. An output also keeps the credit
+    that the timer gives its worst path for the clock path that the launching register shares with the reference
+    register, which would otherwise be lost without the pin."""
     match = REFERENCE.search(line)
-    if not match or not line.startswith("set_input_delay"):
+    if not match:
         return line
     words = line.split()
     clock = re.search(r"-clock \[get_clocks \{([^}]+)\}\]", line)
     if not clock or (match.group(1), clock.group(1)) not in arrivals:
         fail(f"no arrival of the reference pin in: {line}")
     early, late = arrivals[match.group(1), clock.group(1)]
-    value = float(words[1]) + (late if "-max" in words else early)
+    late_side = "-max" in words
+    if words[0] == "set_input_delay":
+        value = float(words[1]) + (late if late_side else early)
+    else:
+        port = re.search(r"\[get_ports \{([^}]+)\}\]\s*$", line)
+        if not port:
+            fail(f"no single port in: {line}")
+        credit = credits["max" if late_side else "min"].get((port.group(1), clock.group(1)), 0.0)
+        value = float(words[1]) - (early if late_side else late) - credit
     return f"{words[0]} {value:.4f} " + " ".join(REFERENCE.sub("", line).split()[2:])
 
 
@@ -119,6 +142,7 @@ def main():
     if git("status", "--porcelain", "--untracked-files=no"):
         commit += " with changes"
     arrivals = read_arrivals(args.arrivals)
+    credits = {check: read_credits(args.arrivals.parent / f"outputs_{check}.json") for check in ("max", "min")}
     why = reasons(args.constraints)
     groups = {title: [] for title, _ in SECTIONS}
     for text, written in commands(args.raw):
@@ -129,14 +153,14 @@ def main():
         if title is None:
             fail(f"no section for this line of {args.raw}: {text}")
         if command in ("set_input_delay", "set_output_delay"):
-            written = plain_delay(text, arrivals)
+            written = plain_delay(text, arrivals, credits)
         groups[title].append((text, written))
 
     lines = [f"# {args.level}, {MODES.get(args.mode, args.mode)}, {args.corner} corner (ps, fF)",
              f"# Written by scripts/views_sdc.py from {args.constraints} as timed on layout stage {args.stage}",
              f"# with the {args.corner} parasitics, commit {commit}, run {args.run}.",
-             "# Input budgets hold this corner's clock arrival at the reference register. Output budgets name that",
-             "# register, so that the timer credits the clock path it shares with the launching register."]
+             "# Port budgets count from the ideal clock edge and hold this corner's clock arrival at the reference",
+             "# register. Output budgets also hold the clock path that their worst launching register shares with it."]
     for title, _ in SECTIONS:
         if not groups[title]:
             continue
