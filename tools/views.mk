@@ -91,7 +91,7 @@ $(VIEWS_WORK)/$(1)/sdc/$(2)_$(3)/raw.sdc: $(call views_odb,$(1)) $(VIEWS_DIR)/$(
 	@mkdir -p $$(@D)
 	$$(call views_run,$$(@D)/session.log,$(call views_env,$(1)) CORNER=$(3) MODE=$(2) SDC_FILE=constraints/$(1).$(2).sdc \
 	    SPEF_FILE=$(VIEWS_DIR)/$(1)_$(3).spef TIMING_DATA=$$(@D)/timing RAW_SDC_FILE=$$@ \
-	    ARRIVALS_FILE=$$(@D)/arrivals.tsv laypnr -exit flow/views_sdc.tcl)
+	    ARRIVALS_FILE=$$(@D)/arrivals.tsv OUTPUT_PATHS_DIR=$$(@D) laypnr -exit flow/views_sdc.tcl)
 
 $(VIEWS_DIR)/$(1)_$(3).$(2).sdc: $(VIEWS_WORK)/$(1)/sdc/$(2)_$(3)/raw.sdc scripts/views_sdc.py
 	python3 scripts/views_sdc.py $$< $$(<D)/arrivals.tsv constraints/$(1).$(2).sdc --level $(1) --mode $(2) \
