@@ -628,6 +628,30 @@ ports, where the view differs from the layout by up to 200 ps either way.
 Those ports run on the 100 MHz ``ring_clk``, and their setup paths have
 more than 8 ns of slack in both.
 
+The views carry the constraints of each level as plain SDC, one file for
+each mode and corner (``paterna_rtu_SS.func.sdc``, ``paterna_rtu_FF.shift.sdc``
+and so on), which read no other file and name only the block's ports, its
+clocks and library cells. They are written from the flow's timing session of that corner,
+so every budget of the table above appears as a delay from the ideal clock
+edge with the arrival of the block's reference register added in. At SS
+that register sees ``clk`` 442.2 ps (early) to 504.3 ps (late) after the
+pin, so the L1 input budget of 400 ps is written as 904.3 ps and its
+minimum of 0 ps as 442.2 ps. An output delay also holds the credit for the
+clock path that its launching register shares with the reference
+register, 20.8 ps on ``l1_req_valid`` at SS, so its 400 ps budget is
+written as -63.0 ps. Because the arrivals differ by corner, the chip must
+read the file of the corner that it times. The files also hold the clocks,
+uncertainty, derates, case analysis, port drive and load, the 500 ps bound
+on the resets and the ring crossing bounds, each exception with its reason
+as a comment. Timed from the views alone (netlist, SPEF, the slices'
+Liberty views, the SRAM Liberty copies and these files, with the kit's
+standard cells), every port group of both levels came within 0.01 ps of
+the flow's own report at SS and FF in both modes (run views-sdc-1,
+``make views-check``). The TT files are written the same way but were not
+checked. Another timer may compute some cell arcs differently, so its
+slacks can differ by a few picoseconds, as the run record Self-contained
+constraints in the hand-off views shows for the open timer on the slice.
+
 Box tester wires
 ----------------
 
