@@ -4,6 +4,14 @@
 set view $::env(VIEW)
 if {$view eq "flat"} {
     source [file join [file dirname [info script]] flat_setup.tcl]
+} elseif {$view eq "blocks"} {
+    # The level's own layout with its blocks' Liberty views, as the flow times it and as the abstract sees it
+    source [file join [file dirname [info script]] setup.tcl]
+    read_db $results/$::env(STAGE).odb
+    read_spef $::env(SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
 } else {
     source $::env(KIT_TCL)
     set design $::env(DESIGN_NAME)
@@ -22,9 +30,9 @@ source [file join [file dirname [info script]] port_groups.tcl]
 set data $::env(PATHS_DATA)
 file mkdir $data
 
-# The flat run keeps the worst paths to distinct endpoints, of which several can start at one input, so it keeps
-# enough of them to find the worst few inputs. The model has one endpoint for each input.
-set count [expr {$view eq "flat" ? 300 : 100000}]
+# The flat and block runs keep the worst paths to distinct endpoints, of which several can start at one input, so
+# they keep enough of them to find the worst few inputs. The model has one endpoint for each input.
+set count [expr {$view eq "liberty" ? 100000 : 300}]
 foreach {group patterns} $port_groups($design) {
     foreach {side direction option} {in input -from out output -to} {
         set ports [group_ports $design $group $direction]
