@@ -47,4 +47,23 @@ foreach {group patterns} $port_groups($design) {
         }
     }
 }
+
+# Worst setup and hold slack through every port of each group, to a hundredth of a picosecond, where the path reports
+# round to four digits
+set file [open $data/ports.tsv w]
+puts $file "group\tport\tdirection\tslack_max\tslack_min"
+foreach {group patterns} $port_groups($design) {
+    foreach direction {input output} {
+        foreach port [group_ports $design $group $direction] {
+            set slacks {}
+            foreach check {max min} {
+                set slack [get_property $port slack_$check]
+                lappend slacks [expr {[string is double -strict $slack] ? [format %.2f $slack] : $slack}]
+            }
+            puts $file [join [list $group [get_full_name $port] $direction {*}$slacks] \t]
+        }
+    }
+}
+close $file
+
 puts "port paths: $design $view $corner written to $data"

@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
-"""Compare a level's Liberty view with flat timing on the worst port paths of each port group.
+"""Compare a level's Liberty view with flat timing on every port, and on the worst port paths of each port group.
 
 sdc      the functional constraints with every port budget at 0 against the ideal clock edge, so that both views
          see the same outside world and each slack reads directly as the arc that it leaves room for
 wrapper  a netlist that holds the level as one instance of its Liberty cell, with the same ports
-table    the comparison, from the raw reports of the flat run and of the Liberty run
+margins  margins by port group that cover the gaps of a view without margins, for scripts/liberty_margin.py
+table    the comparison, from the raw reports of the flat run, the run with the blocks' views and the Liberty run,
+         which fails where the view is optimistic on a port with a budget, or where a report is missing or unread
 """
 
 import argparse
 import json
+import math
 import re
 import sys
 from pathlib import Path
@@ -54,9 +57,50 @@ def make_wrapper(args):
     args.output.write_text(text)
 
 
-def read_checks(path):
+LIMIT_PS = 0.5
+UNBUDGETED = {"reset"}
+PORT_HEADER = ["group", "port", "direction", "slack_max", "slack_min"]
+KINDS = {("input", "max"): "setup", ("input", "min"): "hold", ("output", "max"): "latest output",
+         ("output", "min"): "earliest output"}
+
+
+def read_checks(path, problems):
+    if not path.exists():
+        problems.append(f"missing report {path}")
+        return []
     text = path.read_text().strip()
-    return json.loads(text)["checks"] if text else []
+    if not text:
+        return []
+    try:
+        return json.loads(text)["checks"]
+    except (ValueError, KeyError) as error:
+        problems.append(f"unparsed report {path}: {error}")
+        return []
+
+
+def read_ports(folder, problems):
+    """{port: (group, direction, {max: slack, min: slack})} from a run's port slacks, None where a port is untimed."""
+    path = folder / "ports.tsv"
+    if not path.exists():
+        problems.append(f"missing port slacks {path}")
+        return {}
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t") != PORT_HEADER:
+        problems.append(f"unparsed line {path}:1: {lines[0] if lines else ''!r}")
+        return {}
+    ports = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != 5 or fields[2] not in ("input", "output"):
+                raise ValueError
+            slacks = {check: (None if text == "Inf" else float(text))
+                      for check, text in zip(("max", "min"), fields[3:])}
+        except ValueError:
+            problems.append(f"unparsed line {path}:{number}: {line!r}")
+            continue
+        ports[fields[1]] = (fields[0], fields[2], slacks)
+    return ports
 
 
 def port_of(check, side):
@@ -64,11 +108,21 @@ def port_of(check, side):
     return name.split("/")[-1] if side == "in" else name
 
 
+def worst_by_port(checks, side):
+    """The worst path of each port. A port of the model can have several, such as a setup arc and a path through."""
+    worst = {}
+    for item in checks:
+        port = port_of(item, side)
+        if port not in worst or item["slack"] < worst[port]["slack"]:
+            worst[port] = item
+    return worst
+
+
 def liberty_arc(check, side):
     """The model's own value on the path: its setup or hold time for an input, its clock-to-output delay for an
     output."""
     if side == "in":
-        return check["margin"] * PS
+        return check["margin"] * PS if check["endpoint"].startswith("u_model/") else None
     points = (check.get("source_clock_path") or [])[-1:] + check["source_path"]
     for before, after in zip(points, points[1:]):
         if "capacitance" in after and after["instance"] == "u_model":
@@ -76,56 +130,159 @@ def liberty_arc(check, side):
     return None
 
 
-def make_table(args):
-    rows = []
-    for group_file in sorted(args.flat.glob("*_*_*.json")):
-        group, side, check = re.match(r"(.+)_(in|out)_(max|min)\.json$", group_file.name).groups()
-        if check != args.check:
+def cell(value, form):
+    return format(value, form) if value is not None else "-".rjust(int(form.strip("+").split(".")[0]))
+
+
+def judge(flat, blocks, liberty, problems):
+    """Every port that carries a budget, at setup and hold: (gap, port, group, kind, flat, Liberty) of those where the
+    view is optimistic by more than the limit, the largest gap and the number of checks judged."""
+    optimistic, largest, judged = [], None, 0
+    groups = {}
+    for port, (group, direction, _) in flat.items():
+        groups.setdefault(group, set()).add(direction)
+    for group in sorted(groups):
+        if not [port for port, entry in liberty.items() if entry[0] == group]:
+            problems.append(f"port group {group} is missing from the Liberty run")
+        if blocks is not None and not [port for port, entry in blocks.items() if entry[0] == group]:
+            problems.append(f"port group {group} is missing from the block run")
+    for port, (group, direction, slacks) in sorted(flat.items()):
+        if group in UNBUDGETED:
             continue
-        flat = read_checks(group_file)
-        model = {port_of(item, side): item for item in read_checks(args.liberty / group_file.name)}
-        chosen = []
-        for item in sorted(flat, key=lambda item: item["slack"]):
-            port = port_of(item, side)
-            if port not in [row[0] for row in chosen]:
-                chosen.append((port, item))
-            if len(chosen) == args.count:
-                break
-        for port, item in chosen:
-            other = model.get(port)
-            if other is None:
-                rows.append((group, side, check, port, item["slack"] * PS, None, None, None))
+        other = liberty.get(port)
+        if other is None:
+            problems.append(f"port {port} is missing from the Liberty run")
+            continue
+        for check in ("max", "min"):
+            flat_slack, model_slack = slacks[check], other[2][check]
+            if flat_slack is None:
                 continue
-            flat_slack, model_slack = item["slack"] * PS, other["slack"] * PS
-            arc = liberty_arc(other, side)
-            # A smaller flat slack means the layout needs more than the model promises: a longer setup or hold
-            # time at an input and a longer delay at an output, except for the earliest output, which is shorter.
+            if model_slack is None:
+                problems.append(f"port {port} has no {check} path in the Liberty run")
+                continue
+            judged += 1
             gap = model_slack - flat_slack
-            equivalent = None if arc is None else (arc - gap if (side, check) == ("out", "min") else arc + gap)
-            rows.append((group, side, check, port, flat_slack, model_slack, arc, equivalent))
+            largest = gap if largest is None else max(largest, gap)
+            if gap > LIMIT_PS:
+                optimistic.append((gap, port, group, KINDS[(direction, check)], flat_slack, model_slack))
+    return sorted(optimistic, reverse=True), largest, judged
+
+
+def make_table(args):
+    problems = []
+    flat = read_ports(args.flat, problems)
+    liberty = read_ports(args.liberty, problems)
+    blocks = read_ports(args.blocks, problems) if args.blocks else None
+    if not flat:
+        problems.append(f"no ports in {args.flat}")
 
     kinds = {("in", "max"): "setup", ("in", "min"): "hold", ("out", "max"): "clock to output, latest",
              ("out", "min"): "clock to output, earliest"}
-    lines = [f"{'group':<6} {'path':<26} {'port':<22} {'flat slack':>10} {'Lib slack':>10} {'Lib arc':>8} "
-             f"{'flat arc':>8} {'gap':>7}"]
-    missing = 0
-    order = {("in", "max"): 0, ("out", "max"): 1, ("in", "min"): 2, ("out", "min"): 3}
-    for group, side, check, port, flat_slack, model_slack, arc, equivalent in sorted(
-            rows, key=lambda row: (row[0], order[(row[1], row[2])], row[4])):
-        if model_slack is None:
-            missing += 1
-            lines.append(f"{group:<6} {kinds[(side, check)]:<26} {port:<22} {flat_slack:>10.1f} {'-':>10}")
-            continue
-        arc_text = "-" if arc is None else f"{arc:.1f}"
-        equivalent_text = "-" if equivalent is None else f"{equivalent:.1f}"
-        difference = f"{model_slack - flat_slack:+.1f}"
-        lines.append(f"{group:<6} {kinds[(side, check)]:<26} {port:<22} {flat_slack:>10.1f} {model_slack:>10.1f} "
-                     f"{arc_text:>8} {equivalent_text:>8} {difference:>7}")
-    gaps = [row[5] - row[4] for row in rows if row[5] is not None]
+    order = [("in", "max"), ("out", "max")] if args.check == "max" else [("in", "min"), ("out", "min")]
+    groups = sorted({entry[0] for entry in flat.values()})
+    lines = [f"{'group':<6} {'path':<26} {'port':<22} {'flat':>9} {'blocks':>9} {'Liberty':>9} {'Lib arc':>8} "
+             f"{'flat arc':>8} {'slices':>7} {'top':>7} {'gap':>7}"]
+    for group in groups:
+        for side, check in order:
+            direction = "input" if side == "in" else "output"
+            paths = worst_by_port(read_checks(args.liberty / f"{group}_{side}_{check}.json", problems), side)
+            ports = [(entry[2][check], port) for port, entry in flat.items()
+                     if entry[0] == group and entry[1] == direction and entry[2][check] is not None]
+            for flat_slack, port in sorted(ports)[:args.count]:
+                model = liberty.get(port, (None, None, {}))[2].get(check)
+                block = blocks.get(port, (None, None, {}))[2].get(check) if blocks is not None else None
+                if model is None:
+                    lines.append(f"{group:<6} {kinds[(side, check)]:<26} {port:<22} {flat_slack:>9.1f} {'-':>9} {'-':>9}")
+                    continue
+                gap = model - flat_slack
+                arc = liberty_arc(paths[port], side) if port in paths else None
+                # A smaller flat slack means the layout needs more than the model promises: a longer setup or hold
+                # time at an input and a longer delay at an output, except for the earliest output, which is shorter.
+                equivalent = None if arc is None else (arc - gap if (side, check) == ("out", "min") else arc + gap)
+                lines.append(f"{group:<6} {kinds[(side, check)]:<26} {port:<22} {flat_slack:>9.1f} "
+                             f"{cell(block, '9.1f')} {model:>9.1f} {cell(arc, '8.1f')} {cell(equivalent, '8.1f')} "
+                             f"{cell(None if block is None else block - flat_slack, '+7.1f')} "
+                             f"{cell(None if block is None else model - block, '+7.1f')} {gap:+7.1f}")
+
+    optimistic, largest, judged = judge(flat, blocks, liberty, problems)
     lines.append("")
-    lines.append("gap: Liberty slack minus flat slack, positive where the Liberty view is optimistic")
-    lines.append(f"views compare: {len(rows)} port paths, Liberty slack minus flat slack from {min(gaps):+.1f} to "
-                 f"{max(gaps):+.1f} ps" + (f", {missing} ports without a Liberty path" if missing else ""))
+    lines.append("slack in ps; slices: block run minus flat, top: Liberty minus block run, gap: Liberty minus flat,")
+    lines.append("positive where the Liberty view is optimistic")
+    lines.append("")
+    for gap, port, group, kind, flat_slack, model_slack in optimistic[:10]:
+        lines.append(f"optimistic: {group} {port} {kind} flat {flat_slack:.2f} Liberty {model_slack:.2f} gap {gap:+.2f}")
+    if len(optimistic) > 10:
+        lines.append(f"optimistic: {len(optimistic) - 10} more")
+    for problem in problems:
+        lines.append(f"problem: {problem}")
+    label = f"views compare {args.corner}"
+    if problems or optimistic or not judged:
+        causes = []
+        if optimistic:
+            causes.append(f"{len(optimistic)} budgeted port checks optimistic by more than {LIMIT_PS} ps, "
+                          f"up to {optimistic[0][0]:+.2f}")
+        if problems:
+            causes.append(f"{len(problems)} faults of the inputs")
+        if not judged:
+            causes.append("no port check judged")
+        lines.append(f"{label}: FAIL ({'; '.join(causes)})")
+        status = 1
+    else:
+        lines.append(f"{label}: PASS ({judged} setup and hold checks of budgeted ports, Liberty slack at most "
+                     f"{largest:+.2f} ps over flat)")
+        status = 0
+    args.output.write_text("\n".join(lines) + "\n")
+    return status
+
+
+def port_groups(path, design):
+    """[(group, patterns)] of a level from the port groups' Tcl file."""
+    text = path.read_text()
+    block = re.search(r"set port_groups\(" + re.escape(design) + r"\) \{\n(.*?)\n\}", text, re.S)
+    if not block:
+        raise SystemExit(f"views_compare: no port groups of {design} in {path}")
+    groups = []
+    for line in block.group(1).splitlines():
+        match = re.fullmatch(r"\s*(\w+) \{([^}]*)\}", line)
+        if not match:
+            raise SystemExit(f"views_compare: unparsed line in {path}: {line!r}")
+        groups.append((match.group(1), match.group(2).split()))
+    return groups
+
+
+def make_margins(args):
+    """The margin of each port group and kind of arc that brings the view's largest gap over the runs to 0.5 ps under
+    it: the gap rounded up to half a picosecond, and half a picosecond more."""
+    problems = []
+    worst = {}
+    for flat_folder, liberty_folder in zip(args.flat, args.liberty):
+        flat, liberty = read_ports(flat_folder, problems), read_ports(liberty_folder, problems)
+        for port, (group, direction, slacks) in flat.items():
+            for check in ("max", "min"):
+                model = liberty.get(port, (None, None, {}))[2].get(check)
+                if slacks[check] is None or model is None:
+                    continue
+                kind = {"setup": "setup", "hold": "hold", "latest output": "late",
+                        "earliest output": "early"}[KINDS[(direction, check)]]
+                key = (group, kind)
+                worst[key] = max(worst.get(key, -math.inf), model - slacks[check])
+    if problems:
+        raise SystemExit("views_compare: " + "; ".join(problems))
+    kinds = ["setup", "hold", "late", "early"]
+    lines = [f"# Margins of the {args.design} Liberty view in ps, by port group and kind of arc, written by",
+             f"# scripts/views_compare.py margins from {args.source}.",
+             "# Largest gap of each group and kind there (Liberty slack minus flat slack, ps):"]
+    for group, _ in port_groups(args.groups, args.design):
+        gaps = [f"{kind} {worst[(group, kind)]:+.2f}" for kind in kinds if (group, kind) in worst]
+        lines.append(f"#   {group}: {', '.join(gaps)}" + (" (no budget, no margin)" if group in UNBUDGETED else ""))
+    lines += [
+             "\t".join(["group", "patterns"] + kinds)]
+    for group, patterns in port_groups(args.groups, args.design):
+        values = []
+        for kind in kinds:
+            gap = worst.get((group, kind), -math.inf)
+            values.append(0.0 if group in UNBUDGETED or gap <= 0 else math.ceil(gap * 2) / 2 + 0.5)
+        lines.append("\t".join([group, " ".join(patterns)] + [f"{value:g}" for value in values]))
     args.output.write_text("\n".join(lines) + "\n")
 
 
@@ -144,10 +301,21 @@ def main():
     table.add_argument("flat", type=Path, help="raw reports of the flat run, one corner")
     table.add_argument("liberty", type=Path, help="raw reports of the Liberty run, same corner")
     table.add_argument("output", type=Path)
-    table.add_argument("--check", choices=["max", "min"], required=True, help="setup (max) or hold (min) paths")
+    table.add_argument("--blocks", type=Path, help="raw reports of the run with the blocks' Liberty views")
+    table.add_argument("--corner", required=True)
+    table.add_argument("--check", choices=["max", "min"], required=True,
+                       help="setup (max) or hold (min) paths in the table; both are judged")
     table.add_argument("--count", type=int, default=3, help="ports for each group and kind of path")
+    margins = commands.add_parser("margins")
+    margins.add_argument("output", type=Path)
+    margins.add_argument("--flat", type=Path, nargs="+", required=True, help="raw reports of flat runs")
+    margins.add_argument("--liberty", type=Path, nargs="+", required=True,
+                         help="raw reports of Liberty runs of the view without margins, corner by corner as --flat")
+    margins.add_argument("--groups", type=Path, default=Path("flow/port_groups.tcl"))
+    margins.add_argument("--design", default="paterna_rtu")
+    margins.add_argument("--source", required=True, help="the run and layout that the comparison timed, for the header")
     args = parser.parse_args()
-    {"sdc": make_sdc, "wrapper": make_wrapper, "table": make_table}[args.command](args)
+    return {"sdc": make_sdc, "margins": make_margins, "wrapper": make_wrapper, "table": make_table}[args.command](args)
 
 
 if __name__ == "__main__":
