@@ -35,7 +35,7 @@ VIEWS_FILES = $(foreach level,$(VIEWS_LEVELS),$(addprefix $(VIEWS_DIR)/$(level),
     $(foreach corner,$(VIEWS_CORNERS),_$(corner).spef _$(corner).lib $(foreach mode,$(VIEWS_MODES),_$(corner).$(mode).sdc)))) \
     $(VIEWS_MACRO_FILES)
 
-.PHONY: views reports views-compare views-check views-check-cases $(addprefix reports-,$(VIEWS_LEVELS))
+.PHONY: views reports views-compare views-compare-cases views-margins views-check views-check-cases $(addprefix reports-,$(VIEWS_LEVELS))
 
 views: $(VIEWS_DIR)/LISTING.txt
 	tail -n 1 $<
@@ -65,6 +65,11 @@ $(VIEWS_DIR)/$(1).lef: $(VIEWS_WORK)/$(1)/$(1).lef $(VIEWS_WORK)/$(1)/outline.ts
 	python3 scripts/lef_outline.py $(VIEWS_WORK)/$(1)/$(1).lef $(VIEWS_WORK)/$(1)/outline.tsv $$@
 endef
 
+# The top's hand-off Liberty views take margins by port group, which views-compare holds to flat timing. The slice's
+# stay copies of the views that the top's synthesis and layout read.
+VIEWS_MARGINS_rtu_slice :=
+VIEWS_MARGINS_paterna_rtu := flow/paterna_rtu.view_margins.tsv
+
 # Parasitics and Liberty of one level at one corner, a session each: $(1) level, $(2) corner
 define views_corner
 $(VIEWS_DIR)/$(1)_$(2).spef: $(call views_odb,$(1)) flow/spef.tcl flow/setup.tcl $(call views_libs,$(1),$(2))
@@ -77,9 +82,9 @@ $(VIEWS_WORK)/$(1)/$(1)_$(2).lib: $(call views_odb,$(1)) flow/abstract.tcl flow/
 	$$(call views_run,$(VIEWS_WORK)/$(1)/abstract_$(2).log,$(call views_env,$(1)) CORNER=$(2) \
 	    SDC_FILE=$(VIEWS_WORK)/$(1)/$(1).func.sdc ABSTRACT_DIR=$(VIEWS_WORK)/$(1) laypnr -exit flow/abstract.tcl)
 
-$(VIEWS_DIR)/$(1)_$(2).lib: $(VIEWS_WORK)/$(1)/$(1)_$(2).lib
+$(VIEWS_DIR)/$(1)_$(2).lib: $(VIEWS_WORK)/$(1)/$(1)_$(2).lib $(if $(VIEWS_MARGINS_$(1)),$(VIEWS_MARGINS_$(1)) scripts/liberty_margin.py)
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	$(if $(VIEWS_MARGINS_$(1)),python3 scripts/liberty_margin.py $$< $$@ --margins $(VIEWS_MARGINS_$(1)),cp $$< $$@)
 endef
 
 # Constraints of one level, mode and corner without anything of this machine: the flow's timing session of that
@@ -219,8 +224,10 @@ $(REPORTS_DIR)/$(1).vt.rpt: $(VIEWS_DIR)/$(1).gds $(VIEWS_DIR)/$(1).lvs.v $(fore
 endef
 $(foreach level,$(VIEWS_LEVELS),$(eval $(call views_reports,$(level))))
 
-# Liberty view of the top against flat timing across its slices, on the worst port paths of each port group: setup
-# at the slow corner and hold at the fast one. The flat run takes the flow's timed stage (TIMING_STAGE_paterna_rtu).
+# Liberty view of the top against flat timing across its slices, on every port: setup and hold at the slow and the fast
+# corner, with the worst paths of each port group in the table (setup at SS, hold at FF). The top is also timed with the
+# slices' Liberty views, which splits the gap into the slices' part and the top view's own. The flat run takes the
+# flow's timed stage (TIMING_STAGE_paterna_rtu). Each table ends with its PASS or FAIL line, and a FAIL fails make.
 COMPARE_DIR := $(REPORTS_DIR)/compare
 COMPARE_CHECK_SS := max
 COMPARE_CHECK_FF := min
@@ -238,13 +245,21 @@ $(COMPARE_DIR)/paterna_rtu_model.v: $(VIEWS_DIR)/paterna_rtu.v scripts/views_com
 
 # $(1) corner
 define views_compare
-$(COMPARE_DIR)/flat_$(1)/l1_in_max.json: $(call timing_inputs,paterna_rtu,$(1)) $(COMPARE_DIR)/paterna_rtu.func.sdc \
+$(COMPARE_DIR)/flat_$(1)/ports.tsv: $(call timing_inputs,paterna_rtu,$(1)) $(COMPARE_DIR)/paterna_rtu.func.sdc \
     flow/port_paths.tcl flow/flat_setup.tcl flow/port_groups.tcl
 	@mkdir -p $$(@D)
 	$(call timing_session,paterna_rtu,$(1)) NUM_CORES=$(VIEWS_THREADS) VIEW=flat SDC_FILE=$(COMPARE_DIR)/paterna_rtu.func.sdc \
 	    PATHS_DATA=$$(@D) laypnr -exit flow/port_paths.tcl > $$(@D).log 2>&1 || { tail -n 30 $$(@D).log; exit 1; }
 
-$(COMPARE_DIR)/liberty_$(1)/l1_in_max.json: $(VIEWS_DIR)/paterna_rtu_$(1).lib $(COMPARE_DIR)/paterna_rtu_model.v \
+$(COMPARE_DIR)/blocks_$(1)/ports.tsv: $(call views_odb,paterna_rtu) $(call timing_spef,paterna_rtu,$(1)) \
+    $(call views_libs,paterna_rtu,$(1)) $(COMPARE_DIR)/paterna_rtu.func.sdc flow/port_paths.tcl flow/setup.tcl \
+    flow/port_groups.tcl
+	@mkdir -p $$(@D)
+	$$(call views_run,$$(@D).log,$(call views_env,paterna_rtu) CORNER=$(1) VIEW=blocks \
+	    SPEF=$(call timing_spef,paterna_rtu,$(1)) SDC_FILE=$(COMPARE_DIR)/paterna_rtu.func.sdc PATHS_DATA=$$(@D) \
+	    laypnr -exit flow/port_paths.tcl)
+
+$(COMPARE_DIR)/liberty_$(1)/ports.tsv: $(VIEWS_DIR)/paterna_rtu_$(1).lib $(COMPARE_DIR)/paterna_rtu_model.v \
     $(COMPARE_DIR)/paterna_rtu.func.sdc flow/port_paths.tcl flow/port_groups.tcl
 	@mkdir -p $$(@D)
 	$$(call views_run,$$(@D).log,KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=paterna_rtu CORNER=$(1) NUM_CORES=$(VIEWS_THREADS) \
@@ -252,9 +267,52 @@ $(COMPARE_DIR)/liberty_$(1)/l1_in_max.json: $(VIEWS_DIR)/paterna_rtu_$(1).lib $(
 	    WRAPPER_TOP=paterna_rtu_model SDC_FILE=$(COMPARE_DIR)/paterna_rtu.func.sdc PATHS_DATA=$$(@D) \
 	    laypnr -exit flow/port_paths.tcl)
 
-$(COMPARE_DIR)/paterna_rtu_$(1).txt: $(COMPARE_DIR)/flat_$(1)/l1_in_max.json $(COMPARE_DIR)/liberty_$(1)/l1_in_max.json \
+$(COMPARE_DIR)/raw_$(1)/ports.tsv: $(VIEWS_WORK)/paterna_rtu/paterna_rtu_$(1).lib $(COMPARE_DIR)/paterna_rtu_model.v \
+    $(COMPARE_DIR)/paterna_rtu.func.sdc flow/port_paths.tcl flow/port_groups.tcl
+	@mkdir -p $$(@D)
+	$$(call views_run,$$(@D).log,KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=paterna_rtu CORNER=$(1) NUM_CORES=$(VIEWS_THREADS) \
+	    VIEW=liberty MODEL_LIB=$(VIEWS_WORK)/paterna_rtu/paterna_rtu_$(1).lib WRAPPER=$(COMPARE_DIR)/paterna_rtu_model.v \
+	    WRAPPER_TOP=paterna_rtu_model SDC_FILE=$(COMPARE_DIR)/paterna_rtu.func.sdc PATHS_DATA=$$(@D) \
+	    laypnr -exit flow/port_paths.tcl)
+
+$(COMPARE_DIR)/paterna_rtu_$(1).txt: $(foreach run,flat blocks liberty,$(COMPARE_DIR)/$(run)_$(1)/ports.tsv) \
     scripts/views_compare.py
-	python3 scripts/views_compare.py table $(COMPARE_DIR)/flat_$(1) $(COMPARE_DIR)/liberty_$(1) $$@ \
-	    --check $(COMPARE_CHECK_$(1))
+	python3 scripts/views_compare.py table $(COMPARE_DIR)/flat_$(1) $(COMPARE_DIR)/liberty_$(1) $$@.new \
+	    --blocks $(COMPARE_DIR)/blocks_$(1) --corner $(1) --check $(COMPARE_CHECK_$(1)) && mv $$@.new $$@ \
+	    || { cat $$@.new; exit 1; }
 endef
 $(foreach corner,SS FF,$(eval $(call views_compare,$(corner))))
+
+# Margins of the top's view, from its view without margins against flat timing at both corners. The file is committed,
+# so that a later layout that needs more than these margins fails views-compare until they are written again.
+views-margins: $(foreach corner,SS FF,$(COMPARE_DIR)/flat_$(corner)/ports.tsv $(COMPARE_DIR)/raw_$(corner)/ports.tsv) \
+    scripts/views_compare.py flow/port_groups.tcl
+	python3 scripts/views_compare.py margins $(VIEWS_MARGINS_paterna_rtu) --design paterna_rtu \
+	    --flat $(foreach corner,SS FF,$(COMPARE_DIR)/flat_$(corner)) --liberty $(foreach corner,SS FF,$(COMPARE_DIR)/raw_$(corner)) \
+	    --source "run $(VIEWS_RUN), the view without margins at SS and FF of layout stage $(VIEWS_STAGE), commit $$(git rev-parse --short HEAD)"
+
+# Bad cases of the comparison at SS, each a copy of the Liberty run's reports that must fail with the line that names
+# its cause: a port group left out, a line that can't be read, and one port whose setup slack is raised by 5 ps
+compare_case_dir := $(COMPARE_DIR)/cases
+compare_case = python3 scripts/views_compare.py table $(COMPARE_DIR)/flat_SS $(compare_case_dir)/$(1) \
+    $(compare_case_dir)/$(1).txt --blocks $(COMPARE_DIR)/blocks_SS --corner SS --check max
+
+# $(1) case, $(2) text that its table must hold
+define compare_case_check
+	@if $(call compare_case,$(1)) > /dev/null; then echo "case $(1): FAIL (the comparison passed)"; exit 1; fi
+	@grep -q '$(2)' $(compare_case_dir)/$(1).txt \
+	    || { echo "case $(1): FAIL (no line with '$(2)')"; tail -n 3 $(compare_case_dir)/$(1).txt; exit 1; }
+	@echo "case $(1): PASS, failed as expected: $$(grep -m 1 '$(2)' $(compare_case_dir)/$(1).txt)"
+endef
+
+views-compare-cases: $(foreach run,flat blocks liberty,$(COMPARE_DIR)/$(run)_SS/ports.tsv) scripts/views_compare.py
+	rm -rf $(compare_case_dir)
+	mkdir -p $(compare_case_dir)
+	for case in missing_group unparsed_line optimistic_port; do cp -r $(COMPARE_DIR)/liberty_SS $(compare_case_dir)/$$case; done
+	grep -v -P '^ray\t' $(COMPARE_DIR)/liberty_SS/ports.tsv > $(compare_case_dir)/missing_group/ports.tsv
+	echo 'ray ray_data[0] input' >> $(compare_case_dir)/unparsed_line/ports.tsv
+	awk -F'\t' -v OFS='\t' '$$1 == "l1" && $$3 == "input" && !done { $$4 += 5; done = 1 } 1' \
+	    $(COMPARE_DIR)/liberty_SS/ports.tsv > $(compare_case_dir)/optimistic_port/ports.tsv
+	$(call compare_case_check,missing_group,port group ray is missing)
+	$(call compare_case_check,unparsed_line,unparsed line)
+	$(call compare_case_check,optimistic_port,^optimistic: l1 )
