@@ -66,4 +66,68 @@ foreach {group patterns} $port_groups($design) {
 }
 close $file
 
+# Clock arrival at the registers, late and early, from the clock port for the whole level, and for each block instance
+# from the driver of its clock pin, so that the flat run and the block run share the point where a block begins. The
+# block run gives the pin's own arrival and slew, at which the block's view adds its clock tree path. The flat run gives
+# the slew at the driver.
+proc arrival_row {label pins offset_late offset_early slew} {
+    set late {}
+    set early {}
+    foreach pin $pins {
+        set max [get_property $pin arrival_max_rise]
+        set min [get_property $pin arrival_min_rise]
+        if {[string is double -strict $max] && [string is double -strict $min]} {
+            lappend late [expr {$max - $offset_late}]
+            lappend early [expr {$min - $offset_early}]
+        }
+    }
+    if {![llength $late]} {
+        error "port paths: no clock arrival at $label"
+    }
+    set row [list $label [llength $late]]
+    foreach times [list $late $early] {
+        set sorted [lsort -real $times]
+        lappend row [format %.2f [lindex $sorted 0]] [format %.2f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] \
+            [format %.2f [lindex $sorted end]]
+    }
+    return [join [concat $row [format %.2f $slew]] \t]
+}
+
+if {$view ne "liberty"} {
+    set file [open $data/clocks.tsv w]
+    puts $file [join {part registers late_min late_mean late_max early_min early_mean early_max slew} \t]
+    set clock_port [get_ports clk]
+    set registers [all_registers -rise_clock clk -clock_pins]
+    puts $file [arrival_row $design $registers 0 0 [get_property $clock_port slew_max_rise]]
+    foreach cell [get_cells *] {
+        set block [get_property $cell ref_name]
+        if {![string match rtu_* $block] || [get_property $cell is_memory]} continue
+        set name [get_full_name $cell]
+        set pin [get_pins $name/clk]
+        set driver {}
+        foreach candidate [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            if {[string first $name/ [get_full_name $candidate]] != 0} {
+                lappend driver $candidate
+            }
+        }
+        if {[llength $driver] != 1} {
+            error "port paths: the clock pin of $name has [llength $driver] drivers outside it"
+        }
+        set late [get_property $driver arrival_max_rise]
+        set early [get_property $driver arrival_min_rise]
+        if {$view eq "flat"} {
+            set sinks {}
+            foreach sink $registers {
+                if {[string first $name/ [get_full_name $sink]] == 0} {
+                    lappend sinks $sink
+                }
+            }
+            puts $file [arrival_row $name $sinks $late $early [get_property $driver slew_max_rise]]
+        } else {
+            puts $file [arrival_row $name [list $pin] $late $early [get_property $pin slew_max_rise]]
+        }
+    }
+    close $file
+}
+
 puts "port paths: $design $view $corner written to $data"

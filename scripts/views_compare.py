@@ -4,6 +4,7 @@
 sdc      the functional constraints with every port budget at 0 against the ideal clock edge, so that both views
          see the same outside world and each slack reads directly as the arc that it leaves room for
 wrapper  a netlist that holds the level as one instance of its Liberty cell, with the same ports
+clocks   the register arrivals that the views hold against flat timing at the same registers
 margins  margins by port group that cover the gaps of a view without margins, for scripts/liberty_margin.py
 table    the comparison, from the raw reports of the flat run, the run with the blocks' views and the Liberty run,
          which fails where the view is optimistic on a port with a budget, or where a report is missing or unread
@@ -286,6 +287,80 @@ def make_margins(args):
     args.output.write_text("\n".join(lines) + "\n")
 
 
+def clock_tree_paths(path, pin):
+    """{max: (index, rise values), min: ...} of the clock tree paths at one pin of a Liberty view."""
+    text = path.read_text()
+    templates = {name: [float(value) for value in index.split(",")] for name, index in
+                 re.findall(r'lu_table_template\((\w+)\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)',
+                            text)}
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        raise SystemExit(f"views_compare: no pin {pin} in {path}")
+    end = text.find("\n    pin(", start + 1)
+    paths = {}
+    for kind, template, values in re.findall(r'timing_type : (max|min)_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*'
+                                             r'values\("([^"]+)"\)', text[start:end]):
+        if template not in templates:
+            raise SystemExit(f"views_compare: no template {template} in {path}")
+        paths[kind] = (templates[template], [float(value) for value in values.split(",")])
+    if sorted(paths) != ["max", "min"]:
+        raise SystemExit(f"views_compare: {path} lacks a clock tree path at {pin}")
+    return paths
+
+
+def at_slew(table, slew):
+    """Linear interpolation in a one-dimensional table, and extrapolation by its outer points."""
+    index, values = table
+    for number in range(1, len(index)):
+        if slew <= index[number] or number == len(index) - 1:
+            low, high = index[number - 1], index[number]
+            return values[number - 1] + (values[number] - values[number - 1]) * (slew - low) / (high - low)
+
+
+def read_clocks(folder):
+    path = folder / "clocks.tsv"
+    rows = {}
+    lines = path.read_text().splitlines() if path.exists() else []
+    if not lines or lines[0].split("\t")[0] != "part":
+        raise SystemExit(f"views_compare: no clock arrivals in {path}")
+    for line in lines[1:]:
+        fields = line.split("\t")
+        try:
+            rows[fields[0]] = [int(fields[1])] + [float(value) for value in fields[2:]]
+        except (ValueError, IndexError):
+            raise SystemExit(f"views_compare: unparsed line in {path}: {line!r}")
+    return rows
+
+
+def make_clocks(args):
+    """The register arrivals that the views hold against flat timing at the same registers, late and early."""
+    flat, blocks = read_clocks(args.flat), read_clocks(args.blocks)
+    block_paths = clock_tree_paths(args.block_lib, "clk")
+    level_paths = clock_tree_paths(args.level_lib, "clk")
+    lines = [f"Clock arrival of clk at {args.corner} in ps: what the views hold against flat timing at the same registers",
+             f"{'part':<18} {'from':<10} {'view late':>9} {'flat late min/mean/max':>24} {'view early':>10} "
+             f"{'flat early min/mean/max':>25}"]
+
+    def row(part, start, late, early, measured):
+        count, late_min, late_mean, late_max, early_min, early_mean, early_max, _ = measured
+        lines.append(f"{part:<18} {start:<10} {late:>9.1f} {late_min:>8.1f}{late_mean:>8.1f}{late_max:>8.1f} "
+                     f"{early:>10.1f} {early_min:>9.1f}{early_mean:>8.1f}{early_max:>8.1f}")
+
+    for part in sorted(name for name in flat if name != args.design):
+        if part not in blocks:
+            raise SystemExit(f"views_compare: {part} is missing from the block run's clock arrivals")
+        pin_late, pin_early, slew = blocks[part][1], blocks[part][4], blocks[part][7]
+        row(part, "driver", pin_late + at_slew(block_paths["max"], slew), pin_early + at_slew(block_paths["min"], slew),
+            flat[part])
+    slew = flat[args.design][7]
+    row(args.design, "clk port", at_slew(level_paths["max"], slew), at_slew(level_paths["min"], slew), flat[args.design])
+    lines.append("")
+    lines.append("view late and early: the max and min clock tree path of the view at the pin's slew, for a block with")
+    lines.append("the block run's wire from the driver to its pin; flat: arrivals at the block's registers, or at all of")
+    lines.append("the level's, from the same point")
+    args.output.write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -306,6 +381,14 @@ def main():
     table.add_argument("--check", choices=["max", "min"], required=True,
                        help="setup (max) or hold (min) paths in the table; both are judged")
     table.add_argument("--count", type=int, default=3, help="ports for each group and kind of path")
+    clocks = commands.add_parser("clocks")
+    clocks.add_argument("flat", type=Path, help="raw reports of the flat run, one corner")
+    clocks.add_argument("blocks", type=Path, help="raw reports of the run with the blocks' views, same corner")
+    clocks.add_argument("output", type=Path)
+    clocks.add_argument("--block-lib", type=Path, required=True, help="the block's Liberty view at the corner")
+    clocks.add_argument("--level-lib", type=Path, required=True, help="the level's Liberty view at the corner")
+    clocks.add_argument("--corner", required=True)
+    clocks.add_argument("--design", default="paterna_rtu")
     margins = commands.add_parser("margins")
     margins.add_argument("output", type=Path)
     margins.add_argument("--flat", type=Path, nargs="+", required=True, help="raw reports of flat runs")
@@ -315,7 +398,7 @@ def main():
     margins.add_argument("--design", default="paterna_rtu")
     margins.add_argument("--source", required=True, help="the run and layout that the comparison timed, for the header")
     args = parser.parse_args()
-    return {"sdc": make_sdc, "margins": make_margins, "wrapper": make_wrapper, "table": make_table}[args.command](args)
+    return {"sdc": make_sdc, "clocks": make_clocks, "margins": make_margins, "wrapper": make_wrapper, "table": make_table}[args.command](args)
 
 
 if __name__ == "__main__":
