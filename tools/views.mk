@@ -232,7 +232,7 @@ COMPARE_DIR := $(REPORTS_DIR)/compare
 COMPARE_CHECK_SS := max
 COMPARE_CHECK_FF := min
 
-views-compare: $(COMPARE_DIR)/paterna_rtu_SS.txt $(COMPARE_DIR)/paterna_rtu_FF.txt
+views-compare: $(foreach corner,SS FF,$(COMPARE_DIR)/paterna_rtu_$(corner).txt $(COMPARE_DIR)/clocks_$(corner).txt)
 	cat $^
 
 $(COMPARE_DIR)/paterna_rtu.func.sdc: constraints/paterna_rtu.func.sdc scripts/views_compare.py
@@ -274,6 +274,12 @@ $(COMPARE_DIR)/raw_$(1)/ports.tsv: $(VIEWS_WORK)/paterna_rtu/paterna_rtu_$(1).li
 	    VIEW=liberty MODEL_LIB=$(VIEWS_WORK)/paterna_rtu/paterna_rtu_$(1).lib WRAPPER=$(COMPARE_DIR)/paterna_rtu_model.v \
 	    WRAPPER_TOP=paterna_rtu_model SDC_FILE=$(COMPARE_DIR)/paterna_rtu.func.sdc PATHS_DATA=$$(@D) \
 	    laypnr -exit flow/port_paths.tcl)
+
+# The clock arrivals are a report for the record; they fail only where a run's arrivals are missing.
+$(COMPARE_DIR)/clocks_$(1).txt: $(COMPARE_DIR)/flat_$(1)/ports.tsv $(COMPARE_DIR)/blocks_$(1)/ports.tsv \
+    $(call views_libs,paterna_rtu,$(1)) $(VIEWS_DIR)/paterna_rtu_$(1).lib scripts/views_compare.py
+	python3 scripts/views_compare.py clocks $(COMPARE_DIR)/flat_$(1) $(COMPARE_DIR)/blocks_$(1) $$@ --corner $(1) \
+	    --block-lib $(call views_libs,paterna_rtu,$(1)) --level-lib $(VIEWS_DIR)/paterna_rtu_$(1).lib
 
 $(COMPARE_DIR)/paterna_rtu_$(1).txt: $(foreach run,flat blocks liberty,$(COMPARE_DIR)/$(run)_$(1)/ports.tsv) \
     scripts/views_compare.py
