@@ -612,21 +612,32 @@ a port buffer and a long wire (see `Box tester wires`_), which their
 budget already allows for. ``rst_n`` and ``ring_rst_n`` are not timed
 against a clock. Their path to the synchronizers is held under 500 ps.
 
-The top's Liberty view (``make views``) stands in for the layout at the
-ports that carry a budget to within a few picoseconds. Against flat
-timing of both levels' netlists with extracted parasitics (run
-release-1.0, ``make views-compare``), its slack on the worst box, L1,
-leaf, ray and scan paths lay from 3.0 ps under to 9.0 ps over the flat
-slack at SS, and from 1.4 ps under to 2.6 ps over at FF. The 9 ps are
-optimistic and fall on the box response inputs (``box2_rsp_valid``,
-``box3_rsp_valid``), so a chip that times the unit by its view should
-keep 10 ps of margin on the box inputs at SS and 3 ps elsewhere. The view
-carries no derate, and the chip's own derate must apply to its arcs. It
-does not hold the 500 ps bound on the resets, which the chip must keep on
-``rst_n`` and ``ring_rst_n`` itself, nor the crossing bounds of the ring
-ports, where the view differs from the layout by up to 200 ps either way.
-Those ports run on the 100 MHz ``ring_clk``, and their setup paths have
-more than 8 ns of slack in both.
+The top's Liberty view (``make views``) carries margins by port group, so
+that it is not optimistic on any port that carries a budget. Against flat
+timing of both levels' netlists with extracted parasitics (run libview-1,
+``make views-compare``), the view's setup and hold slack on every such
+port lies 0.02 ps or more under the flat slack at SS and at FF. Without
+the margins it was up to 9.5 ps optimistic on the box response inputs at
+SS, where the slice's own view leaves out a path through a full adder,
+up to 6.7 ps on the latest box outputs at FF, and up to 8.2 ps on the
+scan inputs' hold. The margins are 10 ps of setup on the box inputs,
+7.5 ps on the latest box outputs, 9 ps of hold on the scan inputs and
+from 1 to 4 ps elsewhere (the run record The top's Liberty view against
+flat timing, section Fix). The view is therefore up to 10.8 ps
+pessimistic on the box ports and 9.5 ps on the scan inputs' hold. The
+chip needs no margin of its own for the view, as long as each input is
+driven at least as strongly as by a BUFx4_ASAP7_75t_R, which the budgets
+assume. A weaker driver on a long port net makes the view's hold more
+optimistic.
+
+The view carries no derate, and the chip's own derate must apply to its
+arcs. Its clock tree paths lie near the mean of the registers' arrivals
+and not at their ends, so the chip takes the unit's insertion delay from
+section `Clocks`_ above. The view does not hold the 500 ps bound on the
+resets, which the chip must keep on ``rst_n`` and ``ring_rst_n`` itself.
+The ring ports are judged like the others. The crossing bounds of the
+ring node lie between registers inside the top, and no port path takes
+them.
 
 The views carry the constraints of each level as plain SDC, one file for
 each mode and corner (``paterna_rtu_SS.func.sdc``, ``paterna_rtu_FF.shift.sdc``

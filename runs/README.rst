@@ -671,6 +671,18 @@ reached.
      - 0
      - 
      - ``release_1_0.rst``
+   * - libview-1
+     - layouts of ``65b3ab0`` (release 1.0)
+     - paterna_rtu
+     - hand-off Liberty views with margins by port group, judged against
+       flat timing on every port with a budget
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``liberty_view.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes

@@ -189,6 +189,11 @@ probably come from the crossing bounds, because the tool warned that the
 view leaves out exceptions given with ``-to``. Every ring port has more
 than 8.8 ns of slack in both.
 
+Run libview-1 later traced these gaps (the run record The top's Liberty
+view against flat timing). The box inputs' gap comes from the slice's
+view, and the ring ports' large gaps came from this table, which kept the
+wrong path of a port, not from the crossing bounds.
+
 Reports
 -------
 
