@@ -1,5 +1,5 @@
-# Worst paths of each port group of a level at one corner, timed flat across its blocks or by the level's own
-# Liberty view, as raw reports for the comparison of the two
+# Worst paths of each port group of a level at one corner, timed flat across its blocks, with its blocks' Liberty views
+# or by the level's own Liberty view, as raw reports for the comparison of the three
 # The model's delay arcs carry no derate, so the constraints derate them like any cell's, as a parent would.
 set view $::env(VIEW)
 if {$view eq "flat"} {
@@ -99,9 +99,9 @@ if {$view ne "liberty"} {
     set clock_port [get_ports clk]
     set registers [all_registers -rise_clock clk -clock_pins]
     puts $file [arrival_row $design $registers 0 0 [get_property $clock_port slew_max_rise]]
+    set block_names [expr {$view eq "flat" ? [dict keys $block_instances] : [lmap views $blocks {file tail $views}]}]
     foreach cell [get_cells *] {
-        set block [get_property $cell ref_name]
-        if {![string match rtu_* $block] || [get_property $cell is_memory]} continue
+        if {[get_property $cell ref_name] ni $block_names} continue
         set name [get_full_name $cell]
         set pin [get_pins $name/clk]
         set driver {}
