@@ -2,7 +2,8 @@
 """Compare a level's Liberty view with flat timing on every port, and on the worst port paths of each port group.
 
 sdc      the functional constraints with every port budget at 0 against the ideal clock edge, so that both views
-         see the same outside world and each slack reads directly as the arc that it leaves room for
+         see the same outside world and each slack reads directly as the arc that it leaves room for, and on request
+         with ideal input edges
 wrapper  a netlist that holds the level as one instance of its Liberty cell, with the same ports
 clocks   the register arrivals that the views hold against flat timing at the same registers
 margins  margins by port group that cover the gaps of a view without margins, for scripts/liberty_margin.py
@@ -25,8 +26,12 @@ def make_sdc(args):
     for line in args.sdc.read_text().splitlines():
         line = re.sub(r"\[at_mean_arrival (\w+)\]", r"[list -clock \1]", line)
         if re.match(r"\s*set_(input|output)_delay\b", line):
-            line = re.sub(r"-(max|min) [0-9.]+", r"-\1 0", line)
+            line = re.sub(r"-(max|min) (\$\w+|[0-9.]+)", r"-\1 0", line)
+        if args.ideal_inputs and re.match(r"\s*set_driving_cell\b", line):
+            continue
         lines.append(line)
+    if args.ideal_inputs:
+        lines.append("set_input_transition 0 [all_inputs]")
     text = "\n".join(lines) + "\n"
     if "at_mean_arrival" in text:
         raise SystemExit("views_compare: a budget against the mean clock arrival is left")
@@ -216,7 +221,7 @@ def make_table(args):
         lines.append(f"optimistic: {len(optimistic) - 10} more")
     for problem in problems:
         lines.append(f"problem: {problem}")
-    label = f"views compare {args.corner}"
+    label = f"views compare {args.level} {args.corner}"
     if problems or optimistic or not judged:
         causes = []
         if optimistic:
@@ -367,6 +372,8 @@ def main():
     sdc = commands.add_parser("sdc")
     sdc.add_argument("sdc", type=Path)
     sdc.add_argument("output", type=Path)
+    sdc.add_argument("--ideal-inputs", action="store_true",
+                     help="no port driver and a slew of 0 at every input, which leaves the abstract's own error alone")
     wrapper = commands.add_parser("wrapper")
     wrapper.add_argument("netlist", type=Path)
     wrapper.add_argument("output", type=Path)
@@ -378,6 +385,7 @@ def main():
     table.add_argument("output", type=Path)
     table.add_argument("--blocks", type=Path, help="raw reports of the run with the blocks' Liberty views")
     table.add_argument("--corner", required=True)
+    table.add_argument("--level", default="paterna_rtu")
     table.add_argument("--check", choices=["max", "min"], required=True,
                        help="setup (max) or hold (min) paths in the table; both are judged")
     table.add_argument("--count", type=int, default=3, help="ports for each group and kind of path")
