@@ -289,6 +289,45 @@ $(COMPARE_DIR)/paterna_rtu_$(1).txt: $(foreach run,flat blocks liberty,$(COMPARE
 endef
 $(foreach corner,SS FF,$(eval $(call views_compare,$(corner))))
 
+# The slice's own view against the slice's own timing, both with ideal input edges, which leaves the abstract's own
+# error alone. The top's synthesis and layout read the slice's views, so a new top layout needs this clean first.
+SLICE_COMPARE_DIR := $(COMPARE_DIR)/rtu_slice
+
+.PHONY: views-compare-slice
+views-compare-slice: $(foreach corner,SS FF,$(SLICE_COMPARE_DIR)/rtu_slice_$(corner).txt)
+	cat $^
+
+$(SLICE_COMPARE_DIR)/rtu_slice.ideal.sdc: constraints/rtu_slice.func.sdc scripts/views_compare.py
+	@mkdir -p $(@D)
+	python3 scripts/views_compare.py sdc $< $@ --ideal-inputs
+
+$(SLICE_COMPARE_DIR)/rtu_slice_model.v: $(VIEWS_DIR)/rtu_slice.v scripts/views_compare.py
+	@mkdir -p $(@D)
+	python3 scripts/views_compare.py wrapper $< $@ --cell rtu_slice --top rtu_slice_model
+
+# $(1) corner
+define views_compare_slice
+$(SLICE_COMPARE_DIR)/flat_$(1)/ports.tsv: $(call timing_inputs,rtu_slice,$(1)) $(SLICE_COMPARE_DIR)/rtu_slice.ideal.sdc \
+    flow/port_paths.tcl flow/flat_setup.tcl flow/port_groups.tcl
+	@mkdir -p $$(@D)
+	$(call timing_session,rtu_slice,$(1)) NUM_CORES=$(VIEWS_THREADS) VIEW=flat SDC_FILE=$(SLICE_COMPARE_DIR)/rtu_slice.ideal.sdc \
+	    PATHS_DATA=$$(@D) laypnr -exit flow/port_paths.tcl > $$(@D).log 2>&1 || { tail -n 30 $$(@D).log; exit 1; }
+
+$(SLICE_COMPARE_DIR)/liberty_$(1)/ports.tsv: $(VIEWS_DIR)/rtu_slice_$(1).lib $(SLICE_COMPARE_DIR)/rtu_slice_model.v \
+    $(SLICE_COMPARE_DIR)/rtu_slice.ideal.sdc flow/port_paths.tcl flow/port_groups.tcl
+	@mkdir -p $$(@D)
+	$$(call views_run,$$(@D).log,KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=rtu_slice CORNER=$(1) NUM_CORES=$(VIEWS_THREADS) \
+	    VIEW=liberty MODEL_LIB=$(VIEWS_DIR)/rtu_slice_$(1).lib WRAPPER=$(SLICE_COMPARE_DIR)/rtu_slice_model.v \
+	    WRAPPER_TOP=rtu_slice_model SDC_FILE=$(SLICE_COMPARE_DIR)/rtu_slice.ideal.sdc PATHS_DATA=$$(@D) \
+	    laypnr -exit flow/port_paths.tcl)
+
+$(SLICE_COMPARE_DIR)/rtu_slice_$(1).txt: $(foreach run,flat liberty,$(SLICE_COMPARE_DIR)/$(run)_$(1)/ports.tsv) \
+    scripts/views_compare.py
+	python3 scripts/views_compare.py table $(SLICE_COMPARE_DIR)/flat_$(1) $(SLICE_COMPARE_DIR)/liberty_$(1) $$@.new \
+	    --level rtu_slice --corner $(1) --check $(COMPARE_CHECK_$(1)) && mv $$@.new $$@ || { cat $$@.new; exit 1; }
+endef
+$(foreach corner,SS FF,$(eval $(call views_compare_slice,$(corner))))
+
 # Margins of the top's view, from its view without margins against flat timing at both corners. The file is committed,
 # so that a later layout that needs more than these margins fails views-compare until they are written again.
 views-margins: $(foreach corner,SS FF,$(COMPARE_DIR)/flat_$(corner)/ports.tsv $(COMPARE_DIR)/raw_$(corner)/ports.tsv) \
