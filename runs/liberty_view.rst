@@ -12,6 +12,7 @@ flow views, which the top's synthesis and layout read, are unchanged.
 
    make -j3 views views-compare views-compare-cases VIEWS_THREADS=1 VIEWS_RUN=libview-1 -o ...
    make -k -j3 views-compare VIEWS_DIR=<views of release 1.0> REPORTS_DIR=build/rel4-check -o ...
+   make -k -j3 views-compare-slice VIEWS_THREADS=1 -o ...
 
 The ``-o`` list held the layouts, netlists, SPEF files and the views that
 were not rebuilt as old, as in run views-1.
@@ -44,12 +45,12 @@ The release's view fails it:
    optimistic: box box1_rsp_valid setup flat 1111.32 Liberty 1120.79 gap +9.47
    optimistic: scan scan_in[47] hold flat -294.47 Liberty -286.27 gap +8.20
    optimistic: 963 more
-   views compare SS: FAIL (973 budgeted port checks optimistic by more than 0.5 ps, up to +9.49)
+   views compare paterna_rtu SS: FAIL (973 budgeted port checks optimistic by more than 0.5 ps, up to +9.49)
 
    optimistic: box box1_req_data[282] latest output flat 639.88 Liberty 646.57 gap +6.69
    optimistic: scan scan_in[11] hold flat -110.96 Liberty -104.38 gap +6.58
    optimistic: 1616 more
-   views compare FF: FAIL (1626 budgeted port checks optimistic by more than 0.5 ps, up to +6.69)
+   views compare paterna_rtu FF: FAIL (1626 budgeted port checks optimistic by more than 0.5 ps, up to +6.69)
 
 The largest gap of each kind, split at the port where it lies (release
 view, ps, positive where the view is optimistic):
@@ -138,7 +139,24 @@ SN. So the abstract leaves out the path through the cell's output to
 output arc, and the view is 8.0 ps short on a falling box response
 input, 9 to 10 ps at the slews of the top. The arrival at the slice pin
 agrees to 0.2 ps between the flat and the block timing, so the boundary
-plays no part on the inputs. We checked this on that one path only.
+plays no part on the inputs.
+
+It is the only error of the slice's view itself. ``make
+views-compare-slice`` times the slice alone against its view, both with
+ideal input edges, and every port of every group agrees to 0.01 ps at
+setup and hold, but ``box_rsp_valid``:
+
+.. code-block:: text
+
+   optimistic: box box_rsp_valid setup flat 981.14 Liberty 988.44 gap +7.30
+   views compare rtu_slice SS: FAIL (1 budgeted port checks optimistic by more than 0.5 ps, up to +7.30)
+   optimistic: box box_rsp_valid setup flat 1059.32 Liberty 1062.18 gap +2.86
+   views compare rtu_slice FF: FAIL (1 budgeted port checks optimistic by more than 0.5 ps, up to +2.86)
+
+The port's slack takes the worse edge, hence 7.30 ps where the falling
+arc alone is 8.0 ps short. The rest of the slices' part at the top (the
+box outputs, 1.9 ps on ``box3_req_ready`` and 2 ps on the earliest scan
+outputs) comes from the boundary.
 
 The box outputs lose time at the boundary. At FF, on
 ``box1_req_data[282]``, the slice's output buffer drives the top's box
@@ -260,19 +278,20 @@ hold times and to the late delays, and takes them off the early delays.
 The table is committed, so that a later layout that needs more fails the
 check until the margins are written again (``make views-margins``). The
 box margins cover the slices' view. A later layout of the top should
-first check the slice's view against the slice's own timing in the same
-way and give the slice's flow views margins for the full adder's path
-(or keep FAx1 out of the slice), because the top's synthesis and layout
-read those views. The box margins can then come down to what the box
-wires need.
+first give the slice's flow views a setup margin on ``box_rsp_valid``
+(8 ps at SS and 3 ps at FF, or keep FAx1 off that path in the slice)
+until ``make views-compare-slice`` passes, because the top's synthesis
+and layout read those views. The box input margin can then come down to
+what the box wires need: without the response valid inputs the largest
+box input setup gap is 1.6 ps (``box3_rsp_data[38]`` at SS).
 
 After
 -----
 
 .. code-block:: text
 
-   views compare SS: PASS (6682 setup and hold checks of budgeted ports, Liberty slack at most -0.03 ps over flat)
-   views compare FF: PASS (6682 setup and hold checks of budgeted ports, Liberty slack at most -0.02 ps over flat)
+   views compare paterna_rtu SS: PASS (6682 setup and hold checks of budgeted ports, Liberty slack at most -0.03 ps over flat)
+   views compare paterna_rtu FF: PASS (6682 setup and hold checks of budgeted ports, Liberty slack at most -0.02 ps over flat)
    case missing_group: PASS, failed as expected: problem: port group ray is missing from the Liberty run
    case unparsed_line: PASS, failed as expected: problem: unparsed line .../unparsed_line/ports.tsv:3401: 'ray ray_data[0] input'
    case optimistic_port: PASS, failed as expected: optimistic: l1 l1_req_ready setup flat 1165.11 Liberty 1168.79 gap +3.68
@@ -328,8 +347,10 @@ What failed or went unchecked
 - The margins hold for the BUFx4 driver and the 5 fF load of the
   budgets. A weaker driver on a long port net makes the view's hold more
   optimistic.
-- The full adder's path was shown on one path of one slice, and the box
-  wires' effect on one output at FF.
+- ``make views-compare-slice`` fails, as it should until the slice's
+  views are mended. It is not part of ``make views-compare``.
+- The full adder's path was traced on the one port that it affects, and
+  the box wires' effect on one output at FF.
 - The leaf outputs' 1.1 ps at SS, left with an ideal edge, and the
   slices' 2 ps on the earliest scan outputs were not traced.
 - The slice's own hand-off views are copies of its flow views and keep
