@@ -154,9 +154,10 @@ setup and hold, but ``box_rsp_valid``:
    views compare rtu_slice FF: FAIL (1 budgeted port checks optimistic by more than 0.5 ps, up to +2.86)
 
 The port's slack takes the worse edge, hence 7.30 ps where the falling
-arc alone is 8.0 ps short. The rest of the slices' part at the top (the
-box outputs, 1.9 ps on ``box3_req_ready`` and 2 ps on the earliest scan
-outputs) comes from the boundary.
+arc alone is 8.0 ps short. Since the view is otherwise exact on its own,
+the rest of the slices' part at the top (the box outputs, 1.9 ps on
+``box3_req_ready`` and 2 ps on the earliest scan outputs) must come from
+the boundary.
 
 The box outputs lose time at the boundary. At FF, on
 ``box1_req_data[282]``, the slice's output buffer drives the top's box
@@ -176,8 +177,8 @@ registers later than in the layout. That is pessimistic for setup and
 optimistic for hold, and through the clock pins it also moves the
 outputs. With an ideal input edge (no driver, slew 0) in both runs, the
 top's part fell to at most 0.01 ps on every input at both corners, and
-to 0.08 ps on the ring and scan outputs. The leaf outputs keep 1.1 ps at
-SS, which we did not trace. The margins below therefore hold for a
+to at most 0.17 ps on the outputs but the leaf outputs, which keep 1.1 ps
+at SS. We did not trace those. The margins below therefore hold for a
 driver at least as strong as the BUFx4 of the budgets.
 
 The ring ports' gaps of up to 247 ps came from the table, not from the
@@ -189,8 +190,8 @@ flat run keeps the worst path to each endpoint, and a port whose
 endpoints another port reaches later is missing there, so the table took
 one of its lesser paths: ``ring_in_data[25]`` showed 9450 ps of flat
 slack against 9250.79 ps through the port, hence its -198 ps. Taken port
-by port, the ring gaps lie between -1.96 and +1.57 ps, and with an ideal
-input edge between -0.71 and +0.08 ps. The crossing exceptions that the
+by port, the ring gaps lie between -2.4 and +1.57 ps, and with ideal
+input edges the top's part on them is at most +0.08 ps. The crossing exceptions that the
 view leaves out bound the register to register paths between ``clk``
 and ``ring_clk`` inside the top, which no port path takes.
 
@@ -221,8 +222,9 @@ at its ends: at SS the slice's maximum is 14.6 ps under its latest
 register and its minimum 14.3 ps over its earliest. No port path reads
 them, because each setup, hold and output arc carries its own register's
 arrival, so they play no part in the gaps above. The slice's insertion
-file, which the top's tree reads, holds the mean, and at the pin's slew
-it agrees with the flat mean to about 1 ps. A chip should take the
+file, which the top's tree reads, holds the mean at an ideal edge.
+Moved to the pin's slew by the view's own tables, it agrees with the
+flat mean to about 1 ps. A chip should take the
 unit's insertion delay from Paterna-RTU integration, section Clocks, and
 not from the view's clock tree paths.
 
@@ -279,9 +281,9 @@ The table is committed, so that a later layout that needs more fails the
 check until the margins are written again (``make views-margins``). The
 box margins cover the slices' view. A later layout of the top should
 first give the slice's flow views a setup margin on ``box_rsp_valid``
-(8 ps at SS and 3 ps at FF, or keep FAx1 off that path in the slice)
-until ``make views-compare-slice`` passes, because the top's synthesis
-and layout read those views. The box input margin can then come down to
+(8 ps at SS and 3.5 ps at FF by the same rule, or keep FAx1 off that
+path in the slice) until ``make views-compare-slice`` passes, because
+the top's synthesis and layout read those views. The box input margin can then come down to
 what the box wires need: without the response valid inputs the largest
 box input setup gap is 1.6 ps (``box3_rsp_data[38]`` at SS).
 
