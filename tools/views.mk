@@ -337,7 +337,8 @@ views-margins: $(foreach corner,SS FF,$(COMPARE_DIR)/flat_$(corner)/ports.tsv $(
 	    --source "run $(VIEWS_RUN), the view without margins at SS and FF of layout stage $(VIEWS_STAGE), commit $$(git rev-parse --short HEAD)"
 
 # Bad cases of the comparison at SS, each a copy of the Liberty run's reports that must fail with the line that names
-# its cause: a port group left out, a line that can't be read, and one port whose setup slack is raised by 5 ps
+# its cause: a port group left out, a line that can't be read, and one port whose setup slack is raised by 5 ps. Last,
+# a margins table with a word for a number must stop the margins script.
 compare_case_dir := $(COMPARE_DIR)/cases
 compare_case = python3 scripts/views_compare.py table $(COMPARE_DIR)/flat_SS $(compare_case_dir)/$(1) \
     $(compare_case_dir)/$(1).txt --blocks $(COMPARE_DIR)/blocks_SS --corner SS --check max
@@ -350,7 +351,8 @@ define compare_case_check
 	@echo "case $(1): PASS, failed as expected: $$(grep -m 1 '$(2)' $(compare_case_dir)/$(1).txt)"
 endef
 
-views-compare-cases: $(foreach run,flat blocks liberty,$(COMPARE_DIR)/$(run)_SS/ports.tsv) scripts/views_compare.py
+views-compare-cases: $(foreach run,flat blocks liberty,$(COMPARE_DIR)/$(run)_SS/ports.tsv) scripts/views_compare.py \
+    scripts/liberty_margin.py $(VIEWS_MARGINS_paterna_rtu)
 	rm -rf $(compare_case_dir)
 	mkdir -p $(compare_case_dir)
 	for case in missing_group unparsed_line optimistic_port; do cp -r $(COMPARE_DIR)/liberty_SS $(compare_case_dir)/$$case; done
@@ -361,3 +363,10 @@ views-compare-cases: $(foreach run,flat blocks liberty,$(COMPARE_DIR)/$(run)_SS/
 	$(call compare_case_check,missing_group,port group ray is missing)
 	$(call compare_case_check,unparsed_line,unparsed line)
 	$(call compare_case_check,optimistic_port,^optimistic: l1 )
+	sed 's/^box\t.*/box\tbox*\tten\t0\t0\t0/' $(VIEWS_MARGINS_paterna_rtu) > $(compare_case_dir)/bad_margins.tsv
+	@if python3 scripts/liberty_margin.py $(VIEWS_WORK)/paterna_rtu/paterna_rtu_SS.lib $(compare_case_dir)/bad_margins.lib \
+	    --margins $(compare_case_dir)/bad_margins.tsv > $(compare_case_dir)/bad_margins.log 2>&1; then \
+	    echo "case bad_margins: FAIL (the margins were taken)"; exit 1; fi
+	@grep -q 'unparsed line' $(compare_case_dir)/bad_margins.log \
+	    || { echo "case bad_margins: FAIL (no unparsed line)"; cat $(compare_case_dir)/bad_margins.log; exit 1; }
+	@echo "case bad_margins: PASS, failed as expected: $$(cat $(compare_case_dir)/bad_margins.log)"
