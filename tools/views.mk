@@ -369,4 +369,4 @@ views-compare-cases: $(foreach run,flat blocks liberty,$(COMPARE_DIR)/$(run)_SS/
 	    echo "case bad_margins: FAIL (the margins were taken)"; exit 1; fi
 	@grep -q 'unparsed line' $(compare_case_dir)/bad_margins.log \
 	    || { echo "case bad_margins: FAIL (no unparsed line)"; cat $(compare_case_dir)/bad_margins.log; exit 1; }
-	@echo "case bad_margins: PASS, failed as expected: $$(cat $(compare_case_dir)/bad_margins.log)"
+	@printf 'case bad_margins: PASS, failed as expected: %s\n' "$$(cat $(compare_case_dir)/bad_margins.log)"
