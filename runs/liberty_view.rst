@@ -297,7 +297,7 @@ After
    case missing_group: PASS, failed as expected: problem: port group ray is missing from the Liberty run
    case unparsed_line: PASS, failed as expected: problem: unparsed line .../unparsed_line/ports.tsv:3401: 'ray ray_data[0] input'
    case optimistic_port: PASS, failed as expected: optimistic: l1 l1_req_ready setup flat 1165.11 Liberty 1168.79 gap +3.68
-   case bad_margins: PASS, failed as expected: liberty_margin: unparsed line in .../bad_margins.tsv: 'box	box*	ten	0	0	0'
+   case bad_margins: PASS, failed as expected: liberty_margin: unparsed line in .../bad_margins.tsv: 'box\tbox*\tten\t0\t0\t0'
 
 The price is pessimism, up to 10.8 ps on the latest box outputs at SS,
 9.9 ps on the box inputs' setup at FF and 9.5 ps on the scan inputs'
