@@ -618,17 +618,17 @@ timing of both levels' netlists with extracted parasitics (run libview-1,
 ``make views-compare``), the view's setup and hold slack on every such
 port lies 0.02 ps or more under the flat slack at SS and at FF. Without
 the margins it was up to 9.5 ps optimistic on the box response inputs at
-SS, where the slice's own view leaves out a path through a full adder,
-up to 6.7 ps on the latest box outputs at FF, and up to 8.2 ps on the
-scan inputs' hold. The margins are 10 ps of setup on the box inputs,
-7.5 ps on the latest box outputs, 9 ps of hold on the scan inputs and
-from 1 to 4 ps elsewhere (the run record The top's Liberty view against
-flat timing, section Fix). The view is therefore up to 10.8 ps
-pessimistic on the box ports and 9.5 ps on the scan inputs' hold. The
-chip needs no margin of its own for the view, as long as each input is
-driven at least as strongly as by a BUFx4_ASAP7_75t_R, which the budgets
-assume. A weaker driver on a long port net makes the view's hold more
-optimistic.
+SS, where the slice's own view leaves out a path through a full adder, up
+to 6.7 ps on the latest box outputs at FF, and up to 8.2 ps on the scan
+inputs' hold. The views handed off with release 1.0 have no margins and
+keep those gaps. The margins are 10 ps of setup on the box inputs, 7.5 ps
+on the latest box outputs, 9 ps of hold on the scan inputs and from 1 to
+4 ps elsewhere (the run record The top's Liberty view against flat timing,
+section Fix). The view is therefore up to 10.8 ps pessimistic on the box
+ports and 9.5 ps on the scan inputs' hold. The chip needs no margin of its
+own for the view, as long as each input is driven at least as strongly as
+by a BUFx4_ASAP7_75t_R, which the budgets assume. A weaker driver on a
+long port net makes the view's hold more optimistic.
 
 The view carries no derate, and the chip's own derate must apply to its
 arcs. Its clock tree paths lie near the mean of the registers' arrivals
