@@ -1,86 +1,110 @@
-# Static IR drop of a level's supply nets, fed at the level's own supply pins, with estimated cell and macro powers
-source [file join [file dirname [info script]] setup.tcl]
-set stage $::env(STAGE)
+# Static IR drop of a level's supply nets at the workload's power, fed over the level's top-layer supply pins
+source $::env(KIT_TCL)
 set data $::env(IR_DATA)
 file mkdir $data
-read_db $results/$stage.odb
-read_spef $::env(SPEF_FILE)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
 
-# The platform gives M8 and M9 no resistance, which stops the analysis. These are the extraction rules' values.
-source $kit_platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-
-# Macro powers
-# Cells keep the timer's power at its default activity. SRAMs and hardened blocks have no usable power in their
-# views, so each gets the figure given for its master (mW).
+# Layout
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs $kit_macro_lefs $::env(BLOCK_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
 set block [ord::get_db_block]
+
+# Resistance
+source [file join [file dirname [info script]] resistance.tcl]
+set_layer_ohms [concat $sheet_ohms $via_ohms]
+
+# Instance powers
+# Cells and SRAMs draw what the power table gives for the workload. SRAMs and hardened blocks also draw the
+# figure given for their master (mW), which their views do not hold.
 set macro_mw [dict create {*}[string map {= " "} $::env(MACRO_MW)]]
+set table $::env(POWER_TABLE)
+if {![file exists $table]} {
+    error "ir: no instance power table $table"
+}
+set watts [dict create]
+set file [open $table]
+gets $file header
+if {[lrange [split $header \t] 0 1] ne {instance cell} || [lindex [split $header \t] end] ne "total_w"} {
+    error "ir: $table does not begin with instance, cell ... total_w"
+}
+while {[gets $file line] >= 0} {
+    set fields [split $line \t]
+    dict set watts [lindex $fields 0] [lindex $fields end]
+}
+close $file
+
 set file [open $data/macros.tsv w]
-puts $file "instance\tmaster\tmW"
+puts $file "instance\tmaster\tmW\ttable_mW"
+set powered 0
+set missing {}
+set total 0.0
 foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
     set master [[$inst getMaster] getName]
+    if {![dict exists $watts $name]} {
+        lappend missing $name
+        continue
+    }
+    set power [dict get $watts $name]
     if {[dict exists $macro_mw $master]} {
-        set mw [dict get $macro_mw $master]
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$mw * 1e-3}]
-        puts $file "[string map {\\ {}} [$inst getName]]\t$master\t$mw"
+        set power [expr {$power + [dict get $macro_mw $master] * 1e-3}]
+        puts $file [format "%s\t%s\t%.3f\t%.3f" $name $master [expr {$power * 1e3}] [expr {[dict get $watts $name] * 1e3}]]
     } elseif {[[$inst getMaster] isBlock]} {
-        error "ir: no power given for $master ([$inst getName])"
+        error "ir: no power given for $master ($name)"
+    }
+    if {$power > 0} {
+        psm::set_inst_power $inst [sta::cmd_scene] $power
+        incr powered
+        set total [expr {$total + $power}]
     }
 }
 close $file
-report_power > $data/power.txt
+if {[llength $missing]} {
+    error "ir: [llength $missing] instances are not in $table, such as [lrange $missing 0 4]"
+}
+puts [format "ir: %d instances draw %.2f mW" $powered [expr {$total * 1e3}]]
 
 # Sources
-# Each supply pin of the level is fed on its highest layer, at a point every source_pitch microns along it, as the
-# parent's straps would feed it.
-set source_pitch $::env(SOURCE_PITCH)
+# The solver feeds a net at all of its pins. We turn the pins into plain wires and make one pin of the shapes on
+# the highest layer, where the parent's straps land.
 set volts [expr {[info exists ::env(SUPPLY_V)] ? $::env(SUPPLY_V) : 0.7}]
-set dbu [$block getDbUnitsPerMicron]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
+    set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $volts : 0.0}]
     set top_layer -1
     set boxes {}
+    set wire [odb::dbSWire_create $net ROUTED]
     foreach bterm [$net getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                set level [[$box getTechLayer] getRoutingLevel]
-                if {$level > $top_layer} {
-                    set top_layer $level
+                set layer [$box getTechLayer]
+                set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                odb::dbSBox_create $wire $layer {*}$shape STRIPE
+                if {[$layer getRoutingLevel] > $top_layer} {
+                    set top_layer [$layer getRoutingLevel]
                     set boxes {}
                 }
-                if {$level == $top_layer} {
-                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                if {[$layer getRoutingLevel] == $top_layer} {
+                    lappend boxes [list $layer {*}$shape]
                 }
             }
+            odb::dbBPin_destroy $bpin
         }
     }
     if {![llength $boxes]} {
         error "ir: $net_name has no supply pin"
     }
-    set source_volts [expr {$net_name eq "VDD" ? $volts : 0.0}]
-    set file [open $data/$net_name.vsrc w]
+    set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
     foreach box $boxes {
-        lassign [lmap value $box {expr {double($value) / $dbu}}] x0 y0 x1 y1
-        set size [expr {min($x1 - $x0, $y1 - $y0)}]
-        if {$x1 - $x0 >= $y1 - $y0} {
-            for {set x [expr {$x0 + $size / 2}]} {$x <= $x1} {set x [expr {$x + $source_pitch}]} {
-                puts $file [format "%.3f, %.3f, %.3f, %.3f" $x [expr {($y0 + $y1) / 2}] $size $source_volts]
-            }
-        } else {
-            for {set y [expr {$y0 + $size / 2}]} {$y <= $y1} {set y [expr {$y + $source_pitch}]} {
-                puts $file [format "%.3f, %.3f, %.3f, %.3f" [expr {($x0 + $x1) / 2}] $y $size $source_volts]
-            }
-        }
+        odb::dbBox_create $pin {*}$box
     }
-    close $file
-    puts "ir: $net_name fed at [llength $boxes] pin shapes on [[[ord::get_db_tech] findRoutingLayer $top_layer] getName]"
+    $pin setPlacementStatus FIRM
+    puts "ir: $net_name fed over [llength $boxes] pin shapes on [[lindex $boxes 0 0] getName]"
 }
 
 foreach net_name {VDD VSS} {
-    analyze_power_grid -net $net_name -vsrc $data/$net_name.vsrc -voltage_file $data/$net_name.voltage.csv \
-        -error_file $data/$net_name.errors.txt
+    analyze_power_grid -net $net_name -voltage_file $data/$net_name.voltage.csv -error_file $data/$net_name.errors.txt
 }

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import re
 import struct
 import sys
@@ -12,6 +13,8 @@ from pathlib import Path
 # A bin spans two cell rows, so that every bin over standard cells holds rail pins.
 BIN_UM = 1.08
 PICTURE_WIDTH = 800
+# Largest gap to sign-off's worst drop, in points of the supply
+SIGNOFF_TOLERANCE = 0.05
 
 
 def read_log(path):
@@ -116,8 +119,17 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="largest drop of a rail, in percent of the supply")
     parser.add_argument("--outline", type=Path, required=True)
     parser.add_argument("--picture", type=Path, required=True)
+    parser.add_argument("--power", type=Path, required=True, help="instance power table that the analysis read")
+    parser.add_argument("--signoff", type=Path, required=True, help="sign-off's report.json of the same layout")
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
+
+    if not args.signoff.is_file():
+        raise SystemExit(f"ir_report: no sign-off report {args.signoff}")
+    figures = json.loads(args.signoff.read_text()).get("figures", {})
+    if "ir_drop_pct" not in figures:
+        raise SystemExit(f"ir_report: {args.signoff} has no ir_drop_pct")
+    signoff_pct = float(figures["ir_drop_pct"])
 
     summaries = read_log(args.data / "ir.log")
     missing = [net for net in ("VDD", "VSS") if net not in summaries]
@@ -127,9 +139,10 @@ def main():
 
     lines = [f"Static IR drop of {args.level}",
              "",
-             "This is a static analysis with estimated currents. Standard cells draw the timer's power at its default",
-             "activity, and each macro draws the power given below. Each rail is fed at the level's own supply pins",
-             f"on their top layer. Supply {supply:.2f} V (typical corner).",
+             "This is a static analysis at the workload's power, as sign-off takes it. Each cell and SRAM draws its",
+             f"power on the workload from {args.power},",
+             "and each SRAM and hardened block also draws the figure given for it below. Each rail is fed over the",
+             f"level's own supply pins on their top layer. Supply {supply:.2f} V (typical corner).",
              "",
              f"{'rail':<5} {'power mW':>9} {'worst mV':>9} {'worst %':>8} {'average mV':>11}  worst instance (pin, um)"]
     failed = []
@@ -149,13 +162,14 @@ def main():
         if percent > args.limit:
             failed.append(f"{net} {percent:.2f}%")
 
-    lines += ["", f"Macro powers assumed, and the current that each draws at {supply:.2f} V",
-              f"{'instance':<40} {'master':<20} {'mW':>6} {'mA':>7}"]
+    lines += ["", f"Macro powers, of which the workload's share from the table, and the current that each draws at "
+              f"{supply:.2f} V",
+              f"{'instance':<40} {'master':<20} {'mW':>6} {'table':>6} {'mA':>7}"]
     macros = list(csv.reader((args.data / "macros.tsv").open(), delimiter="\t"))[1:]
-    for instance, master, mw in macros:
-        lines.append(f"{instance:<40} {master:<20} {float(mw):>6.1f} {float(mw) / supply:>7.2f}")
+    for instance, master, mw, table in macros:
+        lines.append(f"{instance:<40} {master:<20} {float(mw):>6.1f} {float(table):>6.1f} {float(mw) / supply:>7.2f}")
     total = sum(float(row[2]) for row in macros)
-    lines.append(f"{'all macros':<40} {'':<20} {total:>6.1f} {total / supply:>7.2f}")
+    lines.append(f"{'all macros':<40} {'':<20} {total:>6.1f} {'':>6} {total / supply:>7.2f}")
 
     scale = max(drop for drops in nets.values() for _, _, drop in drops) * 1e3
     width, height = drop_map(args.picture, read_die(args.outline), nets, scale)
@@ -164,9 +178,17 @@ def main():
               f"0 (blue) to {scale:.2f} mV (red); grey has no supply pin, white is outside the die."]
 
     worst = max(100.0 * max(drop for _, _, drop in nets[net]) / supply for net in nets)
+    gap = worst - signoff_pct
+    table = lines.index("") + 1 + lines[lines.index("") + 1:].index("") + 1
+    lines[table:table] = [f"Sign-off gives a worst drop of {signoff_pct:.2f}% ({args.signoff}), and this analysis "
+                          f"{worst:.2f}% ({gap:+.2f} points, at most {SIGNOFF_TOLERANCE} apart).", ""]
+    if abs(gap) > SIGNOFF_TOLERANCE:
+        failed.append(f"{gap:+.2f} points from sign-off")
+
     verdict = "FAIL" if failed else "PASS"
-    lines += ["", f"ir {args.level}: {verdict} (worst rail {worst:.2f}% against {args.limit:g}%, static, estimated "
-              "currents)"]
+    lines += ["", f"ir {args.level}: {verdict} (worst rail {worst:.2f}% against {args.limit:g}%, sign-off "
+              f"{signoff_pct:.2f}%, static, workload power"
+              + (f"; failing: {', '.join(failed)})" if failed else ")")]
     args.output.write_text("\n".join(lines) + "\n")
     sys.exit(1 if failed else 0)
 

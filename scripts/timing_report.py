@@ -9,6 +9,8 @@ import sys
 from pathlib import Path
 
 PS = 1e12
+# Largest gap between a total here and sign-off's, in ps
+SIGNOFF_TOLERANCE = 1.0
 
 
 def read_summary(path):
@@ -68,23 +70,39 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True, help="slow corner first, fast corner last")
     parser.add_argument("--flat", type=Path, help="folder of the flat timing runs, whose verdicts are quoted")
     parser.add_argument("--paths", type=int, default=10)
+    parser.add_argument("--signoff", type=Path, required=True, help="sign-off's report.json of the same layout")
     parser.add_argument("--output", type=Path, required=True)
     args = parser.parse_args()
     slow, fast = args.corners[0], args.corners[-1]
+    if not args.signoff.is_file():
+        raise SystemExit(f"timing_report: no sign-off report {args.signoff}")
+    figures = json.loads(args.signoff.read_text()).get("figures", {})
 
-    lines = [f"Timing of {args.level}, layout stage {args.stage}, extracted parasitics of the hand-off",
+    lines = [f"Timing of {args.level}, layout stage {args.stage}, parasitics extracted as sign-off extracts them",
              "All times in ps. Setup is judged at every corner and mode, hold likewise.", ""]
     if args.flat is not None:
         lines += ["The hardened slices are timed by their Liberty views, as in the flow.", ""]
 
-    # Totals
-    lines.append(f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}")
+    # Totals, sign-off's worst slacks first
+    lines += [f"Sign-off's worst slacks are from {args.signoff}. A gap over {SIGNOFF_TOLERANCE:g} ps fails.",
+              f"{'mode':<6} {'corner':<6} {'sign-off':>9} {'setup WNS':>10} {'setup TNS':>10} {'sign-off':>9} "
+              f"{'hold WNS':>10} {'hold TNS':>10}"]
     failed, worst_setup, worst_hold = [], None, None
     for mode in args.modes:
         for corner in args.corners:
             summary = read_summary(args.data / f"{mode}_{corner}" / "summary.tcl")
-            lines.append(f"{mode:<6} {corner:<6} {summary['setup_wns']:>10.1f} {summary['setup_tns']:>10.1f} "
-                         f"{summary['hold_wns']:>10.1f} {summary['hold_tns']:>10.1f}")
+            signoff = {}
+            for check in ("setup", "hold"):
+                key = f"{check}_slack_{mode}_{corner}_ns"
+                if key not in figures:
+                    raise SystemExit(f"timing_report: {args.signoff} has no {key}")
+                signoff[check] = float(figures[key]) * 1e3
+                gap = summary[f"{check}_wns"] - signoff[check]
+                if abs(gap) > SIGNOFF_TOLERANCE:
+                    failed.append(f"{check} {mode} {corner} {gap:+.1f} ps from sign-off")
+            lines.append(f"{mode:<6} {corner:<6} {signoff['setup']:>9.1f} {summary['setup_wns']:>10.1f} "
+                         f"{summary['setup_tns']:>10.1f} {signoff['hold']:>9.1f} {summary['hold_wns']:>10.1f} "
+                         f"{summary['hold_tns']:>10.1f}")
             worst_setup = min(summary["setup_wns"], worst_setup if worst_setup is not None else summary["setup_wns"])
             worst_hold = min(summary["hold_wns"], worst_hold if worst_hold is not None else summary["hold_wns"])
             if summary["setup_wns"] < 0 or summary["hold_wns"] < 0:
@@ -128,7 +146,12 @@ def main():
                 lines.append(verdict or f"flat timing {mode} {corner}: not available ({report})")
 
     verdict = "FAIL" if failed else "PASS"
-    lines += ["", f"timing {args.level}: {verdict} (worst setup {worst_setup:.1f} ps, worst hold {worst_hold:.1f} ps"
+    signoff_setup = float(figures["setup_slack_ns"]) * 1e3 if "setup_slack_ns" in figures else None
+    signoff_hold = float(figures["hold_slack_ns"]) * 1e3 if "hold_slack_ns" in figures else None
+    if signoff_setup is None or signoff_hold is None:
+        raise SystemExit(f"timing_report: {args.signoff} has no setup_slack_ns or hold_slack_ns")
+    lines += ["", f"timing {args.level}: {verdict} (sign-off setup {signoff_setup:.1f} ps, hold {signoff_hold:.1f} ps; "
+              f"here worst setup {worst_setup:.1f} ps, worst hold {worst_hold:.1f} ps"
               + (f"; failing: {', '.join(failed)})" if failed else ")")]
     args.output.write_text("\n".join(lines) + "\n")
     sys.exit(1 if failed else 0)
