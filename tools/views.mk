@@ -173,48 +173,64 @@ views-check-cases: $(VIEWS_DIR)/rtu_slice_SS.func.sdc $(REPORTS_DIR)/rtu_slice.t
 	@$(call views_check_expect_fail,sourced,unparsed line rtu_slice_SS.func.sdc:1)
 
 # Reports
-# Timing of each mode at the slow and the fast corner on the handed-off parasitics, static IR drop at the typical
-# corner, and the Vt mix. Each report ends with its PASS or FAIL line, and a FAIL fails make after the report is written.
-# The drop limits are the plan's shares of the 3% per rail (Paterna-RTU plan, section Power grid). Each supply pin is
-# fed every 10.8 um, the pitch of the parent's straps that land on it.
+# Timing of each mode at the slow and the fast corner, static IR drop at the typical corner, and the Vt mix. Each
+# report ends with its PASS or FAIL line, and a FAIL fails make after the report is written.
+# Extraction, timing and the drop analysis run in OpenROAD on each level's DEF, where laypnr did not give sign-off's
+# figures on the same inputs (Tools, section Views and reports).
+# The drop limits are the plan's shares of the 3% per rail (Paterna-RTU plan, section Power grid).
+REPORTS_OPENROAD := openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit
 IR_LIMIT_rtu_slice := 1.0
 IR_LIMIT_paterna_rtu := 2.0
-IR_SOURCE_PITCH := 10.8
-IR_MACRO_MW := fakeram_256x128=2.0 fakeram_256x64=1.2 fakeram7_64x256=1.2 fakeregfile_128x64=0.8 fakeregfile_32x46=0.3
-IR_BLOCK_MW = $(shell python3 -c 'import sys, tomllib; \
-    print(" ".join(f"{k}={v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' \
-    signoff/paterna_rtu.toml)
+# Sign-off's run folders of the same layout: the drop analysis takes the workload's power of each instance from its
+# power table, and each report compares its worst figure with sign-off's.
+SIGNOFF_RUNS ?= $(BUILD)/signoff
+signoff_mw = $(shell python3 -c 'import sys, tomllib; \
+    print(" ".join(f"{k}={v}" for k, v in tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"].items()))' $(1))
+IR_MACRO_MW = $(call signoff_mw,signoff/rtu_slice.limits.toml) $(call signoff_mw,signoff/paterna_rtu.limits.toml)
+IR_BLOCK_MW = $(call signoff_mw,signoff/paterna_rtu.toml)
 
 reports: $(addprefix reports-,$(VIEWS_LEVELS))
+
+reports_env = KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=$(1) NUM_CORES=$(VIEWS_THREADS) DEF_FILE=$(BUILD)/$(1)/final.def
+reports_block_lefs = $(foreach block,$(VIEWS_BLOCKS_$(1)),$(VIEWS_DIR)/$(block).lef)
 
 # $(1) level
 define views_reports
 reports-$(1): $(addprefix $(REPORTS_DIR)/$(1),.timing.rpt .ir.rpt .ir.png .vt.rpt)
 	@for kind in timing ir vt; do tail -n 1 $(REPORTS_DIR)/$(1).$$$$kind.rpt; done
 
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(REPORT_CORNERS),
-$(REPORTS_DIR)/$(1)/timing/$(mode)_$(corner)/summary.tcl: $(call views_odb,$(1)) $(VIEWS_DIR)/$(1)_$(corner).spef \
-    constraints/$(1).$(mode).sdc $(call views_libs,$(1),$(corner)) flow/level_timing.tcl flow/port_groups.tcl
+$(REPORTS_DIR)/$(1)/$(1).spef: $(BUILD)/$(1)/final.def $(call reports_block_lefs,$(1)) flow/extract.tcl flow/resistance.tcl
 	@mkdir -p $$(@D)
-	$$(call views_run,$$(@D).log,$(call views_env,$(1)) CORNER=$(corner) MODE=$(mode) SDC_FILE=constraints/$(1).$(mode).sdc \
-	    SPEF_FILE=$(VIEWS_DIR)/$(1)_$(corner).spef TIMING_DATA=$$(@D) laypnr -exit flow/level_timing.tcl)
+	$$(call views_run,$$(@D)/extract.log,$(call reports_env,$(1)) BLOCK_LEFS="$(call reports_block_lefs,$(1))" \
+	    SPEF_FILE=$$@ $(REPORTS_OPENROAD) flow/extract.tcl)
+
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(REPORT_CORNERS),
+$(REPORTS_DIR)/$(1)/timing/$(mode)_$(corner)/summary.tcl: $(BUILD)/$(1)/final.def $(REPORTS_DIR)/$(1)/$(1).spef \
+    constraints/$(1).$(mode).sdc $(call views_libs,$(1),$(corner)) $(call reports_block_lefs,$(1)) \
+    flow/level_timing.tcl flow/port_groups.tcl
+	@mkdir -p $$(@D)
+	$$(call views_run,$$(@D).log,$(call views_env,$(1)) $(call reports_env,$(1)) CORNER=$(corner) MODE=$(mode) \
+	    SDC_FILE=constraints/$(1).$(mode).sdc SPEF_FILE=$(REPORTS_DIR)/$(1)/$(1).spef TIMING_DATA=$$(@D) \
+	    $(REPORTS_OPENROAD) flow/level_timing.tcl)
 ))
 
 $(REPORTS_DIR)/$(1).timing.rpt: $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(REPORT_CORNERS),\
-    $(REPORTS_DIR)/$(1)/timing/$(mode)_$(corner)/summary.tcl)) scripts/timing_report.py
+    $(REPORTS_DIR)/$(1)/timing/$(mode)_$(corner)/summary.tcl)) scripts/timing_report.py $(SIGNOFF_RUNS)/$(1)/report.json
 	python3 scripts/timing_report.py $(1) $(REPORTS_DIR)/$(1)/timing --stage $(VIEWS_STAGE) \
-	    --modes $(VIEWS_MODES) --corners $(REPORT_CORNERS) $(if $(VIEWS_BLOCKS_$(1)),--flat $(TIMING_DIR)) --output $$@
+	    --modes $(VIEWS_MODES) --corners $(REPORT_CORNERS) $(if $(VIEWS_BLOCKS_$(1)),--flat $(TIMING_DIR)) \
+	    --signoff $(SIGNOFF_RUNS)/$(1)/report.json --output $$@
 
-$(REPORTS_DIR)/$(1)/ir/VDD.voltage.csv: $(call views_odb,$(1)) $(VIEWS_DIR)/$(1)_TT.spef $(call views_libs,$(1),TT) \
-    flow/ir.tcl signoff/paterna_rtu.toml
+$(REPORTS_DIR)/$(1)/ir/VDD.voltage.csv: $(BUILD)/$(1)/final.def $(call reports_block_lefs,$(1)) \
+    $(SIGNOFF_RUNS)/$(1)/power/instances.tsv flow/ir.tcl flow/resistance.tcl $(wildcard signoff/*.toml)
 	@mkdir -p $$(@D)
-	$$(call views_run,$$(@D)/ir.log,$(call views_env,$(1)) CORNER=TT SDC_FILE=constraints/$(1).func.sdc \
-	    SPEF_FILE=$(VIEWS_DIR)/$(1)_TT.spef MACRO_MW="$(IR_MACRO_MW) $$(IR_BLOCK_MW)" SOURCE_PITCH=$(IR_SOURCE_PITCH) \
-	    IR_DATA=$$(@D) laypnr -exit flow/ir.tcl)
+	$$(call views_run,$$(@D)/ir.log,$(call reports_env,$(1)) BLOCK_LEFS="$(call reports_block_lefs,$(1))" \
+	    MACRO_MW="$$(IR_MACRO_MW) $$(IR_BLOCK_MW)" POWER_TABLE=$(SIGNOFF_RUNS)/$(1)/power/instances.tsv \
+	    IR_DATA=$$(@D) $(REPORTS_OPENROAD) flow/ir.tcl)
 
 $(REPORTS_DIR)/$(1).ir.rpt $(REPORTS_DIR)/$(1).ir.png &: $(REPORTS_DIR)/$(1)/ir/VDD.voltage.csv \
-    $(VIEWS_WORK)/$(1)/outline.tsv scripts/ir_report.py
+    $(VIEWS_WORK)/$(1)/outline.tsv scripts/ir_report.py $(SIGNOFF_RUNS)/$(1)/report.json
 	python3 scripts/ir_report.py $(1) $(REPORTS_DIR)/$(1)/ir --limit $(IR_LIMIT_$(1)) --outline $(VIEWS_WORK)/$(1)/outline.tsv \
+	    --power $(SIGNOFF_RUNS)/$(1)/power/instances.tsv --signoff $(SIGNOFF_RUNS)/$(1)/report.json \
 	    --picture $(REPORTS_DIR)/$(1).ir.png --output $(REPORTS_DIR)/$(1).ir.rpt
 
 $(REPORTS_DIR)/$(1).vt.rpt: $(VIEWS_DIR)/$(1).gds $(VIEWS_DIR)/$(1).lvs.v $(foreach block,$(VIEWS_BLOCKS_$(1)),$(VIEWS_DIR)/$(block).lvs.v) \
