@@ -683,6 +683,17 @@ reached.
      - 
      - 
      - ``liberty_view.rst``
+   * - reports-agree
+     - ``808d3de`` (release 1.0 build)
+     - both
+     - reports of stage 12_final, timed and analysed as sign-off does
+     - +45.7 slice, +70.5 top
+     - 0
+     - +8.3 slice, +16.2 top (FF)
+     - 
+     - 
+     - 
+     - ``reports_agree.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes

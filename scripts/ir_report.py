@@ -39,7 +39,8 @@ def read_pins(path):
     rows = []
     with path.open() as file:
         for row in csv.DictReader(file):
-            rows.append((row["Instance"], float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
+            name = row["Instance"].replace("\\", "")
+            rows.append((name, float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
     return rows
 
 
