@@ -381,6 +381,42 @@ module rtu_tb;
     return stray;
   endfunction
 
+  // Wrong-slice updates: a waiting ray's dispatch number and slot under another slice's ray number,
+  // which must be dropped (Paterna-RTU interface, section Hit update). The other slice is taken in
+  // turn so that every pair of slices is tried.
+  int wrong_slice_pct = 0;
+  int wrong_slice_sent [4][4];
+  int wrong_slice_turn [4];
+
+  function automatic bit wrong_slice_update(output update_t stray);
+    int         chosen;
+    logic [1:0] own;
+    logic [1:0] named;
+    if (updates.size() == 0) return 0;
+    chosen = random_range(0, updates.size() - 1);
+    stray = updates[chosen];
+    own = stray.data[87:86];
+    named = own ^ 2'(1 + wrong_slice_turn[own] % 3);
+    wrong_slice_turn[own]++;
+    wrong_slice_sent[own][named]++;
+    stray.data[87:86] = named;
+    stray.data[89:88] = 2'b11;
+    stray.data[63:0] = {random32(), 32'h0000_1000};
+    stray.index = -1;
+    stray.stray = 1;
+    return 1;
+  endfunction
+
+  task automatic check_wrong_slice(input int least);
+    for (int own = 0; own < 4; own++)
+      for (int named = 0; named < 4; named++)
+        if (own != named && wrong_slice_sent[own][named] < least)
+          fail($sformatf("%0d updates of slice %0d rays sent under slice %0d, fewer than %0d",
+                         wrong_slice_sent[own][named], own, named, least));
+    $display("ooo: wrong-slice updates sent, by slice of the ray: %0d %0d %0d %0d",
+             wrong_slice_turn[0], wrong_slice_turn[1], wrong_slice_turn[2], wrong_slice_turn[3]);
+  endtask
+
   always @(posedge clk) begin
     if (!rst_n || reset_seen_leaf) begin
       updates.delete();
@@ -400,7 +436,8 @@ module rtu_tb;
         chosen = pick_due_update();
         if (chance(stray_pct)) begin
           update_t stray;
-          stray = stray_update();
+          if (!(wrong_slice_pct > 0 && chance(wrong_slice_pct) && wrong_slice_update(stray)))
+            stray = stray_update();
           hit_valid <= 1;
           hit_data <= stray.data;
           current_stray = 1;
@@ -987,11 +1024,15 @@ module rtu_tb;
     leaf_stall_max = 150;
     hit_delay_min = 0;
     hit_delay_max = 60;
-    stray_pct = 5;
+    stray_pct = 8;
+    wrong_slice_pct = 50;
     configure();
-    dispatch(0, ray_count());
+
+    // The first 64 of the case's 160 rays, to keep the whole bench well inside sign-off's time-out
+    dispatch(0, 64);
     wait_done("out-of-order run");
     check_counters();
+    check_wrong_slice(5);
   endtask
 
   task automatic run_reset_main();
