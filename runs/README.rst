@@ -702,8 +702,10 @@ before the throughput change and 1.992 after it (``throughput.rst``).
 Mutants at commit ``08a9c29``: the top's draw caught 27 of 30 over all
 modules and 19 of 20 in control logic, and the slice's run passed with four
 survivors. With the three bench cases of ``mutants_3.rst`` the top's draw
-caught 28 of 30 and 19 of 20. ``tb/README.rst`` lists every survivor with
-its test or the reason that no port shows it.
+caught 28 of 30 and 19 of 20. With the wrong-slice hit updates of run record
+Mutant runs after the wrong-slice updates, it caught 29 of 30 and 19 of 20,
+and the slice's draw again 29 of 30 and 19 of 20. ``tb/README.rst`` lists
+every survivor with its test or the reason that no port shows it.
 
 A whole sign-off run of the routed slice (run signoff-slice-1 at commit
 ``b3768ae``) passed timing in both modes at every corner, clocks, routing,

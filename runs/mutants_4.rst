@@ -1,0 +1,136 @@
+Mutant runs after the wrong-slice updates
+=========================================
+
+The top's mutant 16 survived every sign-off mutant run up to release 1.0.
+It holds bit 1 of the target at 0 in ``hit_route``'s compare for slice 0,
+so slice 0 also takes every hit update that is named for slice 2. The
+testbench README gave no port that shows it, because a second slice drops
+an update when no ray of its own waits with that dispatch number. That is
+true of every update the triangle side sends in answer to a hand-off, but
+not of a stray one. The interface names a ray by its ray number, slice
+bits included, and drops an update whose slot does not wait with that
+dispatch number (Paterna-RTU interface, section Hit update). An update that
+carries the slot and dispatch number of a waiting ray of slice 0, under
+slice 2's ray number, must therefore be dropped by the unit, and with the
+mutant it reaches that ray.
+
+The mutant can also keep ``hit_ready`` low for longer, but that is not
+checked. The interface only says when the readies are low around
+``rst_n``, and its Conventions let a ready change at any time, so no rule
+bounds the low time of ``hit_ready``.
+
+Change
+------
+
+``+test=ooo`` now sends half of its stray updates as wrong-slice updates.
+Each is a copy of a queued answer to a leaf hand-off, with the slice field
+of the ray number changed, the hit and terminate bits set and the distance
+``00001000``. The other slice is taken in turn for each slice of the ray,
+and the run fails unless each of the twelve pairs was sent at least five
+times. The stray rate went from 5% to 8% of the cycles in which the hit
+port is free, to keep enough pairs after the run was shortened. The RTL is
+unchanged.
+
+With the mutant put by hand into a copy of the RTL, a first version of the
+run (all 160 rays, strays at 5%) failed at once::
+
+   BENCH FAIL requester: completion of ray 52 is 3 00001000 243c1d15 0, the ray sent gives 0 40b18fd6 00000000 0 (cycle 928, 1059.205 ns)
+
+In sign-off's mutant run, with the bench as committed, it failed in the
+same way::
+
+   16,all,caught,test=ooo,"rtl/top/hit_route.sv:43: u_hit.target[1] stuck at 0 in 'target == 2'(s)', ..."
+   BENCH FAIL requester: completion of ray 8 is 3 00001000 808367c9 5, the ray sent gives 1 40b724fa 3043bed8 0 (cycle 4328, 4942.005 ns)
+
+Bench time
+----------
+
+Sign-off asks that the twelve runs take under 40 s together, and they took
+39.2 s at the top in the release run. ``+test=ooo`` now sends the first 64
+of the case's 160 rays, which cuts it from 86,986 to 37,669 cycles and the
+simulated time of all twelve runs from 439 us to 383 us. The workload's
+measurement of 4,000 all-hit cycles is unchanged, and every other run is as
+before. A first version asked for ten updates of every pair, and the
+shorter run failed that check::
+
+   BENCH FAIL 7 updates of slice 1 rays sent under slice 0, fewer than 10 (cycle 34675, 39598.300 ns)
+
+The runs are ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage
+-j 4`` and ``signoff run signoff/LEVEL.toml --only mutants -j 4`` at
+commit ``82e061d``, against release 1.0's sign-off runs at ``65b3ab0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Release 1.0
+     - After
+   * - Mutants caught, all modules
+     - ``paterna_rtu``
+     - 28 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - ``paterna_rtu``
+     - 19 of 20
+     - 19 of 20
+   * - Mutants caught, all modules
+     - ``rtu_slice``
+     - 29 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - ``rtu_slice``
+     - 19 of 20
+     - 19 of 20
+   * - Simulated time of the twelve runs
+     - both
+     - 439 us
+     - 383 us
+   * - Bench time (``rtl_simulation_s``)
+     - ``paterna_rtu``
+     - 39.2 s
+     - 27.1 s
+   * - Bench time (``rtl_simulation_s``)
+     - ``rtu_slice``
+     - 35.6 s
+     - 27.4 s
+   * - Lines and branches covered
+     - both
+     - 100%, 100%
+     - 100%, 100%
+
+The bench time is sign-off's sum of the twelve runs' wall times, and it
+moves with the load of the shared machine by far more than the change
+saves. In this session the bench at the parent commit ``9273ba2`` took
+25.5 s at the top (``--only lock,design,bench``), and the new bench took
+27.1 s with coverage and 31.7 s alone, a few minutes apart. The simulated
+time is the figure that does not depend on the load. At the speed of the
+release run (11.2 us of simulated time per second), the new bench takes
+about 34 s, 6 s inside the limit. The whole bench command took 161 s at
+the top and 100 s for the slice, and the mutant runs 807 s at the top and
+231 s for the slice.
+
+Sign-off's gate-level runs of the bench (``--only gatesim -j 4``) pass
+all 24 runs at each level, on the synthesized and final netlists of the
+release build.
+
+Survivors
+---------
+
+The top's draw leaves mutant 6 (pseudo-LRU bit of set 37 in slice 2) and
+mutant 105 (node register of slot 26 written while beat 0 is held), and
+sets aside 2, 10 and 23 by rule. The slice's draw is the same as in
+release 1.0. It again leaves mutants 20 (pseudo-LRU bit of set 28) and 100
+(the pseudo-LRU update repeated every cycle), and sets aside mutant 0. The
+testbench README gives the reason why no port shows each of them.
+
+Not checked
+-----------
+
+The wrong-slice updates are sent only in ``+test=ooo``, and the random runs
+keep the strays with wrong dispatch numbers alone. Only the survivors'
+reasons were read again, and none of them was put into the RTL by hand
+for this record. The bench times before and after were not taken under the
+same machine load, so the 34 s above is an estimate from simulated time.
+The four-state and scan shift runs do not use this bench and were not
+repeated.
