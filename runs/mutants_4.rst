@@ -4,8 +4,9 @@ Mutant runs after the wrong-slice updates
 The top's mutant 16 survived every sign-off mutant run up to release 1.0.
 It holds bit 1 of the target at 0 in ``hit_route``'s compare for slice 0,
 so slice 0 also takes every hit update that is named for slice 2. The
-testbench README gave no port that shows it, because a second slice drops
-an update when no ray of its own waits with that dispatch number. That is
+table of surviving mutants (Top-level testbench, section Surviving
+mutants) gave no port that shows it, because a second slice drops an
+update when no ray of its own waits with that dispatch number. That is
 true of every update the triangle side sends in answer to a hand-off, but
 not of a stray one. The interface names a ray by its ray number, slice
 bits included, and drops an update whose slot does not wait with that
@@ -121,8 +122,9 @@ The top's draw leaves mutant 6 (pseudo-LRU bit of set 37 in slice 2) and
 mutant 105 (node register of slot 26 written while beat 0 is held), and
 sets aside 2, 10 and 23 by rule. The slice's draw is the same as in
 release 1.0. It again leaves mutants 20 (pseudo-LRU bit of set 28) and 100
-(the pseudo-LRU update repeated every cycle), and sets aside mutant 0. The
-testbench README gives the reason why no port shows each of them.
+(the pseudo-LRU update repeated every cycle), and sets aside mutant 0.
+Top-level testbench, section Surviving mutants, gives the reason why no
+port shows each of them.
 
 Not checked
 -----------
