@@ -88,7 +88,7 @@ ci-layout:
 # Every step runs whatever the others gave. The command's own misses pass only as SIGNOFF OPEN, where
 # signoff/pending lists them; an own script's miss passes only where signoff/pending lists its key.
 # SIGNOFF_RECORD=--record writes each level's figures to runs/signoff.csv, which the record check holds later runs to.
-SIGNOFF_OWN := floorplan-check scan-shift fourstate flat-timing clock-skew
+SIGNOFF_OWN := floorplan-check scan-shift fourstate flat-timing clock-skew equiv-final
 SIGNOFF_RECORD ?=
 
 signoff:
