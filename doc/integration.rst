@@ -766,3 +766,11 @@ Open
        are left. A change to the top's placement can use them up, as the
        M8 and M9 change did before the slices were lined up at both
        corners.
+   * - Equivalence
+     - The sign-off's RTL check left 4 register points of the slice
+       (``u_stack.pop_child[0..2]``, ``u_stack.pop_mask[0]``) and 4 of the
+       top (``u_pages.lane[0..3].addr_q[10]``) to random cycles. The final
+       netlists of both levels have since been proved equal to the RTL at
+       every output and box pin (run equiv-final-1), with ``scan_en`` at 0
+       and the RTL's x taken as any value. The shift mode and, at the top,
+       glitches on clocks and resets are not part of that proof.

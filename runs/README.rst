@@ -694,6 +694,28 @@ reached.
      - 
      - 
      - ``reports_agree.rst``
+   * - equiv-final-1
+     - ``bf8c908`` on the release 1.0 build
+     - rtu_slice
+     - equivalence of the final netlist with the RTL: equivalent (9 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Equivalence of the netlists with their RTL
+   * - equiv-final-1
+     - ``bf8c908`` on the release 1.0 build
+     - paterna_rtu
+     - equivalence of the final netlist with the RTL: equivalent (16 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Equivalence of the netlists with their RTL
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
