@@ -44,9 +44,12 @@ dict for {block instances} $block_instances {
 
 # The timer lists the nets left without parasitics. Constant nets (the scan enable, ties) are expected there, while
 # a file of another stage or level leaves thousands, so more than one net in a hundred stops the run.
-with_output_to_variable annotation { report_parasitic_annotation }
-set unannotated 0
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "flat: no parasitic annotation report for $design"
+}
 set nets [llength [get_nets -hier *]]
 puts "flat: $design $corner, $nets nets, $unannotated drivers without parasitics"
 if {$unannotated * 100 > $nets} {

@@ -25,9 +25,13 @@ if {[info exists ::env(DEF_FILE)] && $::env(DEF_FILE) ne ""} {
 read_spef $::env(SPEF_FILE)
 
 # A file of another level or stage leaves most nets without parasitics.
-with_output_to_variable annotation { report_parasitic_annotation }
-set unannotated 0
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+# The timer's own report stream, since OpenROAD leaves with_output_to_variable empty for it
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "timing: no parasitic annotation report for $design"
+}
 set nets [llength [get_nets *]]
 if {$unannotated * 100 > $nets} {
     error "timing: $unannotated of $nets nets of $design have no parasitics"

@@ -11,6 +11,17 @@ if {[info commands set_thread_count] ne ""} {
     set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 1}]
 }
 
+# OpenROAD links a netlist only with a technology, so it reads the kit's LEF and the slices' LEF of the views.
+if {[info commands read_lef] ne ""} {
+    read_lef $kit_tech_lef
+    foreach lef [concat $kit_cell_lefs $kit_macro_lefs] {
+        read_lef $lef
+    }
+    foreach block $::env(BLOCKS) {
+        read_lef $views/$block.lef
+    }
+}
+
 # Libraries and netlist
 foreach lib $kit_libs($corner) {
     read_liberty $lib
@@ -25,9 +36,13 @@ read_verilog $views/$design.v
 link_design $design
 read_spef $views/${design}_$corner.spef
 
-with_output_to_variable annotation { report_parasitic_annotation }
-set unannotated 0
-regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+# The timer's own report stream, since OpenROAD leaves with_output_to_variable empty for it
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "views_check: no parasitic annotation report for $design"
+}
 set nets [llength [get_nets *]]
 if {$unannotated * 100 > $nets} {
     error "views_check: $unannotated of $nets nets of $design have no parasitics"

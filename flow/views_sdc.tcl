@@ -16,7 +16,9 @@ set references [lsort -unique $references]
 set file [open $::env(ARRIVALS_FILE) w]
 foreach name $references {
     set pin [get_pins $name]
-    with_output_to_variable arrivals { report_arrival -digits 6 $pin }
+    sta::redirect_string_begin
+    report_arrival -digits 6 $pin
+    set arrivals [sta::redirect_string_end]
     set found 0
     foreach clock [all_clocks] {
         set head "([get_name $clock] ^) r "

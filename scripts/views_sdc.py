@@ -89,22 +89,24 @@ def reasons(constraints):
 
 
 def read_credits(path):
-    """{(port, clock): ps} of the clock path credit on the worst path to each output, signed as the timer adds it to
-    the required time."""
+    """{(port, clock): (credit, reference arrival)} in ps on the worst path to each output: the clock path credit,
+    signed as the timer adds it to the required time, and the reference pin's clock arrival that the timer took
+    for the check (the end of the path's capture clock path)."""
     credits = {}
     try:
         checks = json.loads(path.read_text())["checks"]
-    except (ValueError, KeyError) as error:
+        for check in checks:
+            reference = float(check["target_clock_path"][-1]["arrival"]) * PS
+            credits[check["endpoint"], check["target_clock"]] = (float(check["crpr"]) * PS, reference)
+    except (ValueError, KeyError, IndexError, TypeError) as error:
         fail(f"unparsed report {path}: {error}")
-    for check in checks:
-        credits[check["endpoint"], check["target_clock"]] = float(check["crpr"]) * PS
     return credits
 
 
 def plain_delay(line, arrivals, credits):
-    """The port delay with its reference pin's arrival at this corner written in. An output also keeps the credit
-    that the timer gives its worst path for the clock path that the launching register shares with the reference
-    register, which would otherwise be lost without the pin."""
+    """The port delay with its reference pin's arrival at this corner written in. An output takes the arrival that
+    the timer used for its worst path, less the credit that the timer gives that path for the clock path that the
+    launching register shares with the reference register, which would otherwise be lost without the pin."""
     match = REFERENCE.search(line)
     if not match:
         return line
@@ -120,8 +122,10 @@ def plain_delay(line, arrivals, credits):
         port = re.search(r"\[get_ports \{([^}]+)\}\]\s*$", line)
         if not port:
             fail(f"no single port in: {line}")
-        credit = credits["max" if late_side else "min"].get((port.group(1), clock.group(1)), 0.0)
-        value = float(words[1]) - (early if late_side else late) - credit
+        # A port without a timed path keeps the arrival that the timer takes for the check: late for max, early for min.
+        credit, reference = credits["max" if late_side else "min"].get(
+            (port.group(1), clock.group(1)), (0.0, late if late_side else early))
+        value = float(words[1]) - reference - credit
     return f"{words[0]} {value:.4f} " + " ".join(REFERENCE.sub("", line).split()[2:])
 
 
