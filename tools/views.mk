@@ -27,6 +27,13 @@ views_env = KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=$(1) RESULTS_DIR=$(BUILD)/$(1
 # One session into its log, whose tail is shown when it fails: $(1) log, $(2) command
 views_run = { $(2); } > $(1) 2>&1 || { tail -n 30 $(1); exit 1; }
 
+# Extraction and every timing session of the views and reports run in OpenROAD on each level's DEF, where laypnr did
+# not give sign-off's figures on the same inputs (Tools, section Views and reports). The hand-off SPEF is that
+# extraction, so the views, the reports and sign-off time one set of parasitics.
+REPORTS_OPENROAD := openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit
+reports_env = KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=$(1) NUM_CORES=$(VIEWS_THREADS) DEF_FILE=$(BUILD)/$(1)/final.def
+reports_block_lefs = $(foreach block,$(VIEWS_BLOCKS_$(1)),$(VIEWS_DIR)/$(block).lef)
+
 # SRAM views that both levels read, copied into the hand-off
 VIEWS_MACROS := fakeram7_64x256 fakeram_256x128 fakeregfile_32x46 fakeregfile_128x64 fakeram_256x64
 VIEWS_MACRO_FILES = $(foreach macro,$(VIEWS_MACROS),$(VIEWS_DIR)/$(macro).lib)
@@ -72,10 +79,9 @@ VIEWS_MARGINS_paterna_rtu := flow/paterna_rtu.view_margins.tsv
 
 # Parasitics and Liberty of one level at one corner, a session each: $(1) level, $(2) corner
 define views_corner
-$(VIEWS_DIR)/$(1)_$(2).spef: $(call views_odb,$(1)) flow/spef.tcl flow/setup.tcl $(call views_libs,$(1),$(2))
-	@mkdir -p $$(@D) $(VIEWS_WORK)/$(1)
-	$$(call views_run,$(VIEWS_WORK)/$(1)/spef_$(2).log,$(call views_env,$(1)) CORNER=$(2) \
-	    SDC_FILE=constraints/$(1).func.sdc PARASITICS=extract SPEF_FILE=$$@ laypnr -exit flow/spef.tcl)
+$(VIEWS_DIR)/$(1)_$(2).spef: $(VIEWS_WORK)/$(1)/$(1).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 $(VIEWS_WORK)/$(1)/$(1)_$(2).lib: $(call views_odb,$(1)) flow/abstract.tcl flow/setup.tcl $(VIEWS_WORK)/$(1)/$(1).func.sdc \
     $(call views_libs,$(1),$(2))
@@ -91,12 +97,13 @@ endef
 # corner evaluates the project's constraints, the timer writes them out, and the script turns the reference register's
 # clock arrival into numbers. $(1) level, $(2) mode, $(3) corner
 define views_sdc
-$(VIEWS_WORK)/$(1)/sdc/$(2)_$(3)/raw.sdc: $(call views_odb,$(1)) $(VIEWS_DIR)/$(1)_$(3).spef constraints/$(1).$(2).sdc \
-    $(call views_libs,$(1),$(3)) flow/views_sdc.tcl flow/level_timing.tcl flow/port_groups.tcl flow/setup.tcl
+$(VIEWS_WORK)/$(1)/sdc/$(2)_$(3)/raw.sdc: $(BUILD)/$(1)/final.def $(VIEWS_DIR)/$(1)_$(3).spef constraints/$(1).$(2).sdc \
+    $(call views_libs,$(1),$(3)) $(call reports_block_lefs,$(1)) flow/views_sdc.tcl flow/level_timing.tcl \
+    flow/port_groups.tcl flow/setup.tcl
 	@mkdir -p $$(@D)
-	$$(call views_run,$$(@D)/session.log,$(call views_env,$(1)) CORNER=$(3) MODE=$(2) SDC_FILE=constraints/$(1).$(2).sdc \
-	    SPEF_FILE=$(VIEWS_DIR)/$(1)_$(3).spef TIMING_DATA=$$(@D)/timing RAW_SDC_FILE=$$@ \
-	    ARRIVALS_FILE=$$(@D)/arrivals.tsv OUTPUT_PATHS_DIR=$$(@D) laypnr -exit flow/views_sdc.tcl)
+	$$(call views_run,$$(@D)/session.log,$(call views_env,$(1)) $(call reports_env,$(1)) CORNER=$(3) MODE=$(2) \
+	    SDC_FILE=constraints/$(1).$(2).sdc SPEF_FILE=$(VIEWS_DIR)/$(1)_$(3).spef TIMING_DATA=$$(@D)/timing \
+	    RAW_SDC_FILE=$$@ ARRIVALS_FILE=$$(@D)/arrivals.tsv OUTPUT_PATHS_DIR=$$(@D) $(REPORTS_OPENROAD) flow/views_sdc.tcl)
 
 $(VIEWS_DIR)/$(1)_$(3).$(2).sdc: $(VIEWS_WORK)/$(1)/sdc/$(2)_$(3)/raw.sdc scripts/views_sdc.py
 	python3 scripts/views_sdc.py $$< $$(<D)/arrivals.tsv constraints/$(1).$(2).sdc --level $(1) --mode $(2) \
@@ -123,9 +130,8 @@ $(VIEWS_DIR)/LISTING.txt: $(VIEWS_FILES) scripts/views_listing.py
 # modes, and every port group must come within 1 ps of the flow's report. It runs after make views reports.
 VIEWS_CHECK_DIR ?= $(BUILD)/views-check
 VIEWS_CHECK_TOLERANCE := 1.0
-# The views carry no LEF, so the session links from Liberty alone and says so. The top's slices have their
-# identity pins tied, which the flow's own session warns of as well.
-VIEWS_CHECK_ALLOW := LPN-0068 STA-3793
+# The kit's Liberty holds timing groups on output pins, which the timer skips with a warning in every session.
+VIEWS_CHECK_ALLOW := STA-1212
 
 views_check_env = KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=$(1) VIEWS_DIR=$(VIEWS_DIR) NUM_CORES=$(VIEWS_THREADS) \
     BLOCKS="$(VIEWS_BLOCKS_$(1))" MACRO_LIBS="$(VIEWS_MACRO_FILES)"
@@ -135,7 +141,7 @@ views_check_env = KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=$(1) VIEWS_DIR=$(VIEWS_
 views_check_level = mkdir -p $(3); for mode in $(4); do for corner in $(5); do \
     rm -rf $(3)/$${mode}_$$corner; \
     $(call views_check_env,$(1)) CORNER=$$corner SDC_FILE=$(2)/$(1)_$$corner.$$mode.sdc CHECK_DATA=$(3)/$${mode}_$$corner \
-        laypnr -exit flow/views_check.tcl > $(3)/$${mode}_$$corner.log 2>&1; \
+        $(REPORTS_OPENROAD) flow/views_check.tcl > $(3)/$${mode}_$$corner.log 2>&1; \
     done; done; \
     python3 scripts/views_check.py $(1) --flow $(REPORTS_DIR)/$(1)/timing --views $(3) --modes $(4) --corners $(5) \
         --sdc $(foreach mode,$(4),$(foreach corner,$(5),$(2)/$(1)_$(corner).$(mode).sdc)) \
@@ -175,10 +181,7 @@ views-check-cases: $(VIEWS_DIR)/rtu_slice_SS.func.sdc $(REPORTS_DIR)/rtu_slice.t
 # Reports
 # Timing of each mode at the slow and the fast corner, static IR drop at the typical corner, and the Vt mix. Each
 # report ends with its PASS or FAIL line, and a FAIL fails make after the report is written.
-# Extraction, timing and the drop analysis run in OpenROAD on each level's DEF, where laypnr did not give sign-off's
-# figures on the same inputs (Tools, section Views and reports).
 # The drop limits are the plan's shares of the 3% per rail (Paterna-RTU plan, section Power grid).
-REPORTS_OPENROAD := openroad -no_splash -no_init -threads $(VIEWS_THREADS) -exit
 IR_LIMIT_rtu_slice := 1.0
 IR_LIMIT_paterna_rtu := 2.0
 # Sign-off's run folders of the same layout: the drop analysis takes the workload's power of each instance from its
@@ -191,26 +194,23 @@ IR_BLOCK_MW = $(call signoff_mw,signoff/paterna_rtu.toml)
 
 reports: $(addprefix reports-,$(VIEWS_LEVELS))
 
-reports_env = KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=$(1) NUM_CORES=$(VIEWS_THREADS) DEF_FILE=$(BUILD)/$(1)/final.def
-reports_block_lefs = $(foreach block,$(VIEWS_BLOCKS_$(1)),$(VIEWS_DIR)/$(block).lef)
-
 # $(1) level
 define views_reports
 reports-$(1): $(addprefix $(REPORTS_DIR)/$(1),.timing.rpt .ir.rpt .ir.png .vt.rpt)
 	@for kind in timing ir vt; do tail -n 1 $(REPORTS_DIR)/$(1).$$$$kind.rpt; done
 
-$(REPORTS_DIR)/$(1)/$(1).spef: $(BUILD)/$(1)/final.def $(call reports_block_lefs,$(1)) flow/extract.tcl flow/resistance.tcl
+$(VIEWS_WORK)/$(1)/$(1).spef: $(BUILD)/$(1)/final.def $(call reports_block_lefs,$(1)) flow/extract.tcl flow/resistance.tcl
 	@mkdir -p $$(@D)
 	$$(call views_run,$$(@D)/extract.log,$(call reports_env,$(1)) BLOCK_LEFS="$(call reports_block_lefs,$(1))" \
 	    SPEF_FILE=$$@ $(REPORTS_OPENROAD) flow/extract.tcl)
 
 $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(REPORT_CORNERS),
-$(REPORTS_DIR)/$(1)/timing/$(mode)_$(corner)/summary.tcl: $(BUILD)/$(1)/final.def $(REPORTS_DIR)/$(1)/$(1).spef \
+$(REPORTS_DIR)/$(1)/timing/$(mode)_$(corner)/summary.tcl: $(BUILD)/$(1)/final.def $(VIEWS_DIR)/$(1)_$(corner).spef \
     constraints/$(1).$(mode).sdc $(call views_libs,$(1),$(corner)) $(call reports_block_lefs,$(1)) \
     flow/level_timing.tcl flow/port_groups.tcl
 	@mkdir -p $$(@D)
 	$$(call views_run,$$(@D).log,$(call views_env,$(1)) $(call reports_env,$(1)) CORNER=$(corner) MODE=$(mode) \
-	    SDC_FILE=constraints/$(1).$(mode).sdc SPEF_FILE=$(REPORTS_DIR)/$(1)/$(1).spef TIMING_DATA=$$(@D) \
+	    SDC_FILE=constraints/$(1).$(mode).sdc SPEF_FILE=$(VIEWS_DIR)/$(1)_$(corner).spef TIMING_DATA=$$(@D) \
 	    $(REPORTS_OPENROAD) flow/level_timing.tcl)
 ))
 
