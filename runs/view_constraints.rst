@@ -144,3 +144,42 @@ What is left
   carry the 250 ps setup slew of the flow's settings, where sign-off keeps
   the port driver, and settings that SDC cannot express, such as the delay
   calculator or the CRPR mode, do not travel with the views.
+
+One extraction and one timer (run integ-2)
+------------------------------------------
+
+Run reports-agree moved the reports to OpenROAD, on an extraction with
+sign-off's settings, because the router's timer and extractor did not give
+sign-off's figures. The views check then compared views built on the
+router's SPEF with reports built on the other, so the views now hand off
+that extraction as their SPEF (the same file at every corner, as sign-off
+uses it), and the views' constraints are written and checked in the same
+OpenROAD sessions as the reports. Three things had to change on the way:
+
+- OpenROAD leaves ``with_output_to_variable`` empty for the timer's own
+  reports, so the arrival of the reference register was missing and the
+  generator stopped (``views_sdc: no rising clock arrival at reference
+  pin``). The same capture had let the parasitic annotation check of the
+  reports pass without reading anything. The scripts now take the timer's
+  report stream, and stop where the annotation report is missing.
+- OpenROAD times an output budget from the reference register's late
+  arrival for the maximum and its early arrival for the minimum, and gives
+  no clock path credit there, where the router took the early arrival and a
+  credit. With the router's rule every output group came out 51 ps (SS)
+  and 24 ps (FF) pessimistic. The generator now takes, for each output, the
+  arrival that the timer used on the port's worst path.
+- OpenROAD links a netlist only with a technology, so the views check reads
+  the kit's LEF and the slices' LEF of the views.
+
+.. code-block:: text
+
+   func   SS     l1       out  max      186.70    186.60   -0.10
+   shift  FF     scan     out  max     2453.00   2454.00   +1.00
+   views-check rtu_slice: PASS (largest difference 0.10 ps, tolerance 1 ps, 0 problems)
+   views-check paterna_rtu: PASS (largest difference 1.00 ps, tolerance 1 ps, 0 problems)
+
+The timer's path report gives four significant figures, so slacks above
+1 ns compare to the picosecond and the reference arrivals of the output
+budgets are rounded to 0.1 ps. Both bad cases failed again as they should.
+The run used the release 1.0 layouts in a copy of that build, with
+``make -j3 views reports views-check views-check-cases VIEWS_THREADS=1``.
