@@ -716,6 +716,31 @@ reached.
      - 
      - 
      - Equivalence of the netlists with their RTL
+   * - top-power-1
+     - ``f9fd123`` on the release 1.0 build
+     - paterna_rtu
+     - sign-off's power and IR checks with the slice at its recorded
+       37.9244 mW: 172.3 mW, drop 1.50% (VSS) and 1.31% (VDD)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``slice_power.rst``
+   * - integ-2
+     - ``90ba887`` and the views changes, release 1.0 build
+     - both
+     - views with sign-off's extraction, constraints and views check in
+       OpenROAD: every port group within 0.1 ps (slice) and 1.0 ps (top)
+       of the reports, which give sign-off's slack
+     - +45.7 slice, +70.5 top
+     - 
+     - +8.3 slice, +16.2 top (FF)
+     - 
+     - 
+     - 
+     - ``view_constraints.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
