@@ -256,11 +256,17 @@ def port_groups(path, design):
     return groups
 
 
+def margin_of(gap):
+    return math.ceil(gap * 2) / 2 + 0.5
+
+
 def make_margins(args):
     """The margin of each port group and kind of arc that brings the view's largest gap over the runs to 0.5 ps under
-    it: the gap rounded up to half a picosecond, and half a picosecond more."""
+    it: the gap rounded up to half a picosecond, and half a picosecond more. With --by-port, only the ports whose gap
+    passes the check's limit get a margin, each on a line of its own ahead of the groups, which then take none."""
     problems = []
-    worst = {}
+    worst, worst_port = {}, {}
+    kind_names = {"setup": "setup", "hold": "hold", "latest output": "late", "earliest output": "early"}
     for flat_folder, liberty_folder in zip(args.flat, args.liberty):
         flat, liberty = read_ports(flat_folder, problems), read_ports(liberty_folder, problems)
         for port, (group, direction, slacks) in flat.items():
@@ -268,27 +274,43 @@ def make_margins(args):
                 model = liberty.get(port, (None, None, {}))[2].get(check)
                 if slacks[check] is None or model is None:
                     continue
-                kind = {"setup": "setup", "hold": "hold", "latest output": "late",
-                        "earliest output": "early"}[KINDS[(direction, check)]]
-                key = (group, kind)
-                worst[key] = max(worst.get(key, -math.inf), model - slacks[check])
+                kind = kind_names[KINDS[(direction, check)]]
+                gap = model - slacks[check]
+                worst[(group, kind)] = max(worst.get((group, kind), -math.inf), gap)
+                worst_port[(port, kind)] = (group, max(worst_port.get((port, kind), (None, -math.inf))[1], gap))
     if problems:
         raise SystemExit("views_compare: " + "; ".join(problems))
     kinds = ["setup", "hold", "late", "early"]
-    lines = [f"# Margins of the {args.design} Liberty view in ps, by port group and kind of arc, written by",
-             f"# scripts/views_compare.py margins from {args.source}.",
+    groups = port_groups(args.groups, args.design)
+    lines = [f"# Margins of the {args.design} Liberty view in ps, by {'port and ' if args.by_port else ''}port group and "
+             "kind of arc, written by",
+             f"# scripts/views_compare.py margins{' --by-port' if args.by_port else ''} from {args.source}.",
              "# Largest gap of each group and kind there (Liberty slack minus flat slack, ps):"]
-    for group, _ in port_groups(args.groups, args.design):
+    for group, _ in groups:
         gaps = [f"{kind} {worst[(group, kind)]:+.2f}" for kind in kinds if (group, kind) in worst]
         lines.append(f"#   {group}: {', '.join(gaps)}" + (" (no budget, no margin)" if group in UNBUDGETED else ""))
-    lines += [
-             "\t".join(["group", "patterns"] + kinds)]
-    for group, patterns in port_groups(args.groups, args.design):
+    rows = []
+    if args.by_port:
+        ports = sorted({port for (port, kind), (group, gap) in worst_port.items()
+                        if gap > LIMIT_PS and group not in UNBUDGETED})
+        lines.append(f"# Ports with a gap over {LIMIT_PS} ps: {', '.join(ports) if ports else 'none'}")
+        for port in ports:
+            group = next(group for (name, _), (group, _) in worst_port.items() if name == port)
+            values = []
+            for kind in kinds:
+                gap = worst_port.get((port, kind), (group, -math.inf))[1]
+                values.append(margin_of(gap) if gap > LIMIT_PS else 0.0)
+            # Brackets would be read as a character class, so each is matched as itself.
+            rows.append((group, re.sub(r"([][*?])", r"[\1]", port), values))
+    for group, patterns in groups:
         values = []
         for kind in kinds:
             gap = worst.get((group, kind), -math.inf)
-            values.append(0.0 if group in UNBUDGETED or gap <= 0 else math.ceil(gap * 2) / 2 + 0.5)
-        lines.append("\t".join([group, " ".join(patterns)] + [f"{value:g}" for value in values]))
+            values.append(0.0 if args.by_port or group in UNBUDGETED or gap <= 0 else margin_of(gap))
+        rows.append((group, " ".join(patterns), values))
+    lines.append("\t".join(["group", "patterns"] + kinds))
+    for group, patterns, values in rows:
+        lines.append("\t".join([group, patterns] + [f"{value:g}" for value in values]))
     args.output.write_text("\n".join(lines) + "\n")
 
 
@@ -405,6 +427,8 @@ def main():
     margins.add_argument("--groups", type=Path, default=Path("flow/port_groups.tcl"))
     margins.add_argument("--design", default="paterna_rtu")
     margins.add_argument("--source", required=True, help="the run and layout that the comparison timed, for the header")
+    margins.add_argument("--by-port", action="store_true",
+                         help="margins only on the ports whose gap passes the limit, each on its own line")
     args = parser.parse_args()
     return {"sdc": make_sdc, "clocks": make_clocks, "margins": make_margins, "wrapper": make_wrapper, "table": make_table}[args.command](args)
 
