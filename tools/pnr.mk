@@ -75,13 +75,17 @@ endef
 
 pnr: $(addprefix pnr-,$(PNR_LEVELS))
 
+# Every stage reads the blocks' LEF and Liberty views (flow/setup.tcl), so each is a prerequisite of the stamp as well
+# as part of its hash, and a changed view is built before the stamps are taken.
+pnr_block_views = $(foreach views,$(PNR_BLOCKS_$(1)),$(views).lef $(foreach corner,$(PNR_CORNERS),$(views)_$(corner).lib))
+
 # One stage of one level: $(1) level, $(2) stage
 define pnr_stage
 $(BUILD)/$(1)/$(2).sha256: pnr-force $(KIT_DIR)/kit.tcl $(if $(PNR_PREVIOUS_$(2)),$(BUILD)/$(1)/$(PNR_PREVIOUS_$(2)).odb) \
-    $(PNR_READS_$(2)) $(addsuffix .lef,$(PNR_BLOCKS_$(1)))
+    $(PNR_READS_$(2)) $(call pnr_block_views,$(1))
 	$$(call pnr_stamp,$(KIT_DIR)/kit.json flow/setup.tcl tools/pnr_hooks.tcl flow/$(1).settings.tcl $(PNR_SCRIPT_$(2)) \
 	    $(if $(PNR_PREVIOUS_$(2)),$(BUILD)/$(1)/$(PNR_PREVIOUS_$(2)).odb) $(PNR_READS_$(2)) \
-	    $(foreach views,$(PNR_BLOCKS_$(1)),$(views).lef $(foreach corner,$(PNR_CORNERS),$(views)_$(corner).lib)),$$(shell laypnr -version) $(PNR_VIEWS_$(2)))
+	    $(call pnr_block_views,$(1)),$$(shell laypnr -version) $(PNR_VIEWS_$(2)))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).sha256
 	$(call pnr_env,$(1)) CORNERS="$(PNR_VIEWS_$(2))" laypnr -exit $(PNR_SCRIPT_$(2)) > $(BUILD)/$(1)/$(2).log 2>&1 \
@@ -117,26 +121,44 @@ endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_gds,$(level))))
 $(BUILD)/paterna_rtu/gds.sha256: $(BUILD)/rtu_slice/final.gds
 
-# Slice abstract of the routed slice: the LEF, and Liberty from one session a corner
+# Slice abstract of the routed slice: the LEF, and Liberty from one session a corner, into a folder of its own
+# The Liberty views that the top reads are the abstract's with the slice's margins added.
+PNR_ABSTRACT_DIR := $(BUILD)/rtu_slice/abstract
+PNR_VIEW_MARGINS_rtu_slice := flow/rtu_slice.view_margins.tsv
+
 $(BUILD)/rtu_slice/abstract.sha256: pnr-force $(BUILD)/rtu_slice/12_final.odb
 	$(call pnr_stamp,$(KIT_DIR)/kit.json flow/setup.tcl flow/rtu_slice.settings.tcl flow/abstract.tcl \
 	    $(BUILD)/rtu_slice/12_final.odb $(PNR_SDC_rtu_slice) /opt/signoff/sdc.tcl,$(shell laypnr -version))
 
-$(BUILD)/rtu_slice/rtu_slice.lef: $(BUILD)/rtu_slice/abstract.sha256
-	$(foreach corner,$(PNR_CORNERS),CORNER=$(corner) $(call pnr_env,rtu_slice) laypnr -exit flow/abstract.tcl \
-	    > $(BUILD)/rtu_slice/abstract_$(corner).log 2>&1 || { tail -n 30 $(BUILD)/rtu_slice/abstract_$(corner).log; exit 1; };)
+$(PNR_ABSTRACT_DIR)/rtu_slice.lef: $(BUILD)/rtu_slice/abstract.sha256
+	@mkdir -p $(@D)
+	$(foreach corner,$(PNR_CORNERS),CORNER=$(corner) $(call pnr_env,rtu_slice) ABSTRACT_DIR=$(PNR_ABSTRACT_DIR) \
+	    laypnr -exit flow/abstract.tcl > $(BUILD)/rtu_slice/abstract_$(corner).log 2>&1 \
+	    || { tail -n 30 $(BUILD)/rtu_slice/abstract_$(corner).log; exit 1; };)
 
-$(foreach corner,$(PNR_CORNERS),$(BUILD)/rtu_slice/rtu_slice_$(corner).lib $(BUILD)/rtu_slice/rtu_slice_$(corner)_insertion.tcl): \
-    $(BUILD)/rtu_slice/rtu_slice.lef
+$(foreach corner,$(PNR_CORNERS),$(PNR_ABSTRACT_DIR)/rtu_slice_$(corner).lib $(PNR_ABSTRACT_DIR)/rtu_slice_$(corner)_insertion.tcl): \
+    $(PNR_ABSTRACT_DIR)/rtu_slice.lef
+
+$(BUILD)/rtu_slice/rtu_slice.lef: $(PNR_ABSTRACT_DIR)/rtu_slice.lef
+	cp $< $@
+
+$(BUILD)/rtu_slice/%_insertion.tcl: $(PNR_ABSTRACT_DIR)/%_insertion.tcl
+	cp $< $@
+
+$(foreach corner,$(PNR_CORNERS),$(BUILD)/rtu_slice/rtu_slice_$(corner).lib): $(BUILD)/rtu_slice/%.lib: $(PNR_ABSTRACT_DIR)/%.lib \
+    $(PNR_VIEW_MARGINS_rtu_slice) scripts/liberty_margin.py
+	python3 scripts/liberty_margin.py $< $@ --margins $(PNR_VIEW_MARGINS_rtu_slice)
 
 # Levels to placement, to global placement alone, and to the GDS
 # The slice's abstract comes from its routed layout, so placing the top routes the slice first.
-pnr-rtu_slice: $(BUILD)/rtu_slice/7_dplace.png $(BUILD)/rtu_slice/rtu_slice.lef
+pnr-rtu_slice: $(BUILD)/rtu_slice/7_dplace.png $(BUILD)/rtu_slice/rtu_slice.lef \
+    $(foreach corner,$(PNR_CORNERS),$(BUILD)/rtu_slice/rtu_slice_$(corner).lib $(BUILD)/rtu_slice/rtu_slice_$(corner)_insertion.tcl)
 pnr-paterna_rtu: $(BUILD)/paterna_rtu/7_dplace.png
 $(foreach level,$(PNR_LEVELS),$(eval pnr-gplace-$(level): $(BUILD)/$(level)/6_gplace.odb))
 
 route: $(addprefix route-,$(PNR_LEVELS))
-route-rtu_slice: $(BUILD)/rtu_slice/final.gds $(BUILD)/rtu_slice/9_groute.png $(BUILD)/rtu_slice/rtu_slice.lef
+route-rtu_slice: $(BUILD)/rtu_slice/final.gds $(BUILD)/rtu_slice/9_groute.png $(BUILD)/rtu_slice/rtu_slice.lef \
+    $(foreach corner,$(PNR_CORNERS),$(BUILD)/rtu_slice/rtu_slice_$(corner).lib $(BUILD)/rtu_slice/rtu_slice_$(corner)_insertion.tcl)
 route-paterna_rtu: $(BUILD)/paterna_rtu/final.gds $(BUILD)/paterna_rtu/9_groute.png
 
 # Floorplan check of the placed level

@@ -72,9 +72,10 @@ $(VIEWS_DIR)/$(1).lef: $(VIEWS_WORK)/$(1)/$(1).lef $(VIEWS_WORK)/$(1)/outline.ts
 	python3 scripts/lef_outline.py $(VIEWS_WORK)/$(1)/$(1).lef $(VIEWS_WORK)/$(1)/outline.tsv $$@
 endef
 
-# The top's hand-off Liberty views take margins by port group, which views-compare holds to flat timing. The slice's
-# stay copies of the views that the top's synthesis and layout read.
-VIEWS_MARGINS_rtu_slice :=
+# The hand-off Liberty views take margins, which views-compare and views-compare-slice hold to flat timing. The top's
+# are by port group. The slice's are on the ports where its abstract falls short and equal the views that the top's
+# synthesis and layout read.
+VIEWS_MARGINS_rtu_slice := flow/rtu_slice.view_margins.tsv
 VIEWS_MARGINS_paterna_rtu := flow/paterna_rtu.view_margins.tsv
 
 # Parasitics and Liberty of one level at one corner, a session each: $(1) level, $(2) corner
@@ -337,6 +338,14 @@ $(SLICE_COMPARE_DIR)/liberty_$(1)/ports.tsv: $(VIEWS_DIR)/rtu_slice_$(1).lib $(S
 	    WRAPPER_TOP=rtu_slice_model SDC_FILE=$(SLICE_COMPARE_DIR)/rtu_slice.ideal.sdc PATHS_DATA=$$(@D) \
 	    laypnr -exit flow/port_paths.tcl)
 
+$(SLICE_COMPARE_DIR)/raw_$(1)/ports.tsv: $(VIEWS_WORK)/rtu_slice/rtu_slice_$(1).lib $(SLICE_COMPARE_DIR)/rtu_slice_model.v \
+    $(SLICE_COMPARE_DIR)/rtu_slice.ideal.sdc flow/port_paths.tcl flow/port_groups.tcl
+	@mkdir -p $$(@D)
+	$$(call views_run,$$(@D).log,KIT_TCL=$(KIT_DIR)/kit.tcl DESIGN_NAME=rtu_slice CORNER=$(1) NUM_CORES=$(VIEWS_THREADS) \
+	    VIEW=liberty MODEL_LIB=$(VIEWS_WORK)/rtu_slice/rtu_slice_$(1).lib WRAPPER=$(SLICE_COMPARE_DIR)/rtu_slice_model.v \
+	    WRAPPER_TOP=rtu_slice_model SDC_FILE=$(SLICE_COMPARE_DIR)/rtu_slice.ideal.sdc PATHS_DATA=$$(@D) \
+	    laypnr -exit flow/port_paths.tcl)
+
 $(SLICE_COMPARE_DIR)/rtu_slice_$(1).txt: $(foreach run,flat liberty,$(SLICE_COMPARE_DIR)/$(run)_$(1)/ports.tsv) \
     scripts/views_compare.py
 	python3 scripts/views_compare.py table $(SLICE_COMPARE_DIR)/flat_$(1) $(SLICE_COMPARE_DIR)/liberty_$(1) $$@.new \
@@ -351,6 +360,16 @@ views-margins: $(foreach corner,SS FF,$(COMPARE_DIR)/flat_$(corner)/ports.tsv $(
 	python3 scripts/views_compare.py margins $(VIEWS_MARGINS_paterna_rtu) --design paterna_rtu \
 	    --flat $(foreach corner,SS FF,$(COMPARE_DIR)/flat_$(corner)) --liberty $(foreach corner,SS FF,$(COMPARE_DIR)/raw_$(corner)) \
 	    --source "run $(VIEWS_RUN), the view without margins at SS and FF of layout stage $(VIEWS_STAGE), commit $$(git rev-parse --short HEAD)"
+
+# Margins of the slice's views, on each port where its view without margins is optimistic by more than the check's
+# limit at either corner. The slice's flow views (tools/pnr.mk) and its hand-off views both take them.
+.PHONY: views-margins-slice
+views-margins-slice: $(foreach corner,SS FF,$(SLICE_COMPARE_DIR)/flat_$(corner)/ports.tsv $(SLICE_COMPARE_DIR)/raw_$(corner)/ports.tsv) \
+    scripts/views_compare.py flow/port_groups.tcl
+	python3 scripts/views_compare.py margins $(VIEWS_MARGINS_rtu_slice) --design rtu_slice --by-port \
+	    --flat $(foreach corner,SS FF,$(SLICE_COMPARE_DIR)/flat_$(corner)) \
+	    --liberty $(foreach corner,SS FF,$(SLICE_COMPARE_DIR)/raw_$(corner)) \
+	    --source "run $(VIEWS_RUN), the view without margins against the slice's own timing with ideal input edges at SS and FF of layout stage $(VIEWS_STAGE), commit $$(git rev-parse --short HEAD)"
 
 # Bad cases of the comparison at SS, each a copy of the Liberty run's reports that must fail with the line that names
 # its cause: a port group left out, a line that can't be read, and one port whose setup slack is raised by 5 ps. Last,
