@@ -614,18 +614,21 @@ against a clock. Their path to the synchronizers is held under 500 ps.
 
 The top's Liberty view (``make views``) carries margins by port group, so
 that it is not optimistic on any port that carries a budget. Against flat
-timing of both levels' netlists with extracted parasitics (run libview-1,
+timing of both levels' netlists with extracted parasitics (run sliceview-1,
 ``make views-compare``), the view's setup and hold slack on every such
-port lies 0.02 ps or more under the flat slack at SS and at FF. Without
+port lies 0.37 ps or more under the flat slack at SS and 0.17 ps or more
+at FF. Without
 the margins it was up to 9.5 ps optimistic on the box response inputs at
 SS, where the slice's own view leaves out a path through a full adder, up
 to 6.7 ps on the latest box outputs at FF, and up to 8.2 ps on the scan
 inputs' hold. The views handed off with release 1.0 have no margins and
-keep those gaps. The margins are 10 ps of setup on the box inputs, 7.5 ps
-on the latest box outputs, 9 ps of hold on the scan inputs and from 1 to
-4 ps elsewhere (the run record The top's Liberty view against flat timing,
-section Fix). The view is therefore up to 10.8 ps pessimistic on the box
-ports and 9.5 ps on the scan inputs' hold. The chip needs no margin of its
+keep those gaps. The slice's own views now carry 8 ps of setup on
+``box_rsp_valid`` for the full adder's path, and the top was laid out
+again on them (run sliceview-1). The top's margins are now 2.5 ps of
+setup on the box inputs, 7.5 ps on the latest box outputs, 6.5 ps of
+hold on the scan inputs and from 1 to 4.5 ps elsewhere (the run record
+The top's Liberty view against flat timing, section The slice's margin).
+The chip needs no margin of its
 own for the view, as long as each input is driven at least as strongly as
 by a BUFx4_ASAP7_75t_R, which the budgets assume. A weaker driver on a
 long port net makes the view's hold more optimistic.

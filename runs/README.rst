@@ -741,6 +741,18 @@ reached.
      - 
      - 
      - ``view_constraints.rst``
+   * - sliceview-1
+     - ``efbe954``
+     - paterna_rtu
+     - synthesis to GDS on the slice's views with their margin; sign-off
+       slack, electrical, power and IR
+     - +73.0 (flat +38.5)
+     - 0
+     - +18.9 (FF; flat +8.1)
+     - none
+     - 0
+     - 
+     - ``liberty_view.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes

@@ -6,7 +6,9 @@ timing, port by port, found where each part of its optimism comes from,
 and gave the hand-off view margins by port group so that it is no longer
 optimistic on any port that carries a budget. It read the final databases,
 SPEF files and views of release 1.0, and no layout was run. The slice's
-flow views, which the top's synthesis and layout read, are unchanged.
+flow views, which the top's synthesis and layout read, were left as they
+were. Run sliceview-1 later gave them their own margin and rebuilt the top
+on them (section The slice's margin, below).
 
 .. code-block:: text
 
@@ -279,13 +281,11 @@ hold times and to the late delays, and takes them off the early delays.
 
 The table is committed, so that a later layout that needs more fails the
 check until the margins are written again (``make views-margins``). The
-box margins cover the slices' view. A later layout of the top should
-first give the slice's flow views a setup margin on ``box_rsp_valid``
-(8 ps at SS and 3.5 ps at FF by the same rule, or keep FAx1 off that
-path in the slice) until ``make views-compare-slice`` passes, because
-the top's synthesis and layout read those views. The box input margin can then come down to
-what the box wires need: without the response valid inputs the largest
-box input setup gap is 1.6 ps (``box3_rsp_data[38]`` at SS).
+box margins cover the slices' view. Without the response valid inputs the
+largest box input setup gap is 1.6 ps (``box3_rsp_data[38]`` at SS), so
+once the slice's own views carry the full adder's path, the box input
+margin can come down to what the box wires need. Run sliceview-1 did
+that (section The slice's margin, below).
 
 After
 -----
@@ -350,12 +350,191 @@ What failed or went unchecked
 - The margins hold for the BUFx4 driver and the 5 fF load of the
   budgets. A weaker driver on a long port net makes the view's hold more
   optimistic.
-- ``make views-compare-slice`` fails, as it should until the slice's
-  views are mended. It is not part of ``make views-compare``.
+- ``make views-compare-slice`` failed in this run, as above. It is not
+  part of ``make views-compare``, and it passes since run sliceview-1.
 - The full adder's path was traced on the one port that it affects, and
   the box wires' effect on one output at FF.
 - The leaf outputs' 1.1 ps at SS, left with an ideal edge, and the
   slices' 2 ps on the earliest scan outputs were not traced.
-- The slice's own hand-off views are copies of its flow views and keep
-  their error. Only the top's view is meant for the chip.
+- The slice's own hand-off views were copies of its flow views and kept
+  their error until run sliceview-1. Only the top's view is meant for the
+  chip.
 - The resets are not judged, as they carry no budget.
+
+The slice's margin
+------------------
+
+Run sliceview-1 gave the slice's own views the setup that the full
+adder's path needs, rebuilt the top from synthesis to GDS on them, timed
+and checked the new top, and wrote the top view's margins again.
+
+.. code-block:: text
+
+   make views-margins-slice VIEWS_RUN=sliceview-1 -o ...
+   make route-paterna_rtu PNR_THREADS=4
+   make flat-timing clock-skew-paterna_rtu TIMING_THREADS=4
+   signoff run signoff/paterna_rtu.toml --only slack,electrical -j 4 --out build/signoff/paterna_rtu.slack
+   signoff run signoff/paterna_rtu.toml --only power,ir -j 4 --out build/signoff/paterna_rtu.ir
+   make -j4 views VIEWS_THREADS=1 VIEWS_RUN=sliceview-1
+   make -j4 views-margins VIEWS_THREADS=1 VIEWS_RUN=sliceview-1
+   make -k -j4 views-compare views-compare-slice VIEWS_THREADS=1 VIEWS_RUN=sliceview-1
+
+The ``-o`` list held the slice's layout, netlist, SPEF files and hand-off
+netlist as old. The slice itself was not laid out again.
+
+``make views-margins-slice`` times the slice's view without margins
+against the slice's own timing with ideal input edges, as ``make
+views-compare-slice`` does, and gives a margin by the rule above only to
+the ports whose gap passes 0.5 ps. That is ``box_rsp_valid`` alone, with
+8 ps of setup from its 7.30 ps gap at SS. The margin is written to
+``flow/rtu_slice.view_margins.tsv``, and ``scripts/liberty_margin.py``
+adds it to the abstract's output for the slice's flow views (which the
+top's synthesis, layout and sign-off read) and for its hand-off views, so
+both stay equal. The table holds one figure for every corner, so the FF
+view is 5.1 ps pessimistic on that port, where 3.5 ps would do, and the TT
+view takes 8 ps as well.
+
+The top's layout stamps already hashed the slice's Liberty views of all
+three corners, and every layout stage reads them, so a changed view
+reruns the top from its floorplan, and synthesis reruns on a changed SS
+view. The views used to come out of the rule that writes the slice's LEF.
+Now that they have a rule of their own, they are also prerequisites of
+every stage's stamp, so that make builds them before the stamps are
+taken.
+
+The top's synthesis changed: 17,614 cells against 17,590, with 1,378 LVT
+cells against 1,315, and an estimated 6 ps to spare against 1 ps. Every
+layout stage changed after it. Detailed placement kept 44.6%
+utilization, and the router left no violation and no antenna fault.
+
+.. list-table:: The top, release 1.0 against run sliceview-1 (ps unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - sliceview-1
+   * - Flow's final report, SS setup and hold
+     - +73.5, +52.2
+     - +62.8, +54.9
+   * - Flow's final report, FF setup and hold
+     - +255.1, +18.1
+     - +252.5, +19.7
+   * - Flat, functional SS, setup and hold
+     - +38.5, +28.9
+     - +38.5, +28.9
+   * - Flat, functional SS, top's own paths, setup
+     - +64.6
+     - +62.8
+   * - Flat, functional FF, setup and hold
+     - +251.8, +8.1
+     - +259.3, +8.1
+   * - Flat, shift SS and FF, setup
+     - +223.7, +612.6
+     - +212.9, +605.5
+   * - Flat sink skew of ``clk``, SS and FF (limit 35)
+     - 30.8, 29.1
+     - 31.4, 29.3
+   * - Flat sink skew of ``ring_clk``, SS and FF
+     - 2.1, 4.5
+     - 7.7, 20.1
+   * - Sign-off setup at SS, hold at FF
+     - +70.5, +16.2
+     - +73.0, +18.9
+   * - Sign-off IR drop, VSS and VDD
+     - 1.49%, 1.31%
+     - 1.50%, 1.31%
+   * - Sign-off power
+     - 171.45 mW
+     - 172.39 mW
+
+The flat worst paths at SS lie inside the slices, whose layout is
+unchanged. The top's own worst setup path runs through the page logic
+(``u_pages.lookup_slot[2][2]`` to ``u_pages.lane[2].addr_q[24]``), which
+the margin does not reach, so we take its 1.8 ps loss for the
+difference of a new synthesis and placement. The sign-off run now takes
+each slice at 37.9244 mW, where release 1.0 took 37.7 mW, which accounts
+for 0.9 mW of the power and for the small change in drop. The skew of
+``ring_clk`` grew from 4.5 ps to 20.1 ps at FF over its 144 registers,
+still under the limit. We did not trace it.
+
+.. code-block:: text
+
+   flat timing func SS: PASS (setup WNS 38.5 ps, hold WNS 28.9 ps; paterna_rtu 12_final extracted, rtu_slice 12_final extracted)
+   clock skew paterna_rtu SS: PASS (sink skew clk 31.4 ps, ring_clk 7.7 ps, limit 35 ps; ...)
+   clock skew paterna_rtu FF: PASS (sink skew clk 29.3 ps, ring_clk 20.1 ps, limit 35 ps; ...)
+   PASS  slack        39 of 39 items passed, 1284 s
+   PASS  electrical   13 of 13 items passed, 1284 s
+   PASS  ir           2 of 2 items passed, 1442 s
+
+With the slice's margin in its views, ``make views-compare-slice``
+passes, and the top's view was judged again on the new layout:
+
+.. code-block:: text
+
+   views compare rtu_slice SS: PASS (3056 setup and hold checks of budgeted ports, Liberty slack at most +0.01 ps over flat)
+   views compare rtu_slice FF: PASS (3056 setup and hold checks of budgeted ports, Liberty slack at most +0.01 ps over flat)
+   views compare paterna_rtu SS: PASS (6682 setup and hold checks of budgeted ports, Liberty slack at most -0.37 ps over flat)
+   views compare paterna_rtu FF: PASS (6682 setup and hold checks of budgeted ports, Liberty slack at most -0.17 ps over flat)
+
+``make views-margins`` wrote the top's margins from the new layout. The
+box inputs' largest setup gap without margins fell from +9.49 ps to
++1.68 ps, and their margin from 10 ps to 2.5 ps. The other groups moved by
+the new layout alone.
+
+.. list-table:: The top view's margins, ps, libview-1 and sliceview-1
+   :header-rows: 1
+
+   * - Group
+     - Setup
+     - Hold
+     - Latest output
+     - Earliest output
+   * - box
+     - 10, 2.5
+     - 0, 0
+     - 7.5, 7.5
+     - 2.5, 1.5
+   * - scan
+     - 1, 0
+     - 9, 6.5
+     - 0, 0
+     - 2.5, 2.5
+   * - ray
+     - 0, 1
+     - 4, 4.5
+     - 0, 1
+     - 0, 0
+   * - leaf
+     - 1, 1
+     - 2.5, 2.5
+     - 1.5, 1.5
+     - 1, 1
+   * - ring
+     - 2, 2.5
+     - 0, 0
+     - 0, 0
+     - 2.5, 2.5
+   * - l1
+     - 1, 1
+     - 1.5, 1.5
+     - 0, 1
+     - 1, 1
+
+At the top's own input slews the slices' part on the box response valid
+inputs is still up to +1.8 ps at SS (``box3_rsp_valid``), because the
+slice's 8 ps were measured with ideal input edges, where the top's
+slews lengthen the missing arc. The top's box margin covers that, but the
+slice's flow views that the top's synthesis and layout read remain that
+much optimistic there.
+
+What failed or went unchecked in run sliceview-1:
+
+- Nothing failed. The comparison's bad cases still fail as they should,
+  and the margins script stops on a missing report
+  (``views_compare: missing port slacks ...``).
+- Only the sign-off command's slack, electrical, power and IR steps ran
+  on the new top. DRC, LVS, equivalence and the rest of sign-off, the
+  floorplan, scan and four-state checks were not run on it.
+- The slice's TT views and the top's TT view were not compared.
+- The growth of ``ring_clk`` skew and the top's 1.8 ps at the page logic
+  were not traced.
