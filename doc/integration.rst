@@ -675,404 +675,6 @@ arcs differently, so its slacks can differ by a few picoseconds, as the run
 record Self-contained constraints in the hand-off views shows for the open
 timer on the slice.
 
-Box tester wires`_). The chip's
-box testers should sit below the bottom edge in the same order, so that
-their wires to these pins stay short.
-
-Power
------
-
-The block has two supply nets, VDD and VSS, and no power domains. Its
-supply pins are the M9 stripes, which run vertically over the whole L. M8
-runs horizontally under them at the same pitch. M7 straps take the power
-down to the slices' M6 pins and the top's M5 and M6 straps. The chip's
-grid joins on M9, so it must either continue these stripes at the same
-pitch and offsets or come down onto them from above.
-
-.. begin integration_tables.py paterna_rtu grid M8 M9
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 8 18 10 12 12 32
-
-   * - Layer
-     - Net
-     - Direction
-     - Stripes
-     - Width (um)
-     - Pitch (um)
-     - Centres, x or y (um)
-   * - M8
-     - VDD
-     - horizontal
-     - 30
-     - 1.6
-     - 10.8
-     - 7.36 to 320.56
-   * - M8
-     - VSS
-     - horizontal
-     - 30
-     - 1.6
-     - 10.8
-     - 4.16 to 317.36
-   * - M9
-     - VDD
-     - vertical
-     - 60
-     - 1.6
-     - 10.8
-     - 7.36 to 644.56
-   * - M9
-     - VSS
-     - vertical
-     - 60
-     - 1.6
-     - 10.8
-     - 4.16 to 641.36
-   * - M9
-     - VDD
-     - supply pin shapes
-     - 60
-     -
-     -
-     -
-   * - M9
-     - VSS
-     - supply pin shapes
-     - 60
-     -
-     -
-     -
-
-.. end integration_tables.py paterna_rtu grid M8 M9
-
-Static IR drop is limited to 3% per rail, and the unit uses all of it. A
-slice keeps 1.0% for itself, from its M6 pins to its cells, and the top
-keeps 2.0%, from its M9 pins to the slices' pins and to its own cells.
-Both were analysed with ideal supplies at their pins, so the chip's own
-drop up to the M9 pins is not in these figures and must be budgeted apart.
-
-The analysis takes the SRAM power from the specification, because the
-kit's macro views have none: 2 mW per 256x128, 1.2 mW per 256x64 or
-64x256, 0.8 mW per 128x64 and 0.3 mW per 32x46. That gives 6.6 mW for
-the SRAMs of a slice and 4.8 mW for the page banks. The top's analysis
-draws each slice's sign-off power on the workload, 37.7 mW, at its
-outline. The mean current per rail is the power over 0.7 V, about 245 mA
-for the whole unit in run signoff-4 (derived).
-
-.. begin integration_tables.py paterna_rtu supply signoff/paterna_rtu signoff/rtu_slice
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level (report)
-     - Power (mW)
-     - In macros (mW)
-     - Worst static drop
-     - Drop (mV)
-     - Share held to
-   * - ``paterna_rtu`` (paterna_rtu)
-     - 171.5
-     - 165.5
-     - 1.49%
-     - 10.4
-     - 2%
-   * - ``rtu_slice`` (rtu_slice)
-     - 37.9
-     - 29.0
-     - 0.69%
-     - 4.8
-     - 1%
-
-.. end integration_tables.py paterna_rtu supply signoff/paterna_rtu signoff/rtu_slice
-
-Both rows are from the whole runs of signoff-4. The top's worst node is
-the current point of slice 3, where the analysis feeds in that slice's
-whole current. The M8 and M9 straps stand 10.8 um apart for that reason;
-at 21.6 um the same point dropped 2.11%, over the top's share (run record
-Static IR drop of the top).
-
-Clocks
-------
-
-.. begin integration_tables.py paterna_rtu clock-pins
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Edge
-     - Layer
-     - Centre (um)
-     - Shape (um)
-   * - ``clk``
-     - left
-     - M4
-     - (0.2, 158.988)
-     - 0.4 x 0.024
-   * - ``ring_clk``
-     - left
-     - M6
-     - (0.2, 147.088)
-     - 0.4 x 0.032
-   * - ``rst_n``
-     - left
-     - M6
-     - (0.2, 158.992)
-     - 0.4 x 0.032
-   * - ``ring_rst_n``
-     - left
-     - M4
-     - (0.2, 151.788)
-     - 0.4 x 0.024
-   * - ``scan_en``
-     - left
-     - M6
-     - (0.2, 159.12)
-     - 0.4 x 0.032
-
-.. end integration_tables.py paterna_rtu clock-pins
-
-``clk`` clocks the slices and the whole top but the ring node, and
-``ring_clk`` clocks the ring node. The two are asynchronous and meet only
-in the ring node's handshake. In scan shift both run at 200 MHz from
-their own pins.
-
-The insertion delay below runs from each clock pin to the clock pins of
-the registers and SRAMs, counted flat with the slices' own trees and taken
-midway between the early and the late arrival. The skew check measures
-it at SS and FF. The last column is the mean arrival at the registers that
-the sign-off uses as the reference of every port budget, with the slices
-represented by their timing views.
-
-.. begin integration_tables.py paterna_rtu clocks
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Sinks
-     - Least (ps)
-     - Mean (ps)
-     - Greatest (ps)
-     - Skew (ps)
-     - Sign-off mean arrival (ps)
-   * - ``clk``
-     - SS
-     - 38,849
-     - 460.3
-     - 480.5
-     - 491.1
-     - 30.8
-     - 480.3
-   * - ``ring_clk``
-     - SS
-     - 144
-     - 164.8
-     - 165.9
-     - 166.9
-     - 2.1
-     - 165.8
-   * - ``clk``
-     - TT
-     -
-     -
-     -
-     -
-     -
-     - 365.0
-   * - ``ring_clk``
-     - TT
-     -
-     -
-     -
-     -
-     -
-     - 118.9
-   * - ``clk``
-     - FF
-     - 38,849
-     - 271.8
-     - 282.1
-     - 300.9
-     - 29.1
-     - 298.3
-   * - ``ring_clk``
-     - FF
-     - 144
-     - 90.1
-     - 92.2
-     - 94.6
-     - 4.5
-     - 92.4
-
-.. end integration_tables.py paterna_rtu clocks
-
-The port budgets count from the unit's mean register arrival, not from the
-clock pin. The chip's tree must therefore treat the ``clk`` pin as a sink
-with the insertion delay of the last column, at each corner, in the same
-way as the top's tree treats each slice's ``clk`` pin. The chip's registers on the other side of a port then
-see the same mean arrival, and the budgets hold as written. The same
-applies to ``ring_clk`` with its own figures.
-
-Resets
-------
-
-Both resets are active low, may be asserted at any time for any length,
-even shorter than a clock cycle, and are released through a two-flop
-synchronizer in their own domain. The synchronizers are the only flops
-with an asynchronous reset, and they are off the scan chains.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 16 70
-
-   * - Domain
-     - Port
-     - Rule
-   * - main
-     - ``rst_n``
-     - The main clock logic enters reset at once. ``ray_ready``,
-       ``hit_ready``, ``boxK_rsp_ready`` and ``l1_rsp_ready`` are low from
-       the first ``clk`` edge after ``rst_n`` falls, and ``leaf_valid``,
-       ``boxK_req_valid`` and ``l1_req_valid`` from the fourth. The logic
-       leaves reset on the second rising edge of ``clk`` after ``rst_n``
-       rises, and a transfer offered in the cycle after that is taken.
-   * - main, outside the unit
-     - ``rst_n``
-     - The box testers, the triangle side and the L1 return queue of this
-       unit must drop their outstanding work with the same reset, so that no
-       result, hit update or L1 response of an earlier request arrives
-       after it.
-   * - requester
-     - ``rst_n``
-     - The unit's dispatch count restarts at 0, so the requester must take
-       every ray that it sent and has not seen complete as dropped, and
-       number the next accepted ray 0. After 1,000 accepted rays, the first
-       ray after the reset is 0, not 1,000.
-   * - ring
-     - ``ring_rst_n``
-     - The ring node drops the access in flight and forgets any held
-       result, and answers again from the second rising edge of
-       ``ring_clk`` after the release. Words keep passing on the ring during
-       the reset, because the forwarding register has none. The main-clock
-       registers keep their values.
-
-While ``rst_n`` is low, ring accesses to main-clock registers are answered
-with error 2. The exact effects are in the Paterna-RTU interface, section
-Resets. Both resets must be held high (inactive) while the chains shift.
-
-Port budgets
-------------
-
-Every input is timed as driven by ``BUFx4_ASAP7_75t_R`` and every output as
-loaded with 5 fF. The budget is the part of the period that the chip may
-use outside the block, as an input or output delay against the mean clock
-arrival at the unit's registers. What is left inside is the period less the
-budget and the 35 ps setup uncertainty. The minimum input and output delays
-are 0 ps, so an input must not change before that mean arrival, and an
-output can change just after it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 42 18 20 20
-
-   * - Ports
-     - Clock
-     - Budget outside (ps)
-     - Left inside (ps)
-   * - L1 (``l1_*``)
-     - ``clk``
-     - 400
-     - 707.9
-   * - Box testers (``boxK_*``)
-     - ``clk``
-     - 455
-     - 652.9
-   * - Ray dispatch (``ray_*``)
-     - ``clk``
-     - 515
-     - 592.9
-   * - Leaf hand-off and hit update (``leaf_*``, ``hit_*``)
-     - ``clk``
-     - 625
-     - 482.9
-   * - Register ring (``ring_in_*``, ``ring_out_*``)
-     - ``ring_clk``
-     - 4,000
-     - 5,965
-   * - Scan chains 0 to 50, in the functional mode
-     - ``clk``
-     - 457.1
-     - 650.7
-   * - Scan chain 51, in the functional mode
-     - ``ring_clk``
-     - 4,000
-     - 5,965
-   * - Every port in scan shift (5 ns)
-     - own clock
-     - 2,000
-     - 2,965
-
-Every data and handshake port but the box ports has a register in the top
-behind it. The box ports instead reach registers inside the slices through
-a port buffer and a long wire (see `Box tester wires`_), which their
-budget already allows for. ``rst_n`` and ``ring_rst_n`` are not timed
-against a clock. Their path to the synchronizers is held under 500 ps.
-
-The top's Liberty view (``make views``) carries margins by port group, so
-that it is not optimistic on any port that carries a budget. Against flat
-timing of both levels' netlists with extracted parasitics (run libview-1,
-``make views-compare``), the view's setup and hold slack on every such
-port lies 0.02 ps or more under the flat slack at SS and at FF. Without
-the margins it was up to 9.5 ps optimistic on the box response inputs at
-SS, where the slice's own view leaves out a path through a full adder, up
-to 6.7 ps on the latest box outputs at FF, and up to 8.2 ps on the scan
-inputs' hold. The views handed off with release 1.0 have no margins and
-keep those gaps. The margins are 10 ps of setup on the box inputs, 7.5 ps
-on the latest box outputs, 9 ps of hold on the scan inputs and from 1 to
-4 ps elsewhere (the run record The top's Liberty view against flat timing,
-section Fix). The view is therefore up to 10.8 ps pessimistic on the box
-ports and 9.5 ps on the scan inputs' hold. The chip needs no margin of its
-own for the view, as long as each input is driven at least as strongly as
-by a BUFx4_ASAP7_75t_R, which the budgets assume. A weaker driver on a
-long port net makes the view's hold more optimistic.
-
-The view carries no derate, and the chip's own derate must apply to its
-arcs. Its clock tree paths lie near the mean of the registers' arrivals
-and not at their ends, so the chip takes the unit's insertion delay from
-section `Clocks`_ above. The view does not hold the 500 ps bound on the
-resets, which the chip must keep on ``rst_n`` and ``ring_rst_n`` itself.
-The ring ports are judged like the others. The crossing bounds of the
-ring node lie between registers inside the top, and no port path takes
-them.
-
-The views carry the constraints of each level as plain SDC, one file for
-each mode and corner (``paterna_rtu_SS.func.sdc``, ``paterna_rtu_FF.shift.sdc``
-and so on), which read no other file and name only the block's ports, its
-clocks and library cells. They are written from the flow's timing session of that corner,
-so every budget of the table above appears as a delay from the ideal clock
-edge with the arrival of the block's reference register added in. At SS
-that register sees ``clk`` 442.2 ps (early) to 504.3 ps (late) after the
-pin, so the L1 input budget of 400 ps is written as 904.3 ps and its
-minimum of 0 ps as 442.2 ps. An output delay also holds the credit for the
-clock path that its launching register shares with the reference
-register, 20.8 ps on ``l1_req_valid`` at SS, so its 400 ps budget is
-written as -63.0 ps. Because the arrivals differ by corner, the chip must
-read the file of the corner that it times. The files also hold the clocks,
-uncertainty, derates, case analysis, port drive and load, the 500 ps bound
-on the resets and the ring crossing bounds, each exception with its reason
-as a comment. Timed from the views alone (netlist, SPEF, the slices'
-Liberty views, the SRAM Liberty copies and these files, with the kit's
-standard cells), every port group of both levels came within 0.01 ps of
-the flow's own report at SS and FF in both modes (run views-sdc-1,
-``make views-check``). The TT files are written the same way but were not
-checked. Another timer may compute some cell arcs differently, so its
-slacks can differ by a few picoseconds, as the run record Self-contained
-constraints in the hand-off views shows for the open timer on the slice.
-
 Box tester wires
 ----------------
 
