@@ -770,14 +770,12 @@ Open
    * - Sign-off
      - Nothing: both levels gave SIGNOFF PASS in run signoff-4, and the
        pending list is empty. The estimates above stay estimates.
-   * - Slice power in the top's analysis
-     - The top's power and IR checks take each slice at 37.7 mW from the
-       top's configuration, while the slice's own run now gives 37.9 mW.
    * - Flat clock skew
-     - 30.8 ps at SS and 29.1 ps at FF against the plan's 35 ps, so 4 ps
-       are left. A change to the top's placement can use them up, as the
-       M8 and M9 change did before the slices were lined up at both
-       corners.
+     - 31.4 ps at SS and 29.3 ps at FF against the plan's 35 ps on the
+       top laid out over the slice's mended views (run sliceview-1), so
+       under 4 ps are left. A change to the top's placement can use them
+       up, as the M8 and M9 change did before the slices were lined up at
+       both corners.
    * - Equivalence
      - The sign-off's RTL check left 4 register points of the slice
        (``u_stack.pop_child[0..2]``, ``u_stack.pop_mask[0]``) and 4 of the
