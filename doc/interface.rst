@@ -22,7 +22,8 @@ Conventions
 Every data interface is valid/ready. A transfer happens on a rising edge of
 its clock when valid and ready are both high. Once valid is high, the
 sender holds valid and data until the transfer. Ready may change at any
-time and may depend on valid. The ring has no ready (see `Register
+time and may depend on valid, except where a port states a rule for it
+(``hit_ready``, see `Hit update`_). The ring has no ready (see `Register
 ring`_).
 
 Sizes
@@ -386,6 +387,47 @@ Exactly one hit update answers each leaf hand-off, after the hand-off and
 before the next hand-off of that ray. An update for a ray that is not
 waiting for one, or whose dispatch number differs from the slot's, is
 taken and dropped.
+
+We call an update applied when it has the hit bit set and answers the
+hand-off that its ray waits for. The unit then writes the distance into
+the ray's state before the ray goes on.
+
+The unit holds up to two updates at the port and passes them on in the
+order taken, each to the slice that its ray number names. Slices 0 and 2
+each have a path of their own from the port, and slices 1 and 3 share
+one. A slice takes an update that it drops, or one without a hit, in one
+cycle. An applied update keeps its slice busy until the distance is
+written. That write waits for other uses of the slice's ray state, and
+these include a box request held on the slice's box port, so no cycle
+bound can be given for it. The ray shows nothing at the ports before its
+write is done, so an applied update counts as open from the edge that
+takes it until the next box request, leaf hand-off or completion of its
+ray is taken.
+
+Outside reset, ``hit_ready`` keeps to the following rule. Take any edge at
+which ``hit_ready`` is high, and call C the update taken there, B the one
+taken before C and A the one before B.
+
+1. ``hit_ready`` is low at the next edge only if C was taken. It never
+   falls while the port is idle.
+2. It is low at the next edge only if B is held up on its path. That
+   requires A and B to name slices on the same path, or an applied update
+   taken before B to be open on B's path.
+3. If no applied update taken before B is open on B's path at that next
+   edge, ``hit_ready`` is low there for one edge and high again at the one
+   after, because a slice is busy for one cycle with an update that it
+   does not apply.
+
+For example, updates for slices 0, 2, 1, 0, 3 and 2, sent to an idle port
+at consecutive edges, are all taken without a low cycle when no applied
+update is open, because no two neighbours share a path. Updates for slices
+1, 3 and 0 may lower ``hit_ready`` for one cycle after the third.
+
+The rule leaves out when ``hit_ready`` rises after an applied update's
+write, and it does not tell slices 1 and 3 apart. It is the rule of the
+top's port. At the slice's own port (``rtu_slice``), ``hit_ready`` is low
+in the cycle after each update taken and while an applied update is
+written.
 
 L1 port
 -------
