@@ -363,13 +363,14 @@ module rtu_tb;
     return due[random_range(0, due.size() - 1)];
   endfunction
 
-  function automatic update_t stray_update();
+  function automatic update_t stray_update(int slice = -1);
     update_t     stray;
     int          index;
     logic [7:0]  number;
     logic [15:0] dispatch;
     number = 8'(random32());
     number[5] = 1'b0;
+    if (slice >= 0) number[7:6] = 2'(slice);
     dispatch = 16'(random32());
     index = by_number[number];
     if (index >= 0) dispatch = inst[index].dispatch ^ 16'h8000;
@@ -417,24 +418,132 @@ module rtu_tb;
              wrong_slice_turn[0], wrong_slice_turn[1], wrong_slice_turn[2], wrong_slice_turn[3]);
   endtask
 
+  // Bursts of strays, each naming another slice than the one before, taken one per cycle
+  int burst_pct = 0;
+  int burst_left = 0;
+  int burst_slice = 0;
+
+  // Hit port rule (Paterna-RTU interface, section Hit update). Index 0 of the history is the
+  // newest update taken, and edges are counted here so that the stamps do not race with cycle.
+  longint hit_edge = 0;
+  longint taken_edge [3];
+  int     taken_slice [3];
+  int     taken_count = 0;
+  bit     taken_last = 0;
+  bit     ready_last = 0;
+  bit     low_single = 0;
+  int     hit_falls = 0;
+  int     hit_falls_open = 0;
+  int     back_to_back [4][4];
+
+  // Slices 1 and 3 share one path from the hit port
+  function automatic int hit_path(int slice);
+    return slice == 3 ? 1 : slice;
+  endfunction
+
+  function automatic bit hit_write_open(int path, longint taken_before);
+    for (int i = 0; i < instances; i++)
+      if (inst[i].live && hit_path(inst[i].slice) == path && inst[i].open_update >= 0
+          && inst[i].open_update < taken_before)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void hit_port_edge();
+    bit taken;
+    bit open;
+    hit_edge++;
+    if (main_window) begin
+      taken_count = 0;
+      taken_last = 0;
+      low_single = 0;
+      ready_last = hit_ready;
+      return;
+    end
+
+    if (hit_ready === 1'b0 && ready_last) begin
+      if (!taken_last)
+        fail("hit_ready fell with no hit update taken at the edge before");
+      if (taken_count < 2)
+        fail("hit_ready fell behind the first hit update since reset");
+      open = hit_write_open(hit_path(taken_slice[1]), taken_edge[1]);
+      if (!open && (taken_count < 3 || hit_path(taken_slice[2]) != hit_path(taken_slice[1])))
+        fail($sformatf("hit_ready fell after updates for slices %0d, %0d and %0d, %s",
+                       taken_slice[2], taken_slice[1], taken_slice[0],
+                       "with no hit write open on the middle one's path"));
+      hit_falls++;
+      if (open) hit_falls_open++;
+      low_single = !open;
+    end else if (hit_ready === 1'b0 && low_single) begin
+      fail($sformatf("hit_ready low for a second cycle behind an update for slice %0d %s",
+                     taken_slice[1], "with no hit write open on its path"));
+    end else begin
+      low_single = 0;
+    end
+
+    taken = hit_valid && hit_ready;
+    if (taken) begin
+      for (int k = 2; k > 0; k--) begin
+        taken_edge[k] = taken_edge[k - 1];
+        taken_slice[k] = taken_slice[k - 1];
+      end
+      taken_edge[0] = hit_edge;
+      taken_slice[0] = int'(hit_data[87:86]);
+      taken_count++;
+      if (taken_count >= 3 && taken_edge[2] == hit_edge - 2 && taken_edge[1] == hit_edge - 1)
+        back_to_back[taken_slice[2]][taken_slice[1]]++;
+    end
+    taken_last = taken;
+    ready_last = hit_ready;
+  endfunction
+
+  task automatic check_back_to_back(input int least);
+    for (int first = 0; first < 4; first++)
+      for (int second = 0; second < 4; second++)
+        if (first != second && back_to_back[first][second] < least)
+          fail($sformatf("%0d updates for slice %0d taken right after one for slice %0d, %s %0d",
+                         back_to_back[first][second], second, first,
+                         "each with a third right behind, fewer than", least));
+    $display("ooo: hit_ready fell %0d times, %0d of them with a hit write open", hit_falls,
+             hit_falls_open);
+  endtask
+
   always @(posedge clk) begin
     if (!rst_n || reset_seen_leaf) begin
       updates.delete();
       hit_valid <= 0;
+      burst_left = 0;
+      taken_count = 0;
+      taken_last = 0;
+      low_single = 0;
+      ready_last = 0;
       leaf_ready <= 0;
       leaf_last_valid = 0;
       if (rst_n) leaf_reset_edges++;
       if (leaf_reset_edges >= 2) reset_seen_leaf = 0;
     end else begin
       // Hit updates
+      hit_port_edge();
       if (hit_valid && hit_ready) begin
-        if (!current_stray) hit_applied(current_index, hit_data);
+        if (!current_stray) begin
+          hit_applied(current_index, hit_data);
+          if (hit_data[88]) inst[current_index].open_update = hit_edge;
+        end
         hit_valid <= 0;
       end
       if (!hit_valid || hit_ready) begin
         int chosen;
         chosen = pick_due_update();
-        if (chance(stray_pct)) begin
+        if (burst_left == 0 && burst_pct > 0 && chance(burst_pct)) burst_left = 8;
+        if (burst_left > 0) begin
+          update_t stray;
+          burst_slice = (burst_slice + random_range(1, 3)) % 4;
+          stray = stray_update(burst_slice);
+          burst_left--;
+          hit_valid <= 1;
+          hit_data <= stray.data;
+          current_stray = 1;
+        end else if (chance(stray_pct)) begin
           update_t stray;
           if (!(wrong_slice_pct > 0 && chance(wrong_slice_pct) && wrong_slice_update(stray)))
             stray = stray_update();
@@ -1026,6 +1135,7 @@ module rtu_tb;
     hit_delay_max = 60;
     stray_pct = 8;
     wrong_slice_pct = 50;
+    burst_pct = 1;
     configure();
 
     // The first 64 of the case's 160 rays, to keep the whole bench well inside sign-off's time-out
@@ -1033,6 +1143,7 @@ module rtu_tb;
     wait_done("out-of-order run");
     check_counters();
     check_wrong_slice(5);
+    check_back_to_back(5);
   endtask
 
   task automatic run_reset_main();

@@ -53,6 +53,7 @@ package rtu_tb_pkg;
     int          number;
     int          expect_slice;
     longint      dispatch_cycle;
+    longint      open_update;
   } instance_t;
 
   // Case data
@@ -294,6 +295,7 @@ package rtu_tb_pkg;
     inst[index].slice = -1;
     inst[index].number = -1;
     inst[index].dispatch_cycle = cycle;
+    inst[index].open_update = -1;
     inst[index].expect_slice = -1;
     if (slice_rule_exact) begin
       best = 0;
@@ -421,6 +423,7 @@ package rtu_tb_pkg;
     if (int'(ray[15:0]) == trace_ident)
       $display("trace: dispatch %0d visit %0d node %08h t_hit %08h cycle %0d",
                inst[index].dispatch, inst[index].visits, self, ray[255:224], cycle);
+    inst[index].open_update = -1;
     inst[index].visits++;
     inst[index].visit_hash = next_visit_hash(inst[index].visit_hash, self);
     stack_turn(index, box_answer(node, ray));
@@ -467,6 +470,7 @@ package rtu_tb_pkg;
     if (inst[index].hits > 0) leaves_after_hit++;
     if (int'(ray_file[case_ray][15:0]) == trace_ident) $display("trace: leaf %08h", data[31:0]);
     answer_cycle[ray_file[case_ray][15:0]] = 0;
+    inst[index].open_update = -1;
     inst[index].leaves++;
     inst[index].parked = 1;
     leaves_epoch++;
@@ -496,6 +500,7 @@ package rtu_tb_pkg;
     index = by_dispatch[data[111:96]];
     if (index < 0 || !inst[index].live)
       fail($sformatf("completion for dispatch %0d, which is not in flight", data[111:96]));
+    inst[index].open_update = -1;
     learn_number(index, data[119:112]);
     case_ray = inst[index].ray;
     want = expected(case_ray);
