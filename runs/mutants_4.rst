@@ -136,3 +136,89 @@ for this record. The bench times before and after were not taken under the
 same machine load, so the 34 s above is an estimate from simulated time.
 The four-state and scan shift runs do not use this bench and were not
 repeated.
+
+The hit_ready rule
+------------------
+
+The interface gave no rule for when ``hit_ready`` may be low outside
+reset, so the timing part of mutant 16 went unchecked. The Paterna-RTU
+interface, section Hit update, now states one as the port's promise. Slices
+0 and 2 each have a path of their own from the hit port, and slices 1 and 3
+share one (the far column's register stage). ``hit_ready`` falls only at
+the edge after an update is taken, only when the two updates taken before
+that one name slices on one path or an applied update is still open on the
+middle one's path, and then for one cycle unless such an update is open.
+The bench checks the rule in every run. ``+test=ooo`` also sends bursts of
+eight strays, each naming another slice than the one before, and fails
+unless every ordered pair of slices was taken at consecutive edges, with a
+third update right behind, at least five times. The RTL is unchanged.
+
+A first version of the check let only updates for one slice hold each
+other up. It failed on the unchanged RTL, because updates for slices 1 and
+3 pass through one register stage::
+
+   BENCH FAIL hit_ready fell after updates for slices 1, 3 and 0, with no hit write open in the middle one's slice (cycle 6923, 7905.495 ns)
+
+With the mutant put by hand into a copy of the RTL outside the repository,
+``+test=ooo`` failed at the new check during a burst, well before the
+wrong-slice updates had caught it (cycle 928 in the first version of those)::
+
+   BENCH FAIL hit_ready fell after updates for slices 2, 0 and 3, with no hit write open on the middle one's path (cycle 439, 500.767 ns)
+
+In sign-off's mutant run the first run to fail was now ``+test=random
++seed=2``, which has no bursts, and it failed at the same check::
+
+   16,all,caught,"test=random,seed=2","rtl/top/hit_route.sv:43: u_hit.target[1] stuck at 0 in 'target == 2'(s)', ..."
+   BENCH FAIL hit_ready fell after updates for slices 2, 0 and 3, with no hit write open on the middle one's path (cycle 818, 933.585 ns)
+
+The runs are ``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage -j 4 --out build/signoff/LEVEL.bench2`` at both
+levels and ``signoff run signoff/paterna_rtu.toml --only mutants -j 4 --out
+build/signoff/paterna_rtu.mutants2``, at commit ``0c3fa64``. The earlier
+figures are those of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Before
+     - After
+   * - Mutants caught, all modules
+     - ``paterna_rtu``
+     - 29 of 30
+     - 29 of 30
+   * - Mutants caught, control logic
+     - ``paterna_rtu``
+     - 19 of 20
+     - 19 of 20
+   * - Bench time (``rtl_simulation_s``)
+     - ``paterna_rtu``
+     - 27.1 s
+     - 25.7 s
+   * - Bench time (``rtl_simulation_s``)
+     - ``rtu_slice``
+     - 27.4 s
+     - 29.2 s
+   * - Cycles of ``+test=ooo``
+     - both
+     - 37,669
+     - 37,573
+   * - Lines and branches covered
+     - both
+     - 100%, 100%
+     - 100%, 100%
+
+Both bench times are inside the 40 s limit by more than 10 s, and the
+difference between the levels again follows the machine's load more than
+the bench. The whole bench command took 157 s at the top and 117 s for the
+slice, and the mutant run 778 s. The survivors are the same as above
+(mutants 6 and 105, with 2, 10 and 23 set aside). In ``+test=ooo``
+``hit_ready`` fell 35 times, 27 of them with an applied update open.
+
+Not checked: the rule's other two parts (a fall with no update taken, and
+a low of two cycles with no applied update open) were not seen to fail
+on a bad input in this section. The check holds at the top's port only,
+and the slice's own ``hit_ready`` is not checked against its rule. A low
+that continues from reset is not checked. The slice's mutant run and
+sign-off's gate-level runs were not repeated.
