@@ -216,9 +216,19 @@ slice, and the mutant run 778 s. The survivors are the same as above
 (mutants 6 and 105, with 2, 10 and 23 set aside). In ``+test=ooo``
 ``hit_ready`` fell 35 times, 27 of them with an applied update open.
 
-Not checked: the rule's other two parts (a fall with no update taken, and
-a low of two cycles with no applied update open) were not seen to fail
-on a bad input in this section. The check holds at the top's port only,
+The rule's other two parts were each seen to fail on a fault put into a
+copy of the bench, which forgot the updates for slice 0 and took every fall
+as one with no applied update open::
+
+   BENCH FAIL hit_ready fell with no hit update taken at the edge before (cycle 1131, 1291.031 ns)
+   BENCH FAIL hit_ready low for a second cycle behind an update for slice 2 with no hit write open on its path (cycle 1096, 1251.061 ns)
+
+Two more faults in copies of the RTL failed the second part in
+``+test=ooo``. One lowered ``hit_ready`` while the held update waited for
+its slice (cycle 1084), and one kept every slice's ``hit_ready`` low for a
+second cycle after each update (cycle 204).
+
+Not checked: the check holds at the top's port only,
 and the slice's own ``hit_ready`` is not checked against its rule. A low
 that continues from reset is not checked. The slice's mutant run and
 sign-off's gate-level runs were not repeated.
