@@ -753,6 +753,31 @@ reached.
      - 0
      - 
      - ``liberty_view.rst``
+   * - views-sdc-1
+     - ``33656b1`` on the release 1.0 build
+     - both
+     - self-contained constraints in the views, timed from the views alone
+       against the reports: every port group within 0.01 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``view_constraints.rst``
+   * - mutants-4
+     - ``fe9c84e``
+     - both
+     - bench with wrong-slice hit updates and the hit_ready rule: mutants
+       29 of 30 at both levels (19 of 20 in control), coverage 100%,
+       bench 25.7 s (top) and 29.2 s (slice) of the 40 s time-out
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mutants_4.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
