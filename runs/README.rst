@@ -805,8 +805,9 @@ the slice and the first whole run of the top (``signoff_1.rst``). The RTL
 was frozen at ``7a78bb6`` (``rtl_freeze.rst``). Line and branch coverage is
 100% at both levels, judged with the bench in CI. The pictures
 ``rtu_slice_routed.png`` and ``paterna_rtu_routed.png`` are the routed
-layouts of runs signoff-3 (slice, commit ``7ce2513``) and signoff-4 (top,
-commit ``49ceba9``); the slice's layout is the same in both runs. They are
+layouts of runs signoff-3 (slice, commit ``7ce2513``) and signoff-5 (top,
+commit ``18e02a2``); the slice's layout is the same in runs signoff-3 to
+signoff-5. They are
 drawn by ``flow/picture.tcl`` from each level's ``final.def`` and reduced to
 64 colours with ImageMagick before they were committed.
 
