@@ -36,3 +36,45 @@ equiv-final-cases: $(BUILD)/rtu_slice/12_final.odb
 	    --wall $(EQUIV_CASE_WALL) --threads $(THREADS); status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "equiv-final-cases: the planted gate gave exit $$status, not 1"; exit 1; fi; \
 	    echo "equiv-final-cases: the planted gate failed as expected"
+
+# Own compare points
+# The registers that sign-off's RTL check left to random cycles. The pairing by name gives no answer and eqcheck
+# leaves the cut cones open on the RTL's x, so the cones are proved again by the open SAT script, whose exit
+# decides the target. The eqcheck steps may end with 2 and do not stop it.
+EQUIV_POINTS_rtu_slice := u_stack.pop_child[0] u_stack.pop_child[1] u_stack.pop_child[2] u_stack.pop_mask[0]
+EQUIV_POINTS_paterna_rtu := u_pages.lane[0].addr_q[10] u_pages.lane[1].addr_q[10] u_pages.lane[2].addr_q[10] \
+    u_pages.lane[3].addr_q[10]
+EQUIV_POINTS_BOX_LIBS_paterna_rtu := $(BUILD)/rtu_slice/rtu_slice_SS.lib
+EQUIV_POINTS_WALL ?= 900
+EQUIV_POINTS_THREADS ?= 3
+
+.PHONY: equiv-points equiv-points-rtu_slice equiv-points-paterna_rtu equiv-points-plant-rtu_slice \
+    equiv-points-plant-paterna_rtu
+
+equiv-points: equiv-points-rtu_slice equiv-points-paterna_rtu
+
+equiv-points-rtu_slice equiv-points-paterna_rtu: equiv-points-%: $(BUILD)/%/12_final.odb
+	-python3 tools/equiv_points.py $* $(BUILD)/$*/final.v --attempt paired --design $(SYNTH_DESIGN_$*) \
+	    --kit $(KIT_DIR)/kit.json --out $(BUILD)/$*/equiv_points/paired $(addprefix --box ,$(EQUIV_BOXES_$*)) \
+	    $(foreach register,$(EQUIV_POINTS_$*),--register '$(register)') --wall $(EQUIV_POINTS_WALL) --threads $(EQUIV_POINTS_THREADS)
+	-python3 tools/equiv_points.py $* $(BUILD)/$*/final.v --attempt cut --design $(SYNTH_DESIGN_$*) \
+	    --kit $(KIT_DIR)/kit.json --out $(BUILD)/$*/equiv_points/cut $(addprefix --box ,$(EQUIV_BOXES_$*)) \
+	    $(foreach register,$(EQUIV_POINTS_$*),--register '$(register)') --wall $(EQUIV_POINTS_WALL) --threads $(EQUIV_POINTS_THREADS)
+	python3 scripts/next_state_sat.py $(BUILD)/$*/equiv_points/cut/ref/ref.v $(BUILD)/$*/equiv_points/cut/net/net.v \
+	    --top $* --kit $(KIT_DIR)/kit.json $(addprefix --box-lib ,$(EQUIV_POINTS_BOX_LIBS_$*)) \
+	    --out $(BUILD)/$*/equiv_points/sat
+
+# One gate changed behind the first point must make the SAT proof fail (exit 1)
+equiv-points-plant-rtu_slice equiv-points-plant-paterna_rtu: equiv-points-plant-%: $(BUILD)/%/12_final.odb
+	mkdir -p $(BUILD)/$*/equiv_points/plant
+	python3 scripts/plant_gate.py $(BUILD)/$*/final.v $(BUILD)/$*/equiv_points/plant/planted.v \
+	    --register '$(firstword $(EQUIV_POINTS_$*))' --kit $(KIT_DIR)/kit.json
+	-python3 tools/equiv_points.py $* $(BUILD)/$*/equiv_points/plant/planted.v --attempt cut \
+	    --design $(SYNTH_DESIGN_$*) --kit $(KIT_DIR)/kit.json --out $(BUILD)/$*/equiv_points/plant/cut \
+	    $(addprefix --box ,$(EQUIV_BOXES_$*)) $(foreach register,$(EQUIV_POINTS_$*),--register '$(register)') \
+	    --wall $(EQUIV_POINTS_WALL) --threads $(EQUIV_POINTS_THREADS)
+	python3 scripts/next_state_sat.py $(BUILD)/$*/equiv_points/plant/cut/ref/ref.v \
+	    $(BUILD)/$*/equiv_points/plant/cut/net/net.v --top $* --kit $(KIT_DIR)/kit.json \
+	    $(addprefix --box-lib ,$(EQUIV_POINTS_BOX_LIBS_$*)) --out $(BUILD)/$*/equiv_points/plant/sat; \
+	    status=$$?; if [ $$status -ne 1 ]; then echo "equiv-points-plant: exit $$status, not 1"; exit 1; fi; \
+	    echo "equiv-points-plant: the planted gate failed the proof as expected"
