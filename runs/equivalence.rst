@@ -188,10 +188,157 @@ should.
 A difference behind these registers that shows only where the RTL gives x
 would pass, on purpose.
 
-We also tried to give these registers points of their own with the
-registers paired by name, which the tool allows only with the RTL's x taken
-strictly. On the slice's final netlist that run gave no answer after 163 s,
-because the tool found registers without a partner. It was not pursued.
+Own compare points for the eight registers
+------------------------------------------
+
+We made two more attempts to give the eight registers points of their own,
+on copies of both levels' final netlists from the current release build.
+Both are in ``make equiv-points-<level>``, and the planted gates are in
+``make equiv-points-plant-<level>``. Neither target is part of ``make ci``,
+``make checks`` or ``make signoff``. We ran all four targets with the
+scripts of commit ``5809b52``, which were changed during the runs only in
+comments and in the wording of ``points.tsv``, for example::
+
+   make equiv-points-rtu_slice -o build/rtu_slice/12_final.odb KIT_DIR=<kit folder>
+
+The ``-o`` option is needed because the build copy holds the netlists but
+not the databases, and ``KIT_DIR`` named a kit description with the paths
+of the copied libraries. Each job held ``scan_en`` at 0, took ``scan_out``
+off both designs and ran on 3 threads with a budget of 900 s.
+
+**Registers paired by name.** Pairing compares every register's next state
+from any state, so it needs no reset, and the tool takes the RTL's x
+strictly with it (an x must match every value). The earlier run of 163 s
+found registers without a partner, and we found three causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - What we saw
+     - Handling
+   * - Every register of the netlist holds the complement of the RTL's
+     - The kit's flops store the inverse of D and drive it on QN. The
+       synthesis register record marks all 8,322 registers of the slice as
+       inverted.
+     - Pairs may differ in polarity. The tool takes this only with plain
+       controls, which it accepted for both netlists.
+   * - The names never matched
+     - The reference names each register after its cell (``_23111_`` holds
+       the 391 bits of ``u_box.box_req_data``), the netlist after the signal
+       with the kind of register added (``u_box.box_req_data[0]$_DFF_P_``).
+       The tool then paired by behaviour and crossed the bits of wide
+       registers (``box_req_data[0]`` with bit 198).
+     - Both copies are renamed to the signal's name. All 8,322 bits of the
+       slice then have a partner of the same name.
+   * - Registers that synthesis removed
+     - At the top, ``u_pages.lane[0..3].addr_q[2:0]`` and
+       ``slice[0..3].u_leaf_stage.out_data[119:118]`` (20 bits) exist only in
+       the reference. The tool reports them as dead.
+     - Not handled, because the tool excuses unread registers only when
+       registers are free. They drive nothing, and the slice has none.
+
+We found no scan flops, merged registers or names changed by the ECO stage
+or the scan stitch among the unpaired registers. Every flop of the slice's
+``final.v`` carries the name that synthesis gave it. Note that a small test
+design showed the tool pairing renamed registers by behaviour whenever a
+pair fails, so a job can pass with registers paired by a guess.
+
+Even so, both levels still ended with no answer. The tool finds clock gates
+without a partner, although the same gate stands under the same name in both
+designs, and then falls back to pairing by behaviour. These are
+``u_rays.g_ray[1]``, ``[2]`` and ``[4].u_primitive_gate.u_cell`` in the
+slice and ``u_regs.u_root_gate.u_cell`` at the top. We did not find why
+these gates stay unpaired. In the slice's netlist the enable of ray 1's gate
+decodes ``write_slot`` as the RTL does (we traced rays 1 and 3), and each
+ray's gate clocks exactly the 32 ``closest`` registers of its ray. A slice
+run that read the clock gates as enables used up its budget at 664 s with
+the same diagnosis.
+
+**Next-state cones cut at the registers.** ``tools/equiv_cut.py`` cuts both
+designs at every register. Each register bit becomes an input named after
+the register (in the netlist an inverter rebuilds QN from it), the D input
+of each of the eight registers becomes an output, and the designs' own
+outputs and the clock gates are removed. The boxes stay and are compared at
+their pins (901 in the slice). No register is left, so no pairing is needed
+beyond the names of the cut inputs. The proof assumes:
+
+- every register may hold any value, not only the values that a run from
+  the reset reaches
+- ``scan_en`` at 0, and the scan multiplexer of each flop is cut away with it
+- an x of the RTL may be any value (the equivalence tool's don't-care), so
+  a difference that shows only where the RTL reads past the end of
+  ``level0`` or of the depth table passes, on purpose
+
+The equivalence tool left all eight points open, because a difference
+rests on an x of the RTL. The cones hold 13,498 to 13,780 gates over 913
+inputs in the slice and 4,391 to 4,481 gates over 212 inputs at the top.
+The tool was seen to fail at this step, so we proved the same cut designs
+with Yosys (``scripts/next_state_sat.py``: ``miter -equiv -ignore_gold_x``
+and ``sat -enable_undef -set-def-inputs``, fill and tap cells dropped), in
+one miter for the four points of each level. It found all eight points
+equal. Note that Yosys carries an x through the gates
+pessimistically (``x ^ x`` gives x), so it ignores the netlist wherever the
+RTL's value comes out as x by that rule. That can be more cases than those
+where the RTL really has no value, and the proof is weaker than the
+equivalence tool's don't-care would be. It would also pass a point whose
+RTL value came out as x in every case. The planted gates below show that
+this is not so for ``pop_child[0]`` and ``lane[0].addr_q[10]``, and we did
+not check it for the other six points. Without ``-ignore_gold_x`` the proof
+fails, with the RTL at x and the netlist at a value (all four slice points
+at x in the slice's model, ``lane[3]`` in the top's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Paired by name
+     - Cut cone, equivalence tool
+     - Cut cone, Yosys
+   * - ``u_stack.pop_child[0]``, ``[1]``, ``[2]``, ``u_stack.pop_mask[0]``
+     - no answer (clock gates without partner), 207 s
+     - no answer (RTL's x), 177 s
+     - equal, 42 s
+   * - ``u_pages.lane[0..3].addr_q[10]``
+     - no answer (clock gate without partner), 61 s
+     - no answer (RTL's x), 6 s
+     - equal, 34 s
+
+**Planted gates.** The paired attempt gave no answer, so no planted run was
+made for it. For the cut cones, ``scripts/plant_gate.py`` changed one gate
+behind the first point of each level, and both tools found the change. The
+equivalence tool thus answers on these cones where a difference does not
+rest on the RTL's x. The top's gate is not the one of run
+equiv-final-plant-top (``_23579_``), which was planted in the release 1.0
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gate changed
+     - Equivalence tool
+     - Yosys
+   * - slice
+     - ``_33377_``, NOR2x2 to NAND2x2, behind ``u_stack.pop_child[0]``
+     - not equivalent (exit 1) at ``pop_child[0]`` and ``pop_mask[0]``,
+       naming ``_33377_``, 193 s
+     - not equal, RTL 1 and netlist 0 at ``pop_child[0]``, 36 s
+   * - top
+     - ``_23600_``, XOR2x1 to XNOR2x1, behind ``u_pages.lane[0].addr_q[10]``
+     - not equivalent (exit 1) at ``lane[0].addr_q[10]``, 7 s
+     - not equal, RTL 1 and netlist 0 at ``lane[0].addr_q[10]``, 16 s
+
+By the equivalence tool alone, all eight points stay undecided. Paired by
+name they wait on the unpaired clock gates, and cut they wait on the RTL's
+x. They are equal only by the Yosys proof of the cut cones, with its
+pessimistic x. Not checked here: the clock gates' enables of these
+registers (``u_stack.u_turn_gate`` and the page lanes' access gates), which
+only the proofs of the outputs cover. The tool's own log lines of these
+runs are in Tools, section Equivalence. While setting up, we ran the top's proof of
+the outputs once on 3 threads with a budget of 600 s, and it ended with no
+answer after 434 s (no relation between the registers was found), where
+run equiv-final-1 passed in 16 s on 4 threads. We left that alone.
 
 Not checked: the shift mode (``scan_en`` at 1), glitches and crossings at the
 top, and the netlist's values where the RTL gives x. The tool's own log
