@@ -257,7 +257,10 @@ and the rows say what that check found.
        slices' power too; at the fixed outline it gave 2.11% on VSS, over
        the share (``runs/signoff_3.rst``). With the top's M8 and M9 straps
        at 10.8 um it is 1.49% (run check-ir-3, ``runs/top_ir.rst``, and
-       the whole run signoff-4).
+       the whole run signoff-4). Since release 1.0.1 a script takes the
+       slice's figure from its recorded sign-off (37.9244 mW), and the
+       whole run signoff-6 gives 1.50% (run record Slice power in the
+       top's analysis).
    * - After ``rst_n`` the unit numbers rays from 0 again while a requester
        that keeps counting names its next ray 1,000, so every later
        completion is matched to the wrong ray.

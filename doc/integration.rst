@@ -13,11 +13,12 @@ inner edges of the notch for the L1 port. The main clock ``clk`` runs at
 fields and registers are in the Paterna-RTU interface document, and the
 reasons for the floorplan in the Paterna-RTU plan.
 
-Every figure below that comes from a layout is from run signoff-4
-(``make signoff`` from a clean clone of commit ``49ceba9``), whose layouts
-are the same as routes route-21 (slice) and route-25 (top). Both levels
-gave SIGNOFF PASS in that run, and again in ``signoff run --release`` at
-commit ``65b3ab0``, release 1.0. The tables
+Every figure below that comes from a layout is from run signoff-6
+(``make signoff`` from a clean clone of commit ``90c4a2a``, release
+1.0.1). The slice's layout is the same as that of route-21 and of release
+1.0, and the top was laid out over the slice's Liberty views with their
+margin. Both levels gave SIGNOFF PASS in that run, and again in
+``signoff run --release`` at the same commit. The tables
 between the ``integration_tables.py`` comments are written by
 ``scripts/integration_tables.py`` from a build folder; after a new run we
 write them again with::
@@ -347,9 +348,9 @@ The analysis takes the SRAM power from the specification, because the
 kit's macro views have none: 2 mW per 256x128, 1.2 mW per 256x64 or
 64x256, 0.8 mW per 128x64 and 0.3 mW per 32x46. That gives 6.6 mW for
 the SRAMs of a slice and 4.8 mW for the page banks. The top's analysis
-draws each slice's sign-off power on the workload, 37.7 mW, at its
-outline. The mean current per rail is the power over 0.7 V, about 245 mA
-for the whole unit in run signoff-4 (derived).
+draws each slice's recorded sign-off power on the workload, 37.9 mW, at
+its outline. The mean current per rail is the power over 0.7 V, about
+246 mA for the whole unit in run signoff-6 (derived).
 
 .. begin integration_tables.py paterna_rtu supply signoff/paterna_rtu signoff/rtu_slice
 
@@ -363,10 +364,10 @@ for the whole unit in run signoff-4 (derived).
      - Drop (mV)
      - Share held to
    * - ``paterna_rtu`` (paterna_rtu)
-     - 171.5
-     - 165.5
-     - 1.49%
-     - 10.4
+     - 172.4
+     - 166.4
+     - 1.50%
+     - 10.5
      - 2%
    * - ``rtu_slice`` (rtu_slice)
      - 37.9
@@ -377,7 +378,7 @@ for the whole unit in run signoff-4 (derived).
 
 .. end integration_tables.py paterna_rtu supply signoff/paterna_rtu signoff/rtu_slice
 
-Both rows are from the whole runs of signoff-4. The top's worst node is
+Both rows are from the whole runs of signoff-6. The top's worst node is
 the current point of slice 3, where the analysis feeds in that slice's
 whole current. The M8 and M9 straps stand 10.8 um apart for that reason;
 at 21.6 um the same point dropped 2.11%, over the top's share (run record
@@ -452,19 +453,19 @@ represented by their timing views.
    * - ``clk``
      - SS
      - 38,849
-     - 460.3
-     - 480.5
-     - 491.1
-     - 30.8
-     - 480.3
+     - 419.9
+     - 437.3
+     - 451.3
+     - 31.4
+     - 437.8
    * - ``ring_clk``
      - SS
      - 144
-     - 164.8
-     - 165.9
-     - 166.9
-     - 2.1
-     - 165.8
+     - 178.7
+     - 180.8
+     - 186.3
+     - 7.7
+     - 179.9
    * - ``clk``
      - TT
      -
@@ -472,7 +473,7 @@ represented by their timing views.
      -
      -
      -
-     - 365.0
+     - 330.7
    * - ``ring_clk``
      - TT
      -
@@ -480,23 +481,23 @@ represented by their timing views.
      -
      -
      -
-     - 118.9
+     - 128.2
    * - ``clk``
      - FF
      - 38,849
-     - 271.8
-     - 282.1
-     - 300.9
-     - 29.1
-     - 298.3
+     - 243.7
+     - 255.9
+     - 273.0
+     - 29.3
+     - 269.7
    * - ``ring_clk``
      - FF
      - 144
-     - 90.1
-     - 92.2
-     - 94.6
-     - 4.5
-     - 92.4
+     - 93.7
+     - 99.4
+     - 113.9
+     - 20.1
+     - 99.7
 
 .. end integration_tables.py paterna_rtu clocks
 
@@ -614,8 +615,8 @@ against a clock. Their path to the synchronizers is held under 500 ps.
 
 The top's Liberty view (``make views``) carries margins by port group, so
 that it is not optimistic on any port that carries a budget. Against flat
-timing of both levels' netlists with extracted parasitics (run sliceview-1,
-``make views-compare``), the view's setup and hold slack on every such
+timing of both levels' netlists with extracted parasitics (run
+release-1.0.1, ``make views-compare``), the view's setup and hold slack on every such
 port lies 0.37 ps or more under the flat slack at SS and 0.17 ps or more
 at FF. Without
 the margins it was up to 9.5 ps optimistic on the box response inputs at
@@ -667,7 +668,7 @@ the reports and the views' constraints are timed on it in OpenROAD.
 Timed from the views alone (netlist, SPEF, the slices' Liberty views, the
 SRAM Liberty copies and these files, with the kit's standard cells and
 LEF), every port group of both levels came within 1 ps of the reports at
-SS and FF in both modes (run integ-2, ``make views-check``): within 0.1 ps
+SS and FF in both modes (run release-1.0.1, ``make views-check``): within 0.1 ps
 at the slice, and within 1.0 ps at the top, where the timer's path report
 gives slacks above 1 ns to the picosecond only. The TT files are written
 the same way but were not checked. Another timer may compute some cell
@@ -756,7 +757,7 @@ real parts.
 - The kit has no layout of the SRAMs. They are empty cells in the GDS,
   and DRC takes them as their LEF pins.
 - DRC ran on a sample of windows, 429 of the top's 2,145 and 45 of the
-  slice's 221, drawn by seed (run signoff-4).
+  slice's 221, drawn by seed (run signoff-6).
 
 Open
 ----
@@ -768,12 +769,18 @@ Open
    * - Item
      - State
    * - Sign-off
-     - Nothing: both levels gave SIGNOFF PASS in run signoff-4, and the
-       pending list is empty. The estimates above stay estimates.
+     - Nothing: both levels gave SIGNOFF PASS in run signoff-6 and with
+       ``--release`` at release 1.0.1, and the pending list is empty. The
+       estimates above stay estimates.
    * - Flat clock skew
      - 31.4 ps at SS and 29.3 ps at FF against the plan's 35 ps on the
-       top laid out over the slice's mended views (run sliceview-1), so
-       under 4 ps are left. A change to the top's placement can use them
+       top laid out over the slice's mended views (runs sliceview-1 and
+       signoff-6), so 3.6 ps are left. ``ring_clk``'s skew rose from
+       4.5 ps to 20.1 ps at FF on that layout, because the first stage of
+       the ring node's main-reset synchronizer was placed 157 um from the
+       second, with a clock leaf of its own. Its input is asynchronous,
+       so no timing check is near its limit, but the stages should stand
+       together in the next layout. A change to the top's placement can use them
        up, as the M8 and M9 change did before the slices were lined up at
        both corners.
    * - Equivalence
@@ -781,6 +788,9 @@ Open
        (``u_stack.pop_child[0..2]``, ``u_stack.pop_mask[0]``) and 4 of the
        top (``u_pages.lane[0..3].addr_q[10]``) to random cycles. The final
        netlists of both levels have since been proved equal to the RTL at
-       every output and box pin (run equiv-final-1), with ``scan_en`` at 0
-       and the RTL's x taken as any value. The shift mode and, at the top,
-       glitches on clocks and resets are not part of that proof.
+       every output and box pin (runs equiv-final-1 and signoff-6), with ``scan_en`` at 0
+       and the RTL's x taken as any value. As compare points of their own
+       the equivalence tool leaves the eight registers undecided, and a
+       Yosys proof of their cut next-state cones finds them equal with a
+       pessimistic x. The shift mode and, at the top, glitches on clocks
+       and resets are not part of these proofs.

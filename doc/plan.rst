@@ -672,19 +672,20 @@ Placed cells
 
 The estimate above counted only what synthesis makes, about 26,000 cells
 a slice and 16,000 for the top, or about 120,000 for the unit. Synthesis
-now gives 28,184 and 17,582. Layout then adds cells that synthesis never
+now gives 28,184 and 17,606. Layout then adds cells that synthesis never
 sees: taps and end caps in every row, the clock trees, hold buffers, port
 buffers and the buffers of slew, load and timing repair. The scan swap
 replaces each flop by its scan twin and adds none. So the planned size of
 the unit is corrected, not its design: a slice places about 39,700 cells,
-28,000 of them from synthesis, and the top about 44,800 of its own, for
+28,000 of them from synthesis, and the top about 44,400 of its own, for
 about 203,000 in the whole unit. The sign-off's count of placed cells
 leaves the taps and end caps out, which gives 37,205 for a slice and
-34,021 for the top.
+33,592 for the top.
 
-The first table counts the cells of the routed layouts of run signoff-4
-(commit ``49ceba9``; the slice's layout is the one of route-21, the top's
-that of route-25) by class, with fill and macros left out. The classes follow the names that
+The first table counts the cells of the routed layouts of run signoff-6
+(commit ``90c4a2a``, release 1.0.1; the slice's layout is the one of
+route-21, and the top's was laid out over the slice's views with their
+margin, as in run sliceview-1) by class, with fill and macros left out. The classes follow the names that
 the flow gives. Taps and end caps are ``TAP_*`` and ``PHY_*``, the tree
 builder's cells ``clkbuf_*``, hold buffers ``hold*``, port buffers
 ``input*``, ``output*``, the box ports' ``*port*`` and the scan stitch's
@@ -709,15 +710,15 @@ top's own cells.
    * - Logic (synthesized gates and ties)
      - 19,717
      - 2,098.1
-     - 11,159
-     - 1,070.3
-     - 90,027
-     - 9,462.8
+     - 11,149
+     - 1,064.5
+     - 90,017
+     - 9,457.0
    * - Scan flops
      - 8,322
      - 3,033.7
      - 5,673
-     - 2,068.0
+     - 2,067.9
      - 38,961
      - 14,202.8
    * - Flops off the chains (reset synchronizers)
@@ -744,43 +745,43 @@ top's own cells.
    * - Clock tree buffers and inverters
      - 920
      - 137.3
-     - 569
-     - 88.0
-     - 4,249
-     - 637.3
+     - 583
+     - 96.2
+     - 4,263
+     - 645.4
    * - Hold buffers and delay cells
      - 4,690
      - 375.2
-     - 6,443
-     - 417.9
-     - 25,203
-     - 1,918.8
+     - 5,843
+     - 383.4
+     - 24,603
+     - 1,884.3
    * - Port buffers
      - 1,398
      - 187.7
-     - 3,368
-     - 653.3
-     - 8,960
-     - 1,404.3
+     - 3,345
+     - 649.2
+     - 8,937
+     - 1,400.2
    * - Repair buffers
      - 2,034
      - 187.2
-     - 6,759
-     - 535.9
-     - 14,895
-     - 1,284.8
+     - 6,949
+     - 532.1
+     - 15,085
+     - 1,281.0
    * - Total
      - 39,656
      - 6,123.4
-     - 44,816
-     - 5,161.7
-     - 203,440
-     - 29,655.1
+     - 44,387
+     - 5,121.7
+     - 203,011
+     - 29,615.1
    * - Fill, not counted above
      - 282,561
      - 8,080.9
-     - 2,414,519
-     - 70,193.6
+     - 2,416,075
+     - 70,233.6
      -
      -
 
@@ -804,15 +805,15 @@ same layouts had the cells below.
    * - Logic (synthesized gates and ties)
      - 19,715
      - 2,093.5
-     - 11,202
-     - 1,065.4
-     - 90,062
-     - 9,439.5
+     - 11,183
+     - 1,065.2
+     - 90,043
+     - 9,439.3
    * - Scan flops
      - 8,322
      - 3,033.7
      - 5,673
-     - 2,068.0
+     - 2,067.9
      - 38,961
      - 14,202.8
    * - Flops off the chains (reset synchronizers)
@@ -839,24 +840,24 @@ same layouts had the cells below.
    * - Port buffers
      - 1,398
      - 190.9
-     - 3,385
-     - 654.1
-     - 8,977
-     - 1,417.7
+     - 3,377
+     - 654.5
+     - 8,969
+     - 1,418.1
    * - Repair buffers
      - 2,055
      - 182.0
-     - 6,759
-     - 538.4
-     - 14,979
-     - 1,266.5
+     - 6,670
+     - 526.3
+     - 14,890
+     - 1,254.4
    * - Total
      - 34,065
      - 5,604.2
-     - 37,864
-     - 4,654.2
-     - 174,124
-     - 27,070.9
+     - 37,748
+     - 4,642.2
+     - 174,008
+     - 27,058.9
 
 .. end cell_classes.py rtu_slice=build/rtu_slice/7_dplace.def paterna_rtu=build/paterna_rtu/7_dplace.def
 
