@@ -778,6 +778,101 @@ reached.
      - 
      - 
      - ``mutants_4.rst``
+   * - signoff-5
+     - ``18e02a2`` (clean clone, ``make signoff``)
+     - both
+     - whole sign-off: SIGNOFF PASS at both levels, every own script
+       passing; its figures were recorded at ``90c4a2a``, and its build
+       was lost before its release runs ended
+     - +45.7 slice, +73.0 top (flat +38.5)
+     - 0
+     - +8.3 slice, +18.9 top (FF; flat +8.1)
+     - none
+     - 0
+     - 
+     - ``release_1_0_1.rst``
+   * - signoff-6
+     - ``90c4a2a`` (clean clone, ``make signoff``)
+     - rtu_slice
+     - whole sign-off: SIGNOFF PASS
+     - +45.7
+     - 0
+     - +8.3 (FF)
+     - none
+     - 0
+     - 52.2% placed, 54.8% routed
+     - ``release_1_0_1.rst``
+   * - signoff-6
+     - ``90c4a2a`` (clean clone, ``make signoff``)
+     - paterna_rtu
+     - whole sign-off: SIGNOFF PASS
+     - +73.0 (flat +38.5)
+     - 0
+     - +18.9 (FF; flat +8.1)
+     - none
+     - 0
+     - 54.0% placed, 54.1% routed
+     - ``release_1_0_1.rst``
+   * - rebuild-1.0
+     - ``65b3ab0`` (clean clone, ``make route``)
+     - both
+     - release 1.0 built again to GDS; sign-off's slack check gave the
+       recorded slacks, and the slice's DEF equals release 1.0.1's
+     - +45.7 slice, +70.5 top
+     - 
+     - +8.3 slice, +16.2 top (FF)
+     - 
+     - 
+     - 
+     - ``release_1_0_1.rst``
+   * - equiv-points-1
+     - ``5809b52`` on the build of signoff-6
+     - both
+     - own compare points for the eight registers that sign-off's RTL
+       check leaves to random cycles: undecided by the equivalence tool,
+       equal by Yosys on the cut cones with its pessimistic x
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Equivalence of the netlists with their RTL
+   * - release-1.0.1 (views)
+     - ``90c4a2a`` (same clone, after signoff-6)
+     - both
+     - hand-off views, reports and their checks: views-check within
+       0.10 ps (slice) and 1.00 ps (top), views-compare at most -0.37 ps
+       (SS) and -0.17 ps (FF) over flat
+     - +45.7 slice, +73.0 top
+     - 0
+     - +8.3 slice, +18.9 top (FF)
+     - 
+     - 
+     - 
+     - ``release_1_0_1.rst``
+   * - release-1.0.1
+     - ``90c4a2a`` (same clone, ``signoff run --release``)
+     - paterna_rtu
+     - release sign-off: SIGNOFF PASS
+     - +73.0
+     - 0
+     - +18.9 (FF)
+     - none
+     - 0
+     - 
+     - ``release_1_0_1.rst``
+   * - release-1.0.1
+     - ``90c4a2a`` (same clone, ``signoff run --release``)
+     - rtu_slice
+     - release sign-off: SIGNOFF PASS
+     - +45.7
+     - 0
+     - +8.3 (FF)
+     - none
+     - 0
+     - 
+     - ``release_1_0_1.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
@@ -796,8 +891,8 @@ A whole sign-off run of the routed slice (run signoff-slice-1 at commit
 equivalence and coverage, and failed structure, parasitics, power, IR,
 electrical and LVS (``signoff_slice_1.rst``).
 
-``signoff.csv`` is written by ``signoff run --record`` (here from run
-signoff-4 of both levels) and holds the figures that the record check
+``signoff.csv`` is written by ``signoff run --record`` (here from runs
+signoff-5 and signoff-6 of both levels, which gave the same figures) and holds the figures that the record check
 compares later runs with.
 
 Run signoff-1 (``make signoff`` from a clean clone) gave SIGNOFF PASS for

@@ -192,7 +192,8 @@ Own compare points for the eight registers
 ------------------------------------------
 
 We made two more attempts to give the eight registers points of their own,
-on copies of both levels' final netlists from the current release build.
+on copies of both levels' final netlists from the build of run signoff-6
+(release 1.0.1).
 Both are in ``make equiv-points-<level>``, and the planted gates are in
 ``make equiv-points-plant-<level>``. Neither target is part of ``make ci``,
 ``make checks`` or ``make signoff``. We ran all four targets with the
