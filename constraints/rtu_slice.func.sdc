@@ -66,7 +66,7 @@ set_output_delay {*}$outside -min 0 $box_outputs
 set top_budget 457
 set top_inputs [get_ports {
     rst slice_id* cfg_root* cfg_invalidate
-    ray_in_valid ray_in_data* leaf_ready hit_valid hit_data*
+    ray_in_valid ray_in_data* leaf_ready leaf_release_valid leaf_release_slot* hit_valid hit_data*
     miss_req_ready miss_rsp_valid miss_rsp_data*
     spill_ready fill_req_ready fill_rsp_valid fill_rsp_data*
     scan_in*

@@ -98,3 +98,42 @@ Changes after the freeze
        file: the row holds two ways, and the macro gives no defined data
        for the way that the fill does not write. The workload's
        ``visits_per_cycle`` went from 1.992 to 1.990.
+   * - The slice frees a slot only when the top's leaf port has taken its
+       completion: the top sends each slice a slot release (new slice inputs
+       ``leaf_release_valid`` and ``leaf_release_slot``, one register in the
+       top, two for slices 1 and 3), and ``leaf_if`` no longer frees the
+       slot when it hands the completion to the top
+       (``rtl/slice/leaf_if.sv``, ``rtl/slice/rtu_slice.sv``,
+       ``rtl/top/paterna_rtu.sv``)
+     - A completion can wait in the top behind a spill or fill of its
+       slice after the slice has handed it over, and the depth clear comes
+       only when the top takes it. A new ray given the slot in between
+       spilled at the old ray's depth, and the clear then set the depth to
+       0 under the new ray's spilled entries (run repairs-1, bench cases of
+       a terminated and an overflowed ray, and random traffic that writes
+       a new ray's entry at the wrong memory depth).
+   * - ``boxK_req_valid`` is gated with the slice's registered reset, like
+       every other port of a slice (``rtl/top/paterna_rtu.sv``)
+     - Slices 1 and 3 take the main reset two edges after the top, so after
+       a pulse shorter than about two cycles their box port register still
+       offered a request from before the reset once the top and the
+       testers had left reset (run repairs-1).
+   * - The ring node takes the main reset through a reset synchronizer of
+       its own on ``ring_clk`` (asserted at once, released on ``ring_clk``),
+       then two more stages and one that stretches it to two cycles. While
+       it is seen, the access under way and any held result are marked
+       spoiled, so their repeat gets error 2, and ``ring_regs`` carries out
+       no access from the reset until the ring node's view of it has come
+       back to the main clock and gone (``rtl/top/ring_node.sv``,
+       ``rtl/top/ring_regs.sv``, ``rtl/top/paterna_rtu.sv``)
+     - The ring side sampled the synchronized main reset as a level, which
+       a pulse of a few ns passes between ``ring_clk`` edges at most
+       phases. A ring access under way across a short main reset was then
+       answered with its result while ``ROOT`` or ``STACK_BASE`` had been
+       reset, and ``STATUS[0]`` did not rise (run repairs-1).
+   * - The ring node's answer no longer includes the ring reset
+       (``rtl/top/ring_node.sv``)
+     - ``ring_out_data`` used the asynchronously asserted ring reset
+       combinationally, so a ring reset just before an edge changed a
+       header already on its way to the next node, which could then take
+       an answer header with the request's own data word (run repairs-1).

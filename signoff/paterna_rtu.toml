@@ -73,8 +73,8 @@ reason = "every L1 request addresses one 32-byte aligned beat, so the low five a
 # Crossings between clk and ring_clk (Paterna-RTU interface, section Register ring)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.acknowledge", "u_ring.request"]
-reason = "request and acknowledge levels of the ring node's handshake, each through a two-flop synchronizer in the receiving domain"
+from = ["u_regs.acknowledge", "u_ring.request", "u_ring.main_reset_late"]
+reason = "request and acknowledge levels of the ring node's handshake, and the ring node's view of the main reset, each through a two-flop synchronizer in the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
@@ -101,8 +101,9 @@ reason = "ring reset, asserted asynchronously and released through its two-flop 
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset_sync.u_second"]
-reason = "the synchronized main reset, taken into the ring domain through the ring node's own synchronizer"
+from = ["rst_n"]
+to = ["u_ring.u_main_reset_hold.u_first", "u_ring.u_main_reset_hold.u_second"]
+reason = "main reset into the ring node's own reset synchronizer, asserted asynchronously and released on ring_clk, so that a pulse of any length reaches the ring side"
 
 [[crossing]]
 scheme = "other"

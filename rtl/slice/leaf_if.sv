@@ -46,9 +46,6 @@ module leaf_if
   input  logic                update_done,
   output logic [RAYS-1:0]     pop_set,
 
-  output logic                release_valid,
-  output logic [SLOT_W-1:0]   release_slot,
-
   output logic                leaf_valid,
   input  logic                leaf_ready,
   output logic [LEAF_W-1:0]   leaf_data,
@@ -183,12 +180,6 @@ module leaf_if
   always_ff @(posedge port_clock) begin
     leaf_data <= {report_depth, !capture_leaf, ray_number, report_dispatch, third_word, ray_limits[63:32], first_word};
   end
-
-  logic leaf_take;
-
-  assign leaf_take = leaf_valid && leaf_ready;
-  assign release_valid = leaf_take && leaf_data[120];
-  assign release_slot = SLOT_W'(leaf_data[117:112]);
 
   always_ff @(posedge clk) begin
     if (rst) begin

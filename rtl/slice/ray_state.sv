@@ -39,7 +39,7 @@ module ray_state
   input  logic [SLOT_W-1:0]   leaf_read_slot,
   output logic                leaf_read_grant,
 
-  // Slot release when a completion is taken
+  // Slot release once the top's leaf port has taken the completion
   input  logic                release_valid,
   input  logic [SLOT_W-1:0]   release_slot,
 

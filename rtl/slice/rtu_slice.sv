@@ -30,6 +30,8 @@ module rtu_slice
   output logic                   leaf_valid,
   input  logic                   leaf_ready,
   output logic [LEAF_W-1:0]      leaf_data,
+  input  logic                   leaf_release_valid,
+  input  logic [SLOT_W-1:0]      leaf_release_slot,
 
   input  logic                   hit_valid,
   output logic                   hit_ready,
@@ -275,8 +277,6 @@ module rtu_slice
   logic [31:0]       update_distance;
   logic [31:0]       update_primitive;
   logic              update_done;
-  logic              release_valid;
-  logic [SLOT_W-1:0] release_slot;
   logic [SLOT_W-1:0] check_slot;
   logic [15:0]       check_dispatch;
   logic [15:0]       report_dispatch;
@@ -307,8 +307,8 @@ module rtu_slice
     .leaf_read(leaf_read),
     .leaf_read_slot(leaf_read_slot),
     .leaf_read_grant(leaf_read_grant),
-    .release_valid(release_valid),
-    .release_slot(release_slot),
+    .release_valid(leaf_release_valid),
+    .release_slot(leaf_release_slot),
     .check_slot(check_slot),
     .check_dispatch(check_dispatch),
     .report_slot(report_slot),
@@ -349,8 +349,6 @@ module rtu_slice
     .update_primitive(update_primitive),
     .update_done(update_done),
     .pop_set(pop_set),
-    .release_valid(release_valid),
-    .release_slot(release_slot),
     .leaf_valid(leaf_valid),
     .leaf_ready(leaf_ready),
     .leaf_data(leaf_data),

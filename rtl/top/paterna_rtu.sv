@@ -212,6 +212,9 @@ module paterna_rtu
     logic                  cfg_visit;
     logic                  cfg_miss;
     logic                  box_rsp_ready_slice;
+    logic                  box_req_offer;
+    logic                  release_valid;
+    logic [SLOT_W-1:0]     release_slot;
     logic                  running;
 
     // Slice reset, one register more in the far column
@@ -242,7 +245,7 @@ module paterna_rtu
       .ray_in_valid(ray_in_valid),
       .ray_in_ready(ray_in_ready),
       .ray_in_data(ray_in_data),
-      .box_req_valid(box_req_valid[s]),
+      .box_req_valid(box_req_offer),
       .box_req_ready(box_req_ready[s]),
       .box_req_data(box_req_data[s]),
       .box_rsp_valid(box_rsp_valid[s]),
@@ -251,6 +254,8 @@ module paterna_rtu
       .leaf_valid(leaf_valid_out),
       .leaf_ready(leaf_ready_in),
       .leaf_data(leaf_data_out),
+      .leaf_release_valid(release_valid),
+      .leaf_release_slot(release_slot),
       .hit_valid(hit_valid_in),
       .hit_ready(hit_ready_out),
       .hit_data(hit_data_in),
@@ -275,7 +280,57 @@ module paterna_rtu
       .cfg_miss(cfg_miss)
     );
 
+    // The box request leaves the slice's port register for the tester directly. After a short reset the top is
+    // out of reset before the slice has cleared that register, so a request from before the reset is held back.
+    assign box_req_valid[s] = box_req_offer && running;
     assign box_rsp_ready[s] = box_rsp_ready_slice && !reset && running;
+
+    // Slot release once the leaf port has taken the completion, one register more in the far column. The slot
+    // stays held while its completion waits in the top, so its next ray cannot meet the old ray's depth clear.
+    if (EDGE_FAR) begin : far_release
+      logic [1:0]        valid_q;
+      logic [SLOT_W-1:0] slot_q [2];
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          valid_q <= '0;
+        end else begin
+          valid_q <= {valid_q[0], freed[s]};
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (freed[s]) begin
+          slot_q[0] <= leaf_data[112 +: SLOT_W];
+        end
+        if (valid_q[0]) begin
+          slot_q[1] <= slot_q[0];
+        end
+      end
+
+      assign release_valid = valid_q[1];
+      assign release_slot = slot_q[1];
+    end else begin : near_release
+      logic              valid_q;
+      logic [SLOT_W-1:0] slot_q;
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          valid_q <= 1'b0;
+        end else begin
+          valid_q <= freed[s];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (freed[s]) begin
+          slot_q <= leaf_data[112 +: SLOT_W];
+        end
+      end
+
+      assign release_valid = valid_q;
+      assign release_slot = slot_q;
+    end
 
     // Ray, hit and node beats from their common stages
     assign ray_in_valid = slice_ray_valid[s];
@@ -626,6 +681,7 @@ module paterna_rtu
   logic        ring_acknowledge;
   logic        ring_performed;
   logic [31:0] ring_read_data;
+  logic        ring_main_reset;
 
   ring_node u_ring (
     .ring_clk(ring_clk),
@@ -642,7 +698,8 @@ module paterna_rtu
     .acknowledge(ring_acknowledge),
     .performed(ring_performed),
     .read_data(ring_read_data),
-    .main_reset(reset)
+    .main_reset_n(rst_n),
+    .main_reset_late(ring_main_reset)
   );
 
   ring_regs u_regs (
@@ -653,6 +710,7 @@ module paterna_rtu
     .request_index(ring_request_index),
     .request_write(ring_request_write),
     .request_data(ring_request_data),
+    .ring_in_reset(ring_main_reset),
     .acknowledge(ring_acknowledge),
     .performed(ring_performed),
     .read_data(ring_read_data),

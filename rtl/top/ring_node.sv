@@ -5,7 +5,9 @@
 // data word leaves replaced by the reply. Ring registers answer at once. A
 // main-clock register is reached through a request and acknowledge level
 // handshake, so its first packet is answered busy and a retry collects the
-// held result.
+// held result. The main reset also reaches a reset synchronizer of our own,
+// so even a pulse shorter than a cycle is seen here for at least two cycles,
+// and the access under way then is answered with error 2.
 module ring_node
   import rtu_pkg::*;
 (
@@ -26,7 +28,8 @@ module ring_node
   input  logic        acknowledge,
   input  logic        performed,
   input  logic [31:0] read_data,
-  input  logic        main_reset
+  input  logic        main_reset_n,
+  output logic        main_reset_late
 );
 
   localparam logic [1:0] KIND_ANSWER = 2'd2;
@@ -41,12 +44,16 @@ module ring_node
   logic        header_ours;
   logic        answer;
   logic        acknowledge_synced;
+  logic        main_reset_held;
+  logic        main_reset_synced;
   logic        main_in_reset;
   logic        busy;
   logic [31:0] scratch;
   logic        held;
   logic        held_performed;
   logic [31:0] held_read;
+  logic        spoiled;
+  logic        discard;
 
   rtu_sync u_ack_sync (
     .clk(ring_clk),
@@ -54,11 +61,26 @@ module ring_node
     .synced(acknowledge_synced)
   );
 
+  // Main reset: asserted at once, released on ring_clk, then synchronized
+  // again because it also selects the answer, which must change on edges
+  // only. One more stage stretches the shortest pulse to two cycles.
+  rtu_reset_sync u_main_reset_hold (
+    .clk(ring_clk),
+    .reset_n(main_reset_n),
+    .reset(main_reset_held)
+  );
+
   rtu_sync u_main_reset_sync (
     .clk(ring_clk),
-    .data(main_reset),
-    .synced(main_in_reset)
+    .data(main_reset_held),
+    .synced(main_reset_synced)
   );
+
+  always_ff @(posedge ring_clk) begin
+    main_reset_late <= main_reset_synced;
+  end
+
+  assign main_in_reset = main_reset_synced || main_reset_late;
 
   assign busy = request || acknowledge_synced;
 
@@ -79,7 +101,9 @@ module ring_node
   end
 
   // The header sits in the forwarding register while its data word arrives.
-  assign answer = header_ours && ring_in_valid && !ring_reset;
+  // The ring reset reaches the answer only through header_ours, so ring_out
+  // changes on ring_clk edges alone.
+  assign answer = header_ours && ring_in_valid;
 
   // Address decode of the header
   logic [23:0] address;
@@ -135,7 +159,7 @@ module ring_node
         drop = 1'b1;
       end else if (same_request) begin
         drop = 1'b1;
-        if (held_performed) begin
+        if (held_performed && !spoiled) begin
           kind = KIND_ANSWER;
           reply = write ? ring_in_data : held_read;
         end else begin
@@ -188,6 +212,7 @@ module ring_node
     if (ring_reset) begin
       request <= 1'b0;
       held <= 1'b0;
+      discard <= 1'b0;
     end else begin
       if (answer && start) begin
         request <= 1'b1;
@@ -195,10 +220,27 @@ module ring_node
         request <= 1'b0;
       end
       if (collect) begin
-        held <= 1'b1;
+        held <= !discard;
       end else if (answer && drop) begin
         held <= 1'b0;
       end
+      if (collect) begin
+        discard <= 1'b0;
+      end else if (answer && drop && request) begin
+        discard <= 1'b1;
+      end
+    end
+  end
+
+  // A main reset spoils the access under way and any held result, so the
+  // repeat is answered with error 2 even after the reset has ended.
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      spoiled <= 1'b0;
+    end else if (main_in_reset) begin
+      spoiled <= 1'b1;
+    end else if (answer && start) begin
+      spoiled <= 1'b0;
     end
   end
 

@@ -1,9 +1,9 @@
 // Main-clock registers of the register ring.
 // The ring node raises a request level with the register, the direction and
 // the write data held steady, and we answer with an acknowledge level after
-// the access, with its read data held until the request falls. During reset
-// the acknowledge simply follows the request without an access, and the
-// result is marked as not performed.
+// the access, with its read data held until the request falls. During reset,
+// and until the ring node has seen the reset, the acknowledge simply follows
+// the request without an access, and the result is marked as not performed.
 module ring_regs
   import rtu_pkg::*;
 (
@@ -16,6 +16,7 @@ module ring_regs
   input  logic [2:0]        request_index,
   input  logic              request_write,
   input  logic [31:0]       request_data,
+  input  logic              ring_in_reset,
   output logic              acknowledge,
   output logic              performed,
   output logic [31:0]       read_data,
@@ -40,6 +41,10 @@ module ring_regs
   localparam logic [2:0] INDEX_VISITS = 3'd4;
 
   logic        request_synced;
+  logic        ring_in_reset_synced;
+  logic        ring_saw_reset;
+  logic        held_off;
+  logic        blocked;
   logic        start;
   logic        write_root;
   logic        write_stack_base;
@@ -53,6 +58,32 @@ module ring_regs
     .data(request),
     .synced(request_synced)
   );
+
+  // A request raised before a reset can reach us after it, so from the reset
+  // on no access is carried out until the ring node has seen the reset and
+  // let it go. The ring node's window always outlasts our reset, because it
+  // is released on the slower ring_clk.
+  rtu_sync u_ring_reset_sync (
+    .clk(clk),
+    .data(ring_in_reset),
+    .synced(ring_in_reset_synced)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_saw_reset <= 1'b0;
+      held_off <= 1'b1;
+    end else begin
+      if (ring_in_reset_synced) begin
+        ring_saw_reset <= 1'b1;
+      end
+      if (ring_saw_reset && !ring_in_reset_synced) begin
+        held_off <= 1'b0;
+      end
+    end
+  end
+
+  assign blocked = reset || held_off;
 
   // Handshake
   assign start = request_synced && !acknowledge;
@@ -82,13 +113,13 @@ module ring_regs
   );
 
   always_ff @(posedge result_clock) begin
-    performed <= !reset;
+    performed <= !blocked;
     read_data <= selected;
   end
 
   // Configuration registers
-  assign write_root = start && !reset && request_write && request_index == INDEX_ROOT;
-  assign write_stack_base = start && !reset && request_write && request_index == INDEX_STACK_BASE;
+  assign write_root = start && !blocked && request_write && request_index == INDEX_ROOT;
+  assign write_stack_base = start && !blocked && request_write && request_index == INDEX_STACK_BASE;
 
   logic root_clock;
   logic stack_base_clock;
@@ -132,7 +163,7 @@ module ring_regs
       invalidate <= invalidate_pending && idle;
       if (invalidate_pending && idle) begin
         invalidate_pending <= 1'b0;
-      end else if (start && request_write && request_index == INDEX_CONTROL && request_data[0]) begin
+      end else if (start && !blocked && request_write && request_index == INDEX_CONTROL && request_data[0]) begin
         invalidate_pending <= 1'b1;
       end
     end
