@@ -37,7 +37,7 @@ module box_tester
   int           fall_edges;
 
   // The unit leaves reset on the second edge after rst_n rises, and so do the models.
-  // Request valids are only defined from the fourth edge after rst_n falls, which a short pulse can outlast.
+  // Request valids are only defined from the third edge after rst_n falls, which a short pulse can outlast.
   always @(negedge rst_n) begin
     reset_seen = 1;
     reset_edges = 0;
@@ -76,7 +76,7 @@ module box_tester
       rsp_valid <= 0;
       if (rst_n) reset_edges++;
       fall_edges++;
-      if (reset_edges >= 2 && fall_edges >= 4) reset_seen = 0;
+      if (reset_edges >= 2 && fall_edges >= 3) reset_seen = 0;
     end else begin
       // Results
       if (rsp_valid && rsp_ready) begin
@@ -85,7 +85,8 @@ module box_tester
         rsp_valid <= 0;
       end
       if (!rsp_valid || rsp_ready) begin
-        chosen = int'(port) == box_hold_port && cycle < box_hold_until ? -1 : pick_due();
+        chosen = (int'(port) == box_hold_port && cycle < box_hold_until) || box_hold_ports[port]
+                 ? -1 : pick_due();
         if (chosen >= 0) begin
           rsp_valid <= 1;
           rsp_data <= waiting[chosen].data;
@@ -140,6 +141,10 @@ module box_tester
       // Back-pressure
       if (stall > 0) begin
         stall--;
+        req_ready <= 0;
+      end else if (box_pause_pct > 0 && req_valid && req_ready && req_data[389]
+                   && chance(box_pause_pct)) begin
+        stall = random_range(0, box_pause_max - 1);
         req_ready <= 0;
       end else if (chance(box_stall_pct)) begin
         stall = random_range(1, box_stall_max);

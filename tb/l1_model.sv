@@ -27,6 +27,7 @@ module l1_model
     longint       due;
     bit           write;
     bit           stack_read;
+    bit           held;
   } response_t;
 
   typedef struct packed {
@@ -157,6 +158,7 @@ module l1_model
     answer.tag = r.tag;
     answer.write = r.write;
     answer.stack_read = 0;
+    answer.held = 0;
     answer.due = cycle + longint'(random_range(l1_latency_min, l1_latency_max));
     answer.data = {8{random32()}};
     if (!r.write && r.tag[7] == 1'b0) begin
@@ -216,8 +218,10 @@ module l1_model
         write_issue[r.tag[5:0]] = writes_issued++;
         write_pending[r.tag[5:0]] = 1;
         write_held[r.tag[5:0]] = 0;
-        if (l1_hold_writes > 0 && (l1_hold_depth < 0 || depth == l1_hold_depth)) begin
+        if (l1_hold_writes > 0 && (l1_hold_depth < 0 || depth == l1_hold_depth)
+            && (l1_hold_number < 0 || int'(offset[16:9]) == l1_hold_number)) begin
           answer.due = cycle + longint'(l1_hold_cycles);
+          answer.held = 1;
           l1_hold_writes--;
           held_writes++;
           write_held[r.tag[5:0]] = 1;
@@ -225,6 +229,7 @@ module l1_model
         log_number.push_back(int'(offset[16:9]));
         log_depth.push_back(depth);
         log_cycle.push_back(cycle);
+        memory_write_seen(int'(offset[16:9]), depth);
         writes_open++;
         stack_writes++;
       end else begin
@@ -373,8 +378,14 @@ module l1_model
       rsp_valid <= 0;
       if (rst_n) reset_edges++;
       fall_edges++;
-      if (reset_edges >= 2 && fall_edges >= 4) reset_seen = 0;
+      if (reset_edges >= 2 && fall_edges >= 3) reset_seen = 0;
     end else begin
+      // Held writes let go at once
+      if (l1_release_held) begin
+        foreach (waiting[i]) if (waiting[i].held) waiting[i].due = cycle;
+        l1_release_held = 0;
+      end
+
       // Responses
       if (rsp_valid && rsp_ready) begin
         answered(rsp_tag, current_write, current_stack_read);

@@ -230,15 +230,37 @@ module rtu_tb;
 
   always @(posedge rst_n) edges_after_rise = 0;
 
-  always @(posedge clk) begin
-    if (!main_window && edges_after_fall < 4) begin
-      edges_after_fall++;
-      if (edges_after_fall == 4
-          && (leaf_valid !== 1'b0 || box_req_valid !== 4'b0 || l1_req_valid !== 1'b0))
-        fail($sformatf("a valid is not low at edge 4 after a short main reset (%s)",
-                       $sformatf("leaf %b box %b l1 %b", leaf_valid, box_req_valid,
-                                 l1_req_valid)));
+  // Beat 0 taken on a box port since the last reset, so its beat 1 is due
+  logic [3:0] beat1_due = '0;
+  realtime    main_leave_time = 0;
+
+  always @(negedge rst_n) beat1_due = '0;
+
+  // Once the logic is out of reset, a valid offers only work of a ray taken since the reset
+  function automatic void check_work_since_reset();
+    int index;
+    for (int k = 0; k < 4; k++) begin
+      if (box_req_valid[k] !== 1'b1) continue;
+      index = by_ident[box_req_data[k][271:256]];
+      if (!box_req_data[k][389] && (index < 0 || !inst[index].live))
+        fail($sformatf("box %0d offers beat 0 of ray 0x%04h, which was not taken since the reset",
+                       k, box_req_data[k][271:256]));
+      if (box_req_data[k][389] && !beat1_due[k])
+        fail($sformatf("box %0d offers beat 1 of tag %0d without a beat 0 since the reset", k,
+                       box_req_data[k][388:384]));
     end
+    index = by_dispatch[leaf_data[111:96]];
+    if (leaf_valid === 1'b1 && (index < 0 || !inst[index].live))
+      fail($sformatf("leaf port offers dispatch %0d, which was not taken since the reset",
+                     leaf_data[111:96]));
+    if (l1_req_valid === 1'b1 && dispatch_count == 0)
+      fail("L1 request offered before any ray was taken since the reset");
+  endfunction
+
+  always @(posedge clk) begin
+    if (!main_window) check_work_since_reset();
+    for (int k = 0; k < 4; k++)
+      if (box_req_valid[k] && box_req_ready[k]) beat1_due[k] = !box_req_data[k][389];
     if (main_window) begin
       edges_after_fall++;
       if (rst_n && edges_after_rise >= 0) edges_after_rise++;
@@ -247,11 +269,14 @@ module rtu_tb;
         fail($sformatf("a ready is not low at edge %0d of the main reset (%s)", edges_after_fall,
                        $sformatf("ray %b hit %b box %b l1 %b", ray_ready, hit_ready,
                                  box_rsp_ready, l1_rsp_ready)));
-      if (edges_after_fall >= 4
+      if (edges_after_fall >= 3
           && (leaf_valid !== 1'b0 || box_req_valid !== 4'b0 || l1_req_valid !== 1'b0))
         fail($sformatf("a valid is not low at edge %0d of the main reset (leaf %b box %b l1 %b)",
                        edges_after_fall, leaf_valid, box_req_valid, l1_req_valid));
-      if (edges_after_rise == 2) main_window = 0;
+      if (edges_after_rise == 2) begin
+        main_window = 0;
+        main_leave_time = $realtime;
+      end
     end else if ($isunknown({ray_ready, hit_ready, box_rsp_ready, l1_rsp_ready, leaf_valid,
                              box_req_valid, l1_req_valid})) begin
       fail({"a valid or ready of the unit is unknown out of reset: ",
@@ -354,10 +379,15 @@ module rtu_tb;
     leaf_reset_edges = 0;
   end
 
+  // Updates of rays that a phase keeps parked wait until it lets them go
+  bit          update_hold [MAX_INSTANCES];
+
   // Oldest due entry or a random one, so nothing waits for long
   function automatic int pick_due_update();
     int due [$];
-    foreach (updates[i]) if (updates[i].due <= cycle) due.push_back(i);
+    foreach (updates[i])
+      if (updates[i].due <= cycle && !(updates[i].index >= 0 && update_hold[updates[i].index]))
+        due.push_back(i);
     if (due.size() == 0) return -1;
     if (chance(50)) return due[0];
     return due[random_range(0, due.size() - 1)];
@@ -722,6 +752,14 @@ module rtu_tb;
     last_in_state = node_state;
   end
 
+  // Ring output as the next node takes it, through 300 ps of wire
+  localparam real WIRE_NS = 0.3;
+  logic        wire_valid = 0;
+  logic [31:0] wire_data = '0;
+
+  always @(ring_out_valid) wire_valid <= #(WIRE_NS) ring_out_valid;
+  always @(ring_out_data) wire_data <= #(WIRE_NS) ring_out_data;
+
   // Ring master
   // Drives on the falling edge and samples on the rising edge, as the next node would
   task automatic ring_packet(input logic [31:0] header, input logic [31:0] data,
@@ -890,6 +928,16 @@ module rtu_tb;
     repeat (10) @(posedge clk);
   endtask
 
+  // Stack writes of completed rays may still wait for the L1 port
+  task automatic wait_l1_idle();
+    int quiet;
+    quiet = 0;
+    for (int k = 0; k < 20000 && quiet < 300; k++) begin
+      @(posedge clk);
+      quiet = l1_req_valid ? 0 : quiet + 1;
+    end
+  endtask
+
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
@@ -1047,6 +1095,19 @@ module rtu_tb;
         fail($sformatf("slice %0d had at most %0d lines outstanding, its miss table holds 16", s,
                        u_l1.open_lines_max[s]));
     end
+
+    // Every node of case sets lies in set 0 or 4, so rays retry on full sets while
+    // the rays woken by the fills wait to hit them. A pause after beat 1 can hold a
+    // lookup in stage 2 with the data macros free, and most fills then land in its set.
+    l1_latency_min = 20;
+    l1_latency_max = 60;
+    box_pause_pct = 40;
+    box_pause_max = 60;
+    next_case("sets");
+    dispatch(0, ray_count());
+    wait_done("sets");
+    box_pause_pct = 0;
+    check_counters();
   endtask
 
   task automatic run_deep();
@@ -1115,6 +1176,9 @@ module rtu_tb;
     $display("deep: loop latency %0d cycles from box result to next request", loop_latency_max);
     if (loop_latency_max > 12 || loop_latency_max == 0)
       fail($sformatf("loop latency %0d cycles, the budget is 12", loop_latency_max));
+
+    next_case("reuse");
+    slot_reuse(1);
   endtask
 
   task automatic run_out_of_order();
@@ -1144,6 +1208,125 @@ module rtu_tb;
     check_counters();
     check_wrong_slice(5);
     check_back_to_back(5);
+  endtask
+
+  // A main-clock access answered busy, then rst_n low for a while just after that answer has left
+  // the node. The repeat must get error 2 however short the reset.
+  task automatic reset_after_busy(input logic [1:0] kind, input logic [23:0] address,
+                                  input logic [31:0] data, input real low_ns,
+                                  input real repeat_ns);
+    logic [31:0] header;
+    logic [31:0] answer_header;
+    logic [31:0] answer_data;
+    bit          clean;
+    header = ring_header(kind, address);
+    ring_packet(header, data, answer_header, answer_data, clean);
+    if (answer_header[31:30] != KIND_ERROR || answer_data != 32'd1)
+      fail($sformatf("access %08h %08h answered %08h %08h before the reset, expected busy", header,
+                     data, answer_header, answer_data));
+    #(0.2);
+    rst_n = 0;
+    #(low_ns);
+    rst_n = 1;
+    #(repeat_ns);
+    ring_packet(header, data, answer_header, answer_data, clean);
+    if (answer_header[31:30] != KIND_ERROR || answer_data != 32'd2)
+      fail($sformatf("repeat of %08h %08h after a main reset of %0.1f ns answered %08h %08h, %s",
+                     header, data, low_ns, answer_header, answer_data, "expected error 2"));
+    wait_main_awake();
+  endtask
+
+  // rst_n falls between the header and the data word of a ROOT write, so the access may start, and a
+  // read of STACK_BASE right behind reaches the node at the third ring_clk edge after the fall, while
+  // that access is still under way. The read must get error 2. The write is then repeated until it
+  // is answered, and ROOT written back to 0.
+  task automatic reset_under_access();
+    logic [31:0] answer_header;
+    logic [31:0] answer_data;
+    logic [31:0] write_header;
+    logic [1:0]  kind;
+    int          busy;
+    write_header = ring_header(KIND_WRITE, REG_ROOT);
+    @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = write_header;
+    @(posedge ring_clk);
+    #(0.2);
+    rst_n = 0;
+    #(0.3);
+    rst_n = 1;
+    @(negedge ring_clk);
+    ring_in_data = 32'h0000_1040;
+    @(negedge ring_clk);
+    ring_in_data = ring_header(KIND_READ, REG_STACK_BASE);
+    @(negedge ring_clk);
+    ring_in_data = random32();
+    @(posedge ring_clk);
+    answer_header = ring_out_data;
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    @(posedge ring_clk);
+    answer_data = ring_out_data;
+    if (answer_header[31:30] != KIND_ERROR || answer_data != 32'd2)
+      fail($sformatf("STACK_BASE read behind a ROOT write met by a main reset answered %08h %08h, %s",
+                     answer_header, answer_data, "expected error 2"));
+    ring_access(KIND_WRITE, REG_ROOT, 32'h0000_1040, kind, answer_data, busy);
+    wait_main_awake();
+    ring_write(REG_ROOT, 0);
+  endtask
+
+  // A pulse of 300 ps, then back-to-back reads, of STATUS for the one whose data word reaches the
+  // node at the third or fourth ring_clk edge after the fall, where it must see STATUS[0] set, and
+  // of ROOT for the others. Six ring_clk cycles after the logic has left reset, STATUS[0] reads 0
+  // and main-clock requests are served again.
+  task automatic status_in_short_reset(input real offset_ns);
+    realtime     fall_time;
+    logic [23:0] order [4];
+    logic [31:0] answer_header;
+    logic [31:0] answer_data;
+    logic [31:0] value;
+    bit          clean;
+    int          taken_edge;
+    int          status_checked;
+    @(posedge ring_clk);
+    #(offset_ns);
+    fall_time = $realtime;
+    rst_n = 0;
+    #(0.3);
+    rst_n = 1;
+    status_checked = 0;
+    @(negedge ring_clk);
+    foreach (order[k]) order[k] = REG_ROOT;
+    order[int'($ceil(($realtime + 1.5 * RING_PERIOD - fall_time) / RING_PERIOD)) >= 3 ? 0 : 1] = REG_STATUS;
+    ring_in_valid = 1;
+    ring_in_data = ring_header(KIND_READ, order[0]);
+    for (int k = 0; k < 4; k++) begin
+      @(negedge ring_clk);
+      ring_in_data = random32();
+      @(posedge ring_clk);
+      answer_header = ring_out_data;
+      taken_edge = int'($ceil(($realtime - fall_time) / RING_PERIOD));
+      @(negedge ring_clk);
+      if (k < 3) begin
+        ring_in_data = ring_header(KIND_READ, order[k + 1]);
+      end else begin
+        ring_in_valid = 0;
+        ring_in_data = random32();
+      end
+      @(posedge ring_clk);
+      answer_data = ring_out_data;
+      if (taken_edge < 3 || taken_edge > 4 || order[k] != REG_STATUS) continue;
+      status_checked++;
+      if (answer_header[31:30] != KIND_ANSWER || !answer_data[0])
+        fail($sformatf("STATUS read at ring edge %0d after a pulse of rst_n answered %08h %08h",
+                       taken_edge, answer_header, answer_data));
+    end
+    if (status_checked == 0) fail("no STATUS read reached the node in the reset window");
+    while ($realtime < main_leave_time + 6 * RING_PERIOD) @(posedge ring_clk);
+    ring_packet(ring_header(KIND_READ, REG_STATUS), 0, answer_header, answer_data, clean);
+    if (answer_header[31:30] != KIND_ANSWER || answer_data[0])
+      fail($sformatf("STATUS reads %08h six ring cycles after the main logic left reset", answer_data));
+    ring_read(REG_STACK_BASE, value);
   endtask
 
   task automatic run_reset_main();
@@ -1220,6 +1403,34 @@ module rtu_tb;
     u_requester.check_all_done("rays after the resets");
     check_counters();
 
+    // Pulses of 0.2 ns, 0.2 ns after an edge at which slice 1 or 3 holds a box request that is not
+    // taken, with rays in every slice and box readies high half the time. No ray is sent for 20
+    // cycles after each, so that any box request offered then comes from before the reset.
+    box_ready_pct = 50;
+    for (int pulse = 0; pulse < 10; pulse++) begin
+      int first;
+      int waited;
+      first = pulse * 8 % (total - 8);
+      send(first, first + 8);
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+      end while (waited < 300 && live > 0 && !(box_req_valid[1] && !box_req_ready[1])
+                 && !(box_req_valid[3] && !box_req_ready[3]));
+      #(0.2);
+      rst_n = 0;
+      #(0.2);
+      rst_n = 1;
+      wait_cycles(20);
+    end
+    box_ready_pct = 100;
+    wait_main_awake();
+    configure();
+    dispatch(0, 8);
+    wait_done("rays after the short pulses");
+    u_requester.check_all_done("rays after the short pulses");
+
     // Access carried out in reset. rst_n falls 0.2 ns after the node starts a ROOT
     // write, well before the request has crossed the two clk flops of its synchronizer.
     fork
@@ -1248,6 +1459,58 @@ module rtu_tb;
     ring_expect(REG_ROOT, 0);
     ring_write(REG_ROOT, 32'h0000_0440);
     ring_expect(REG_ROOT, 32'h0000_0440);
+
+    // Accesses met by a main reset after their busy answer: pulses of 300 ps with the repeat
+    // 40 ns later, and 25 ns low with no packet meanwhile and the repeat 30 ns after the rise
+    reset_after_busy(KIND_WRITE, REG_ROOT, 32'h0000_1040, 0.3, 40.0);
+    ring_expect(REG_ROOT, 0);
+    ring_write(REG_STACK_BASE, 32'h0000_1040);
+    reset_after_busy(KIND_READ, REG_STACK_BASE, 0, 0.3, 40.0);
+    ring_expect(REG_STACK_BASE, 0);
+    reset_after_busy(KIND_WRITE, REG_ROOT, 32'h0000_1040, 25.0, 30.0);
+    ring_expect(REG_ROOT, 0);
+
+    // A request in the reset window while an access that started at the fall is under way
+    reset_under_access();
+
+    // STATUS[0] for pulses of 300 ps across the ring cycle, which meets clk at many phases
+    for (int trial = 0; trial < 16; trial++) status_in_short_reset(0.3 + 0.6 * trial);
+  endtask
+
+  // A read of ID arriving with ring_rst_n falling shortly before the edge that ends the cycle in
+  // which its header leaves the node. The next node must take the answer whole or the packet
+  // unchanged, never an answer header with the request's own data word or a kind never sent.
+  localparam real RESET_BEFORE_ANSWER [6] = '{0.1, 0.05, 0.2, 0.28, 0.4, 1.0};
+
+  task automatic ring_reset_at_answer(input real before_ns);
+    logic [31:0] request;
+    logic [31:0] header;
+    logic [31:0] data;
+    bit          valid;
+    request = ring_header(KIND_READ, REG_ID);
+    @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = request;
+    @(negedge ring_clk);
+    ring_in_data = 32'h0BAD_F00D;
+    #(RING_PERIOD / 2.0 - before_ns);
+    ring_rst_n = 0;
+    @(posedge ring_clk);
+    header = wire_data;
+    valid = wire_valid;
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_data = random32();
+    @(posedge ring_clk);
+    data = wire_data;
+    valid &= wire_valid;
+    repeat (2) @(posedge ring_clk);
+    #(RING_PERIOD * 0.3);
+    ring_rst_n = 1;
+    if (!valid || header[29:0] != request[29:0]
+        || !(header[31:30] == KIND_ANSWER && data == RING_ID || header == request && data == 32'h0BAD_F00D))
+      fail($sformatf("ID read met by ring_rst_n %0.2f ns before the edge reached the next node as %s",
+                     before_ns, $sformatf("%08h %08h (valid %b)", header, data, valid)));
   endtask
 
   task automatic run_reset_ring();
@@ -1302,6 +1565,10 @@ module rtu_tb;
     ring_rst_n = 1;
     ring_expect(REG_ID, RING_ID);
     ring_expect(REG_ROOT, root_value);
+
+    // Falls just before the edge that ends the cycle in which an answered header leaves
+    for (int k = 0; k < 6; k++) ring_reset_at_answer(RESET_BEFORE_ANSWER[k]);
+    ring_expect(REG_ID, RING_ID);
     wait_done("rays across the ring resets");
     check_counters();
   endtask
@@ -1699,10 +1966,91 @@ module rtu_tb;
                overflow_number, memory_entries(start[3]) - 1, next_depths.size() - 1);
     end
 
+    next_case("reuse");
+    slot_reuse(0);
+
     $display("stack: %0d stack reads in all", u_l1.stack_reads);
     $display("stack: pushes that spill at head 0, 1 and 2: %0d %0d %0d", spill_pushes[0],
              spill_pushes[1], spill_pushes[2]);
     check_counters();
+  endtask
+
+  // A slot's next ray behind its old ray's completion, which waits in the top (case reuse). Ray B
+  // takes slot 0 of slice 0 and spills nine entries, and the L1 holds the acknowledgement of its
+  // one memory write, so that its fill from memory holds page lane 0. Ray A, in slot 0 of slice 1,
+  // spills into that lane and ends, terminated with five entries or by overflow with 76, so its
+  // completion waits in the top behind its last spill. Seven parked rays leave slice 1 with the
+  // most free slots, and ray E follows 30 cycles after A's end. The acknowledgement is let go
+  // once E has pushed five entries. For the overflow, B's results wait until A holds 75 entries,
+  // and A's until B's fill waits.
+  task automatic slot_reuse(input bit overflow);
+    int first;
+    int b;
+    int a;
+    int e;
+    int held_before;
+    first = instances;
+    b = first;
+    a = first + 1;
+    e = first + 9;
+    // Results come one cycle after the request, or three for the overflow, so that A's can be
+    // held at the request that would push its 76th entry
+    box_latency_min = overflow ? 3 : 1;
+    box_latency_max = box_latency_min;
+    hit_delay_min = 1;
+    hit_delay_max = 3;
+    l1_latency_min = 2;
+    l1_latency_max = 6;
+    l1_ready_pct = 100;
+    held_before = u_l1.held_writes;
+    l1_hold_writes = 1;
+    l1_hold_number = 0;
+    l1_hold_depth = 0;
+    l1_hold_cycles = 1 << 24;
+    for (int i = first + 2; i < first + 9; i++) update_hold[i] = 1;
+
+    // B, then A and the parked rays
+    box_hold_ports[0] = overflow;
+    send(0, 1);
+    if (overflow) begin
+      send(3, 4);
+      send(4, 11);
+      while (stack_entries[a].size() < 76) @(posedge clk);
+      box_hold_ports[1] = 1;
+      box_hold_ports[0] = 0;
+    end
+    while (inst[b].leaves < 3) @(posedge clk);
+    wait_cycles(20);
+    if (overflow) begin
+      box_hold_ports[1] = 0;
+      while (inst[a].visits < int'(expected(inst[a].ray).visits)) @(posedge clk);
+    end else begin
+      send(1, 2);
+      send(4, 11);
+      while (inst[a].leaves < 2 || inst[a].parked) @(posedge clk);
+    end
+
+    // E, and the held write let go after its fifth push
+    wait_cycles(30);
+    send(2, 3);
+    while (stack_entries[e].size() < 6) @(posedge clk);
+    l1_release_held = 1;
+    l1_hold_writes = 0;
+    l1_hold_number = -1;
+    l1_hold_depth = -1;
+    while (inst[a].live || inst[b].live || inst[e].live) @(posedge clk);
+    for (int i = first + 2; i < first + 9; i++) update_hold[i] = 0;
+    wait_done("slot reuse");
+    check_memory_writes("slot reuse");
+    $display("slot reuse, A %s: B 0x%02h, A 0x%02h completed in cycle %0d, %s 0x%02h in cycle %0d",
+             overflow ? "overflowed" : "terminated", inst[b].number, inst[a].number,
+             inst[a].completion_cycle, "E first visited as", inst[e].number,
+             inst[e].first_visit_cycle);
+    if (inst[b].number != 8'h00 || inst[a].number != 8'h40 || inst[e].slice != 1
+        || u_l1.held_writes != held_before + 1)
+      fail("slot reuse: B, A or E not in its slot, or B's memory write not held");
+    if (inst[a].completion_cycle < inst[e].first_visit_cycle)
+      fail("slot reuse: A's completion left the top before E was sent, so nothing held it");
   endtask
 
   // Main
@@ -1738,6 +2086,9 @@ module rtu_tb;
       default: fail({"unknown test ", test});
     endcase
     u_requester.check_all_done(test);
+    wait_l1_idle();
+    check_memory_writes(test);
+    $display("%0d memory stack writes matched to their rays' pushes", memory_writes_checked);
     $display("%0d rays completed, %0d visits, %0d cycles", completions, visits_epoch, cycle);
     $display("hits: %0d hand-offs after a hit carried its distance, %0d completions kept a hit %s",
              leaves_after_hit, hits_kept, "over a later leaf without one");

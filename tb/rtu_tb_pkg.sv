@@ -9,6 +9,7 @@ package rtu_tb_pkg;
   localparam int MAX_INSTANCES = 4096;
   localparam int MAX_STACK = 76;
   localparam int SLOTS = rtu_pkg::RAYS;
+  localparam int PAGE_ENTRIES = 8;
 
   typedef struct packed {
     logic [31:0] leaf_first;
@@ -54,6 +55,8 @@ package rtu_tb_pkg;
     int          expect_slice;
     longint      dispatch_cycle;
     longint      open_update;
+    longint      first_visit_cycle;
+    longint      completion_cycle;
   } instance_t;
 
   // Case data
@@ -97,15 +100,26 @@ package rtu_tb_pkg;
   int          stack_head [MAX_INSTANCES];
   int          spill_pushes [3];
 
+  // Memory stack writes against the pushes of their own ray. A ray number's writes come in the
+  // order of its holders, and writes seen before their ray's number is known wait for it.
+  int          memory_expect [MAX_INSTANCES][$];
+  int          number_holders [256][$];
+  int          number_early [256][$];
+  longint      number_free_cycle [256];
+  int          memory_writes_checked;
+
   // Knobs
   int box_latency_min = 2;
   int box_latency_max = 8;
   int box_ready_pct = 100;
   int box_stall_pct = 0;
   int box_stall_max = 0;
+  int box_pause_pct = 0;
+  int box_pause_max = 0;
   int box_burst = 0;
   int box_hold_port = -1;
   longint box_hold_until = 0;
+  bit [3:0] box_hold_ports = '0;
   int l1_latency_min = 8;
   int l1_latency_max = 24;
   int l1_ready_pct = 100;
@@ -114,6 +128,8 @@ package rtu_tb_pkg;
   int l1_hold_writes = 0;
   int l1_hold_depth = -1;
   int l1_hold_cycles = 0;
+  int l1_hold_number = -1;
+  bit l1_release_held = 0;
   int l1_read_delay = 0;
   int leaf_ready_pct = 100;
   int leaf_stall_pct = 0;
@@ -260,6 +276,9 @@ package rtu_tb_pkg;
     foreach (by_ident[i]) by_ident[i] = -1;
     foreach (answer_cycle[i]) answer_cycle[i] = 0;
     foreach (by_number[i]) by_number[i] = -1;
+    foreach (number_holders[i]) number_holders[i].delete();
+    foreach (number_early[i]) number_early[i].delete();
+    foreach (number_free_cycle[i]) number_free_cycle[i] = -1;
     live = 0;
     dispatch_count = 0;
     completions_epoch = 0;
@@ -291,6 +310,9 @@ package rtu_tb_pkg;
     stack_entries[index].delete();
     stack_local[index] = 0;
     stack_head[index] = 0;
+    memory_expect[index].delete();
+    inst[index].first_visit_cycle = -1;
+    inst[index].completion_cycle = -1;
     inst[index].dispatch = 16'(dispatch_count);
     inst[index].slice = -1;
     inst[index].number = -1;
@@ -321,6 +343,55 @@ package rtu_tb_pkg;
     end
   endfunction
 
+  // A memory write of a ray number goes to its oldest holder that still has writes to make. The
+  // depth must be the one that the holder's own pushes give.
+  function automatic bit memory_write_match(int number, int depth);
+    int holder;
+    while (number_holders[number].size() > 0
+           && memory_expect[number_holders[number][0]].size() == 0
+           && !inst[number_holders[number][0]].live)
+      void'(number_holders[number].pop_front());
+    if (number_holders[number].size() == 0) return 0;
+    holder = number_holders[number][0];
+    if (memory_expect[holder].size() == 0)
+      fail($sformatf("stack write at ray number 0x%02h memory depth %0d, %s %0d has made no push for it",
+                     number, depth, "while its holder dispatch", inst[holder].dispatch));
+    if (memory_expect[holder][0] != depth)
+      fail($sformatf("stack write of dispatch %0d at ray number 0x%02h memory depth %0d, %s %0d",
+                     inst[holder].dispatch, number, depth, "its pushes give depth",
+                     memory_expect[holder][0]));
+    void'(memory_expect[holder].pop_front());
+    memory_writes_checked++;
+    return 1;
+  endfunction
+
+  function automatic void memory_write_seen(int number, int depth);
+    if (memory_write_match(number, depth)) return;
+    for (int i = 0; i < instances; i++)
+      if (inst[i].live && inst[i].number < 0 && inst[i].slice == number / 64) begin
+        number_early[number].push_back(depth);
+        return;
+      end
+    fail($sformatf("stack write at ray number 0x%02h memory depth %0d, which no ray in flight holds",
+                   number, depth));
+  endfunction
+
+  // Once the unit is idle, every push that spilled to memory has been seen as a write
+  function automatic void check_memory_writes(string what);
+    for (int number = 0; number < 256; number++) begin
+      if (number_early[number].size() > 0)
+        fail($sformatf("%s: %0d stack writes at ray number 0x%02h that no holder's pushes explain",
+                       what, number_early[number].size(), number));
+      for (int k = 0; k < number_holders[number].size(); k++) begin
+        int holder;
+        holder = number_holders[number][k];
+        if (memory_expect[holder].size() > 0)
+          fail($sformatf("%s: dispatch %0d at ray number 0x%02h never wrote memory depth %0d", what,
+                         inst[holder].dispatch, number, memory_expect[holder][0]));
+      end
+    end
+  endfunction
+
   function automatic void learn_number(int index, logic [7:0] number);
     if (number[5:0] >= SLOTS)
       fail($sformatf("dispatch %0d has ray number 0x%02h beyond the slots",
@@ -330,8 +401,15 @@ package rtu_tb_pkg;
       if (by_number[number] >= 0 && by_number[number] != index)
         fail($sformatf("ray number 0x%02h given to dispatch %0d while dispatch %0d holds it",
                        number, inst[index].dispatch, inst[by_number[number]].dispatch));
+      if (inst[index].first_visit_cycle <= number_free_cycle[number])
+        fail($sformatf("dispatch %0d holds ray number 0x%02h since its first box request in %s %0d, %s %0d",
+                       inst[index].dispatch, number, "cycle", inst[index].first_visit_cycle,
+                       "before the number's last ray completed in cycle", number_free_cycle[number]));
       inst[index].number = int'(number);
       by_number[number] = index;
+      number_holders[number].push_back(index);
+      while (number_early[number].size() > 0)
+        memory_write_match(int'(number), number_early[number].pop_front());
     end else if (inst[index].number != int'(number)) begin
       fail($sformatf("dispatch %0d changed ray number from 0x%02h to 0x%02h",
                      inst[index].dispatch, inst[index].number, number));
@@ -357,7 +435,10 @@ package rtu_tb_pkg;
     int total;
     total = stack_entries[index].size();
     if (total == MAX_STACK) return;
-    if (stack_local[index] == 4) spill_pushes[stack_head[index]]++;
+    if (stack_local[index] == 4) begin
+      spill_pushes[stack_head[index]]++;
+      if (total - 4 >= PAGE_ENTRIES) memory_expect[index].push_back(total - 4 - PAGE_ENTRIES);
+    end
     if (stack_local[index] > 0) stack_head[index] = (stack_head[index] + 2) % 3;
     if (stack_local[index] < 4) stack_local[index]++;
     stack_entries[index].push_back(children);
@@ -414,6 +495,7 @@ package rtu_tb_pkg;
                      inst[index].dispatch, beat0[390], inst[index].visits));
     learn_slice(index, port, "box port");
     self = node[78:47];
+    if (inst[index].visits == 0) inst[index].first_visit_cycle = cycle;
     if (!node_at.exists({frame[0], self}))
       fail($sformatf("box %0d request of dispatch %0d carries node data of no node (0x%08h)",
                      port, inst[index].dispatch, self));
@@ -533,6 +615,8 @@ package rtu_tb_pkg;
     inst[index].live = 0;
     by_ident[ray_file[case_ray][15:0]] = -1;
     by_number[inst[index].number] = -1;
+    number_free_cycle[inst[index].number] = cycle;
+    inst[index].completion_cycle = cycle;
     live--;
     completions++;
     completions_epoch++;

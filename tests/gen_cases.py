@@ -430,6 +430,56 @@ def make_stack(rng):
     return Case("stack", root_address, 0x33400000, [layout.memory], rays, groups=starts[1:])
 
 
+def make_reuse(rng):
+    """One comb for the slot reuse phases, behind a root with a leaf, the comb and an empty node.
+
+    Rays with origin y bit 10 take the root's leaf first, which is ordered before the
+    other two children, so they hand off a leaf at depth 1 and then start their walk
+    with an empty stack. Rays with bit 8 go down the comb, whose spine stops at level 5,
+    13 or 16 when origin y bit 2, 3 or 4 is clear, and overflows at its end when bits 0
+    and 1 are set. Rays with bit 9 go to the empty node. The rays are, in order: one that
+    spills nine entries (8 pages and memory depth 0), an any-hit ray that terminates on
+    the leaf of level 5 with one entry spilled, one of 16 entries that hands off no leaf
+    before its pops, one that overflows, and seven that end after the root's leaf.
+    """
+    base = 0x20000000
+    layout = Layout(rng, base, 65536)
+    last = Node(Group([Node(), LEAF]),
+                [(model.MODE_SELECT, 0x10, 0), (model.MODE_SELECT, 0x20, 1)] + [(0, 0, 0)] * 6)
+    deep = comb(rng, 77, lambda k: LEAF if k % 4 == 1 else Node(), exits={5: 2, 13: 3, 16: 4},
+                last=last)
+    root = Node(Group([LEAF, deep, Node()]),
+                [(model.MODE_SELECT, 0x10, 10), (model.MODE_SELECT, 0x20, 8),
+                 (model.MODE_SELECT, 0x20, 9)] + [(0, 0, 0)] * 5)
+    layout.place_root(root, base)
+
+    rays = []
+
+    def pick(bits, any_hit, test):
+        for _ in range(1000):
+            ray = new_ray(rng, 0xC00 + len(rays), select=bits | (rng.randrange(1 << 21) << 11),
+                          any_hit=any_hit)
+            if test(model.traverse(layout.memory, base, ray)):
+                rays.append(ray)
+                return
+        raise RuntimeError("reuse: no ray of the wanted kind")
+
+    def walk(depth):
+        return lambda r: r.status != model.STATUS_TERMINATED and r.max_depth == depth
+
+    def terminates_at_five(r):
+        return (r.status == model.STATUS_TERMINATED and len(r.leaves) == 2
+                and r.leaves[1].depth == 5)
+
+    pick(0x500 | 0b00100, False, walk(13))
+    pick(0x500, True, terminates_at_five)
+    pick(0x100 | 0b01100, False, walk(16))
+    pick(0x500 | 0b11111, False, lambda r: r.status == model.STATUS_OVERFLOW)
+    for _ in range(7):
+        pick(0x600, False, lambda r: len(r.leaves) == 1 and r.max_depth == 1)
+    return Case("reuse", base, 0x71000000, [layout.memory], rays)
+
+
 def bounded_rays(rng, memory, root, count, ident, limit, any_hit_share=0.1):
     rays = []
     while len(rays) < count:
@@ -492,6 +542,31 @@ def make_fanout(rng):
     return Case("fanout", root_address, 0x00600000, [layout.memory], rays, reserved=40)
 
 
+def make_sets(rng):
+    """A binary tree of five levels whose every node lies in cache set 0 or 4.
+
+    Each group sits on its own 2 KB boundary and holds children at slots 0
+    and 4 only, so a slice caches at most eight of the 63 nodes. Origin y
+    selects the children taken at each level.
+    """
+    base = 0x62000000
+    layout = Layout(rng, base, 2048 * 40)
+    bases = iter(range(base + 2048, base + 2048 * 40, 2048))
+
+    def subtree(level):
+        if level == 5:
+            return Node()
+        slots = [subtree(level + 1), None, None, None, subtree(level + 1)]
+        fields = [(model.MODE_SELECT, 0x40, 2 * level)] + [(0, 0, 0)] * 3
+        fields += [(model.MODE_SELECT, 0x41, 2 * level + 1)] + [(0, 0, 0)] * 3
+        return Node(Group(slots, base=next(bases)), fields)
+
+    root = subtree(0)
+    layout.place_root(root, base)
+    rays = [new_ray(rng, 0xC00 + n, select=rng.randrange(1 << 32)) for n in range(96)]
+    return Case("sets", base, 0x00700000, [layout.memory], rays)
+
+
 def make_random(rng, seed):
     span = rng.choice([65536, 131072])
     base = rng.randrange(1 << 12) << 20
@@ -521,6 +596,8 @@ def main():
         make_rebuild(random.Random(15)),
         make_fanout(random.Random(16)),
         make_stack(random.Random(17)),
+        make_reuse(random.Random(18)),
+        make_sets(random.Random(19)),
     ]
     cases += [make_random(random.Random(100 + seed), seed) for seed in (1, 2, 3)]
     for case in cases:

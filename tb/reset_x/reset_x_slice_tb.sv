@@ -30,6 +30,8 @@ module reset_x_slice_tb;
   logic                   leaf_valid;
   logic                   leaf_ready;
   logic [LEAF_W-1:0]      leaf_data;
+  logic                   leaf_release_valid;
+  logic [SLOT_W-1:0]      leaf_release_slot;
   logic                   hit_valid;
   logic                   hit_ready;
   logic [HIT_W-1:0]       hit_data;
@@ -72,6 +74,8 @@ module reset_x_slice_tb;
     .leaf_valid(leaf_valid),
     .leaf_ready(leaf_ready),
     .leaf_data(leaf_data),
+    .leaf_release_valid(leaf_release_valid),
+    .leaf_release_slot(leaf_release_slot),
     .hit_valid(hit_valid),
     .hit_ready(hit_ready),
     .hit_data(hit_data),
@@ -107,6 +111,12 @@ module reset_x_slice_tb;
       cycle++;
       #HALF_PERIOD clk = 1'b0;
     end
+  end
+
+  // Slot release one edge after a completion is taken, as the top gives it
+  always_ff @(posedge clk) begin
+    leaf_release_valid <= leaf_valid && leaf_ready && leaf_data[120];
+    leaf_release_slot <= SLOT_W'(leaf_data[117:112]);
   end
 
   // Box tester and triangle side
