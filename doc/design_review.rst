@@ -235,14 +235,23 @@ and the rows say what that check found.
        writes past its memory region, and a late acknowledgement of the old
        ray's memory writes could release the new ray's fill early.
      - high
-     - Already handled: the top clears a ray's spill depth when it takes
-       the completion, the slot is free only after that, and a stack read
-       waits until every stack write is acknowledged (Paterna-RTU
-       interface, section Slice ports and section L1 port).
-     - ``+test=stack``: an overflowed ray's 64 memory writes are held
-       3,000 cycles while the next ray of its slot spills to memory, and the
-       L1 model checks each ray's write addresses, depths and the read
-       order.
+     - Fixed. The slice freed the slot when it handed the completion to the
+       top, which can hold the completion behind a spill or fill of that
+       slice before taking it and clearing the depth. With a fill from
+       memory holding the page pipeline, an overflowed ray's last spill
+       wrote back depth 72 after the next ray got its slot, and that ray's
+       first entry would have gone to memory depth 64, the next ray
+       number's area. The slice now frees a slot only when the leaf port
+       has taken its completion (Paterna-RTU interface, section Slice
+       ports), and a stack read still waits until every stack write is
+       acknowledged.
+     - ``+test=deep``: an overflowed ray's completion waits behind its
+       last spill while a held fill from memory blocks the page pipeline,
+       and the next ray must not get its slot before the leaf port takes
+       that completion. ``+test=stack``: the same with a terminated ray,
+       and an overflowed ray's 64 memory writes held 3,000 cycles while the
+       next ray of its slot spills to memory. The bench checks every
+       memory write against its own ray's pushes.
    * - The top's IR analysis could leave out the four slices' current,
        which feeds through the top's grid, since only the page banks have a
        power in the top's limits.

@@ -138,12 +138,16 @@ Every accepted ray gets a 16-bit dispatch number: the number of rays
 accepted since reset, modulo 65,536, so the first ray after reset is 0.
 The number comes back in the ray's completion. The top sends the ray to
 the slice with the most free slots, the lowest slice index on a tie.
-``ray_ready`` is high when some slice has a free slot, no cache
-invalidate is pending and the unit is out of reset. A slot counts as free
-from the cycle after its ray's completion has been taken at the leaf port.
+``ray_ready`` is high only when some slice has a free slot, no cache
+invalidate is pending and the unit is out of reset. It is low in the cycle
+after each ray taken and until the slice chosen for that ray takes it,
+which can last as long as that slice's box port holds a request. A
+completion taken at a ``clk`` edge frees its slot for the choice of slice
+of a ray taken two edges later or after.
 
 A ray starts at the root node given by register ``ROOT`` when the slice
-takes it. ``ROOT`` may only be written while no ray is in flight.
+takes it. ``ROOT`` and ``STACK_BASE`` may only be written while no ray is
+in flight.
 
 Node format
 -----------
@@ -165,9 +169,10 @@ of beat 1 otherwise.
    * - ``[511:32]``
      - child bounds, read by the box tester only
 
-Child ``i`` (0 to 7) is at address ``B + 64 i``. The unit passes the whole
-node to the box tester and reads only bits ``[31:0]`` itself. The
-header word ``[31:0]`` is called the child word below.
+Child ``i`` (0 to 7) is at address ``B + 64 i``, modulo 2\ :sup:`32`.
+The unit passes the whole node to the box tester and reads only bits
+``[31:0]`` itself. The header word ``[31:0]`` is called the child word
+below.
 
 Box tester ports
 ----------------
@@ -284,9 +289,10 @@ pop.
 A hit update with the hit bit set writes the hit distance into the ray's
 ``t_hit`` and records the primitive. Every later box request carries the
 new ``t_hit``. The unit does not compare distances: the triangle side only
-reports hits nearer than the ``t_hit`` that it was sent. A hit update with
-the terminate bit set ends the ray with status terminated (3) after the
-update is applied.
+reports hits nearer than the ``t_hit`` that it was sent. A hit update that
+answers its ray's hand-off and has the terminate bit set ends the ray with
+status terminated (3), with or without the hit bit. A hit is applied
+first.
 
 Leaf hand-off and completion
 ----------------------------
@@ -490,7 +496,8 @@ port:
      - ``{1'b0, slice[1:0], miss entry[3:0], beat}``
    * - stack entry write
      - 1
-     - ``{2'b10, sequence[5:0]}``, sequence counting stack writes modulo 64
+     - ``{2'b10, sequence[5:0]}``, sequence counting stack writes since reset,
+       modulo 64
    * - stack entry read
      - 0
      - ``{2'b11, slot[5:0]}``
@@ -593,19 +600,24 @@ Registers:
      - ring
      - read
      - 
-     - ``[0]`` main clock domain in reset, ``[1]`` main-clock access under way
+     - ``[0]`` main clock domain in reset. ``[1]`` main-clock access under
+       way, 1 from the first request of an access until the handshake is
+       idle again, which is up to three ``ring_clk`` cycles after its result
+       is held at the rated clocks.
    * - ``0x100``
      - ``ROOT``
      - main
      - read, write
      - 0
-     - root node address of every new ray
+     - root node address of every new ray, written only as `Ray dispatch`_
+       allows
    * - ``0x104``
      - ``STACK_BASE``
      - main
      - read, write
      - 0
-     - base address of the stack area in memory
+     - base address of the stack area in memory, written only as `Ray
+       dispatch`_ allows
    * - ``0x108``
      - ``CONTROL``
      - main
@@ -617,19 +629,20 @@ Registers:
      - main
      - read
      - 0
-     - completions sent, modulo 2\ :sup:`32`
+     - completions taken at the leaf port, modulo 2\ :sup:`32`
    * - ``0x110``
      - ``VISITS``
      - main
      - read
      - 0
-     - node visits (box requests), modulo 2\ :sup:`32`
+     - beat-0 transfers on the box ports, modulo 2\ :sup:`32`
    * - ``0x114``
      - ``MISSES``
      - main
      - read
      - 0
-     - node cache line misses, modulo 2\ :sup:`32`
+     - node lines requested from the L1, modulo 2\ :sup:`32` (a miss merged
+       into a line already requested does not count)
 
 Ring registers answer at once. A main-clock register is reached through a
 handshake crossing, which takes longer than a packet takes to pass, so an
@@ -642,15 +655,25 @@ access takes two packets:
    with the same header (and, for a write, the same data) is answered with
    kind 2 and the read data, and the held result is dropped.
 
-While an access is under way, every other main-clock request is answered
+The ring has one master for these registers. After a busy answer it sends
+the same request again, and no other main-clock request to this node,
+until it gets the result or error 2.
+
+While ``STATUS[1]`` reads 1, every other main-clock request is answered
 busy. A held result is dropped when a different main-clock request
 arrives, which then starts its own access. Writing bits of ``CONTROL``
 other than ``[0]``, or writing a read-only register, is answered with
-error 3 and changes nothing.
+error 3. A request answered with error 3 changes nothing, neither a
+register nor an access under way or its held result.
 
 The invalidate command waits until no ray is in flight in any slice, then
 clears every valid bit of the four node caches in one cycle. From the
-write until it is done, ``ray_ready`` is low.
+write until it is done, ``ray_ready`` is low. With rays in flight, the
+command is done, ``CONTROL[0]`` reads 0 and ``ray_ready`` may rise on the
+fourth ``clk`` edge after the last completion is taken at the leaf port,
+or on the third when that completion came from slice 0 or 2. The valid
+bits are cleared two edges later, before a ray taken then reaches a
+slice.
 
 Resets
 ------
@@ -667,21 +690,31 @@ Resets
        invalid, ``ROOT``, ``STACK_BASE``, ``CONTROL`` and the counters read
        0, and the dispatch number restarts at 0. From the first edge after
        ``rst_n`` falls, ``ray_ready``, ``hit_ready``, ``boxK_rsp_ready``
-       and ``l1_rsp_ready`` are low; ``leaf_valid``, ``boxK_req_valid``
-       and ``l1_req_valid`` are low from the fourth edge. Ring accesses to
-       main-clock registers are answered with error 2, and so is the repeat
-       of an access that was under way when ``rst_n`` fell. The registers
-       read their reset values afterwards, whatever that access wrote.
+       and ``l1_rsp_ready`` are low. From the third edge, ``leaf_valid``,
+       ``boxK_req_valid`` and ``l1_req_valid`` are low until they offer
+       work of a ray taken after the reset, also when the reset has ended
+       before that edge.
+       From the third rising edge of ``ring_clk`` after ``rst_n`` falls,
+       ``STATUS[0]`` reads 1 and main-clock requests are answered with
+       error 2, for at least two ``ring_clk`` cycles. The repeat of an
+       access that was under way, or whose result was held, when ``rst_n``
+       fell is answered with error 2 as well, also after the reset has
+       ended. The registers read their reset values afterwards, whatever
+       that access wrote.
    * - ``rst_n`` high again
      - The main clock logic leaves reset on the second rising edge of
        ``clk``, and the readies may rise from then on. A transfer offered
-       in the first cycle after that is taken normally.
+       in the first cycle after that is taken normally. Within six
+       ``ring_clk`` cycles after that edge, ``STATUS[0]`` reads 0 and
+       main-clock requests are served again.
    * - ``ring_rst_n`` low
-     - The ring node drops the access in flight and forgets any held
-       result. Packets pass unchanged. ``SCRATCH`` reads 0 afterwards. The
+     - The ring node forgets the access in flight and any held result. A
+       write in flight when ``ring_rst_n`` falls is done once or not at
+       all. Packets pass unchanged. ``SCRATCH`` reads 0 afterwards. The
        main-clock registers keep their values.
    * - ``ring_rst_n`` high again
-     - The node answers from the second rising edge of ``ring_clk`` on.
+     - The node answers a packet whose header arrives in the cycle after
+       the second rising edge of ``ring_clk``, and every later one.
 
 ``rst_n`` is the reset of the whole ray-tracing core's main clock domain.
 The box testers, the triangle side and the L1's return queue for this
@@ -742,7 +775,9 @@ Requests that meet
      - Round-robin between the two; order between them is free.
    * - Ring access and the unit's own counter update
      - The read returns the counter's value at some cycle during the
-       access.
+       access, which includes every event up to four ``clk`` cycles before
+       that cycle. ``MISSES`` counts a line when the slice asks for it,
+       which can be before its read appears on the L1 port.
    * - A ray dispatched while an invalidate waits
      - Cannot meet: ``ray_ready`` is low until the invalidate is done.
 
@@ -784,6 +819,10 @@ are ``SLOT_W = 5`` bits wide at ``RAYS = 27``.
      - out, in, out
      - 128
      - as the top's leaf port, slice field from ``slice_id``
+   * - ``leaf_release_valid``, ``leaf_release_slot``
+     - in, in
+     - 1, SLOT_W
+     - slot whose completion the top's leaf port has taken
    * - ``hit_valid``, ``hit_ready``, ``hit_data``
      - in, out, in
      - 96
@@ -833,4 +872,6 @@ A spill at depth ``d`` goes to page entry ``d`` when ``d < 8`` and to
 memory depth ``d - 8`` otherwise; a fill takes depth ``d - 1``. Page
 entry ``d`` of slot ``k`` in slice ``s`` lies in bank ``k mod 4`` at row
 ``(s * 8 + k div 4) * 8 + d``. The top clears a ray's spill depth when it
-takes the ray's completion.
+takes the ray's completion from the slice, and releases the slot only when
+the leaf port has taken that completion, so the slot's next ray always
+starts at depth 0.

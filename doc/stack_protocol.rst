@@ -7,8 +7,9 @@ full (a spill), and asks for the newest spilled entry back when a pop empties
 the local levels while spilled entries remain (a fill). The top keeps each
 ray's spill depth in a table and stores the entry at that depth in its page
 banks or, past ``PAGE_DEPTH``, in memory behind the L1 port. When the top
-takes a ray's completion it clears the ray's depth, and the slot can take the
-next ray at once. Port names and the address map are those of the interface
+takes a ray's completion from the slice it clears the ray's depth, and the
+slice gives the slot to its next ray once the leaf port has taken that
+completion. Port names and the address map are those of the interface
 specification (sections L1 port and Slice ports).
 
 The protocol was model-checked in Murphi with two models in
@@ -127,6 +128,9 @@ The models leave out the following:
   of an empty stack has depth 0 and its clear changes nothing, so the models
   end a ray only by overflow or by a terminating hit update while it waits
   for a fill.
+* The wait between the top taking a completion and the leaf port taking
+  it. The models let the next ray enter the slot when the top takes the
+  completion, which is earlier than the unit allows.
 * Node misses on the L1 port. The L1 may refuse requests (``l1_req_ready``
   low) and answers outstanding requests in any order, with a write done when
   it is answered.
