@@ -14,17 +14,17 @@ paterna_rtu,setup_slack_ns,0.072972
 paterna_rtu,synth_cells,17606
 paterna_rtu,timed_endpoints,34544
 paterna_rtu,wire_length_um,1.14265e+06
-rtu_slice,bench_cycles,19186
-rtu_slice,bench_visits_per_cycle,1.99
-rtu_slice,cell_area_um2,6051.88
+rtu_slice,bench_cycles,19001
+rtu_slice,bench_visits_per_cycle,1.991
+rtu_slice,cell_area_um2,6054.52
 rtu_slice,core_area_um2,20033.2
 rtu_slice,die_area_um2,21285.2
 rtu_slice,excepted_endpoints,0
 rtu_slice,exceptions,2
-rtu_slice,hold_slack_ns,0.008253
+rtu_slice,hold_slack_ns,0.008077
 rtu_slice,period_ns,1.14286
-rtu_slice,power_mw,37.9244
-rtu_slice,setup_slack_ns,0.045735
-rtu_slice,synth_cells,28184
+rtu_slice,power_mw,37.6936
+rtu_slice,setup_slack_ns,0.049325
+rtu_slice,synth_cells,28693
 rtu_slice,timed_endpoints,36455
-rtu_slice,wire_length_um,370225
+rtu_slice,wire_length_um,380235

@@ -57,7 +57,7 @@ output_pct = [0.0, 40.0]
 # here from runs/signoff.csv by scripts/slice_power.py (make slice-power checks that the two agree). Without it the
 # analysis gave each slice 0 W, and the top's grid carried only the page banks and its own cells.
 [power]
-macro_mw = { rtu_slice = 37.9244 }
+macro_mw = { rtu_slice = 37.6936 }
 
 [[inserted]]
 hold = { scan_en = 0 }
