@@ -13,12 +13,13 @@ inner edges of the notch for the L1 port. The main clock ``clk`` runs at
 fields and registers are in the Paterna-RTU interface document, and the
 reasons for the floorplan in the Paterna-RTU plan.
 
-Every figure below that comes from a layout is from run signoff-6
-(``make signoff`` from a clean clone of commit ``90c4a2a``, release
-1.0.1). The slice's layout is the same as that of route-21 and of release
-1.0, and the top was laid out over the slice's Liberty views with their
-margin. Both levels gave SIGNOFF PASS in that run, and again in
-``signoff run --release`` at the same commit. The tables
+Every figure below that comes from a layout is from run signoff-7
+(``make signoff`` from a clean clone of commit ``0e563a1``, with the
+functional repairs), unless it names another run. Both levels were laid
+out again in that run over the same scripts and settings, the top over
+the slice's Liberty views with their margin, and both gave SIGNOFF PASS.
+The figures that name run release-1.0.1 come from the layout of release
+1.0.1. The tables
 between the ``integration_tables.py`` comments are written by
 ``scripts/integration_tables.py`` from a build folder; after a new run we
 write them again with::
@@ -348,9 +349,9 @@ The analysis takes the SRAM power from the specification, because the
 kit's macro views have none: 2 mW per 256x128, 1.2 mW per 256x64 or
 64x256, 0.8 mW per 128x64 and 0.3 mW per 32x46. That gives 6.6 mW for
 the SRAMs of a slice and 4.8 mW for the page banks. The top's analysis
-draws each slice's recorded sign-off power on the workload, 37.9 mW, at
+draws each slice's recorded sign-off power on the workload, 37.7 mW, at
 its outline. The mean current per rail is the power over 0.7 V, about
-246 mA for the whole unit in run signoff-6 (derived).
+245 mA for the whole unit in run signoff-7 (derived).
 
 .. begin integration_tables.py paterna_rtu supply signoff/paterna_rtu signoff/rtu_slice
 
@@ -364,13 +365,13 @@ its outline. The mean current per rail is the power over 0.7 V, about
      - Drop (mV)
      - Share held to
    * - ``paterna_rtu`` (paterna_rtu)
-     - 172.4
-     - 166.4
-     - 1.50%
-     - 10.5
+     - 171.3
+     - 165.5
+     - 1.49%
+     - 10.4
      - 2%
    * - ``rtu_slice`` (rtu_slice)
-     - 37.9
+     - 37.7
      - 29.0
      - 0.69%
      - 4.8
@@ -378,7 +379,7 @@ its outline. The mean current per rail is the power over 0.7 V, about
 
 .. end integration_tables.py paterna_rtu supply signoff/paterna_rtu signoff/rtu_slice
 
-Both rows are from the whole runs of signoff-6. The top's worst node is
+Both rows are from the whole runs of signoff-7. The top's worst node is
 the current point of slice 3, where the analysis feeds in that slice's
 whole current. The M8 and M9 straps stand 10.8 um apart for that reason;
 at 21.6 um the same point dropped 2.11%, over the top's share (run record
@@ -452,20 +453,20 @@ represented by their timing views.
      - Sign-off mean arrival (ps)
    * - ``clk``
      - SS
-     - 38,849
-     - 419.9
-     - 437.3
-     - 451.3
-     - 31.4
-     - 437.8
+     - 38,889
+     - 448.5
+     - 461.2
+     - 474.0
+     - 25.5
+     - 469.9
    * - ``ring_clk``
      - SS
-     - 144
-     - 178.7
-     - 180.8
-     - 186.3
-     - 7.7
-     - 179.9
+     - 149
+     - 174.9
+     - 177.9
+     - 180.2
+     - 5.4
+     - 178.5
    * - ``clk``
      - TT
      -
@@ -473,7 +474,7 @@ represented by their timing views.
      -
      -
      -
-     - 330.7
+     - 337.0
    * - ``ring_clk``
      - TT
      -
@@ -481,23 +482,23 @@ represented by their timing views.
      -
      -
      -
-     - 128.2
+     - 122.0
    * - ``clk``
      - FF
-     - 38,849
-     - 243.7
-     - 255.9
-     - 273.0
-     - 29.3
-     - 269.7
+     - 38,889
+     - 242.1
+     - 256.5
+     - 269.2
+     - 27.1
+     - 261.7
    * - ``ring_clk``
      - FF
-     - 144
-     - 93.7
-     - 99.4
-     - 113.9
-     - 20.1
-     - 99.7
+     - 149
+     - 84.7
+     - 89.9
+     - 92.9
+     - 8.2
+     - 90.2
 
 .. end integration_tables.py paterna_rtu clocks
 
@@ -528,9 +529,11 @@ with an asynchronous reset, and they are off the scan chains.
      - The main clock logic enters reset at once. ``ray_ready``,
        ``hit_ready``, ``boxK_rsp_ready`` and ``l1_rsp_ready`` are low from
        the first ``clk`` edge after ``rst_n`` falls, and ``leaf_valid``,
-       ``boxK_req_valid`` and ``l1_req_valid`` from the fourth. The logic
-       leaves reset on the second rising edge of ``clk`` after ``rst_n``
-       rises, and a transfer offered in the cycle after that is taken.
+       ``boxK_req_valid`` and ``l1_req_valid`` from the third until they
+       offer work of a ray taken after the reset, for a pulse of any length.
+       The logic leaves reset on the second rising edge of ``clk`` after
+       ``rst_n`` rises, and a transfer offered in the cycle after that is
+       taken.
    * - main, outside the unit
      - ``rst_n``
      - The box testers, the triangle side and the L1 return queue of this
@@ -545,15 +548,18 @@ with an asynchronous reset, and they are off the scan chains.
        ray after the reset is 0, not 1,000.
    * - ring
      - ``ring_rst_n``
-     - The ring node drops the access in flight and forgets any held
-       result, and answers again from the second rising edge of
-       ``ring_clk`` after the release. Words keep passing on the ring during
+     - The ring node forgets the access in flight and any held result,
+       and a write in flight when ``ring_rst_n`` falls is done once or not
+       at all. After the release, the node answers a packet whose header
+       arrives in the cycle after the second rising edge of ``ring_clk``,
+       and every later one. Words keep passing on the ring during
        the reset, because the forwarding register has none. The main-clock
        registers keep their values.
 
-While ``rst_n`` is low, ring accesses to main-clock registers are answered
-with error 2. The exact effects are in the Paterna-RTU interface, section
-Resets. Both resets must be held high (inactive) while the chains shift.
+From at most three ``ring_clk`` cycles after ``rst_n`` falls until at
+most six after the main clock logic leaves reset, ring accesses to
+main-clock registers are answered with error 2. The exact effects are in
+the Paterna-RTU interface, section Resets. Both resets must be held high (inactive) while the chains shift.
 
 Port budgets
 ------------
@@ -608,9 +614,16 @@ output can change just after it.
      - 2,965
 
 Every data and handshake port but the box ports has a register in the top
-behind it. The box ports instead reach registers inside the slices through
-a port buffer and a long wire (see `Box tester wires`_), which their
-budget already allows for. ``rst_n`` and ``ring_rst_n`` are not timed
+behind it, and so does every ring port bit but the answer kind. The box
+ports instead reach registers inside the slices through a port buffer and
+a long wire (see `Box tester wires`_), which their budget already allows
+for. The box request valid also passes an AND gate with the slice's
+reset on its way out. The kind of an answer, ``ring_out_data[31:30]``,
+depends on the data word that arrives in the same cycle (a write's data
+is compared with the held request and checked for illegal bits), so
+``ring_in_valid`` and ``ring_in_data`` reach those two bits without a
+register. That path gets 10,000 - 4,000 - 4,000 - 35 = 1,965 ps inside the
+unit, and the chip must keep the ring's own wires to the two budgets. ``rst_n`` and ``ring_rst_n`` are not timed
 against a clock. Their path to the synchronizers is held under 500 ps.
 
 The top's Liberty view (``make views``) carries margins by port group, so
@@ -757,7 +770,7 @@ real parts.
 - The kit has no layout of the SRAMs. They are empty cells in the GDS,
   and DRC takes them as their LEF pins.
 - DRC ran on a sample of windows, 429 of the top's 2,145 and 45 of the
-  slice's 221, drawn by seed (run signoff-6).
+  slice's 221, drawn by seed (run signoff-7).
 
 Open
 ----
@@ -769,26 +782,31 @@ Open
    * - Item
      - State
    * - Sign-off
-     - Nothing: both levels gave SIGNOFF PASS in run signoff-6 and with
-       ``--release`` at release 1.0.1, and the pending list is empty. The
-       estimates above stay estimates.
+     - Nothing: both levels gave SIGNOFF PASS in run signoff-7, and the
+       pending list is empty. ``signoff run --release`` was last run at
+       release 1.0.1, not on this layout. The estimates above stay
+       estimates.
    * - Flat clock skew
-     - 31.4 ps at SS and 29.3 ps at FF against the plan's 35 ps on the
-       top laid out over the slice's mended views (runs sliceview-1 and
-       signoff-6), so 3.6 ps are left. ``ring_clk``'s skew rose from
-       4.5 ps to 20.1 ps at FF on that layout, because the first stage of
-       the ring node's main-reset synchronizer was placed 157 um from the
-       second, with a clock leaf of its own. Its input is asynchronous,
-       so no timing check is near its limit, but the stages should stand
-       together in the next layout. A change to the top's placement can use them
-       up, as the M8 and M9 change did before the slices were lined up at
-       both corners.
+     - 25.5 ps at SS and 27.1 ps at FF against the plan's 35 ps (run
+       signoff-7), and ``ring_clk`` 5.4 and 8.2 ps. The slice's own skew
+       is 22.9 ps at SS against 25 ps, 2.1 ps under its limit. A change
+       to either level's placement can use these margins up.
+   * - Hand-off views
+     - Built for the layout of run signoff-7, with the top view's margins
+       written again (commit ``87b87fe``); ``views-compare`` and
+       ``views-check`` pass. The slice's view is 1.7 ps optimistic on
+       ``box_rsp_valid`` setup at SS (``views-compare-slice`` fails), and
+       the figures in this document that name run release-1.0.1 were not
+       written again.
+   * - Equivalence of the top's final netlist
+     - The proof ended with no answer in run signoff-7 (listed in
+       ``signoff/pending``).
    * - Equivalence
      - The sign-off's RTL check left 4 register points of the slice
        (``u_stack.pop_child[0..2]``, ``u_stack.pop_mask[0]``) and 4 of the
        top (``u_pages.lane[0..3].addr_q[10]``) to random cycles. The final
        netlists of both levels have since been proved equal to the RTL at
-       every output and box pin (runs equiv-final-1 and signoff-6), with ``scan_en`` at 0
+       every output and box pin (runs equiv-final-1, signoff-6 and signoff-7), with ``scan_en`` at 0
        and the RTL's x taken as any value. As compare points of their own
        the equivalence tool leaves the eight registers undecided, and a
        Yosys proof of their cut next-state cones finds them equal with a

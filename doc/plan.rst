@@ -672,20 +672,19 @@ Placed cells
 
 The estimate above counted only what synthesis makes, about 26,000 cells
 a slice and 16,000 for the top, or about 120,000 for the unit. Synthesis
-now gives 28,184 and 17,606. Layout then adds cells that synthesis never
+now gives 28,693 and 18,052. Layout then adds cells that synthesis never
 sees: taps and end caps in every row, the clock trees, hold buffers, port
 buffers and the buffers of slew, load and timing repair. The scan swap
 replaces each flop by its scan twin and adds none. So the planned size of
-the unit is corrected, not its design: a slice places about 39,700 cells,
-28,000 of them from synthesis, and the top about 44,400 of its own, for
-about 203,000 in the whole unit. The sign-off's count of placed cells
-leaves the taps and end caps out, which gives 37,205 for a slice and
-33,592 for the top.
+the unit is corrected, not its design: a slice places about 39,900 cells,
+28,700 of them from synthesis, and the top about 45,400 of its own, for
+about 205,000 in the whole unit. The sign-off's count of placed cells
+leaves the taps and end caps out, which gives 37,404 for a slice and
+34,650 for the top.
 
-The first table counts the cells of the routed layouts of run signoff-6
-(commit ``90c4a2a``, release 1.0.1; the slice's layout is the one of
-route-21, and the top's was laid out over the slice's views with their
-margin, as in run sliceview-1) by class, with fill and macros left out. The classes follow the names that
+The first table counts the cells of the routed layouts of run signoff-7
+(commit ``0e563a1``, both levels laid out from the repaired RTL, the top
+over the slice's views with their margin, as in run sliceview-1) by class, with fill and macros left out. The classes follow the names that
 the flow gives. Taps and end caps are ``TAP_*`` and ``PHY_*``, the tree
 builder's cells ``clkbuf_*``, hold buffers ``hold*``, port buffers
 ``input*``, ``output*``, the box ports' ``*port*`` and the scan stitch's
@@ -708,26 +707,26 @@ top's own cells.
      - ``paterna_rtu`` with 4 x ``rtu_slice`` cells
      - Area (um2)
    * - Logic (synthesized gates and ties)
-     - 19,717
-     - 2,098.1
-     - 11,149
-     - 1,064.5
-     - 90,017
-     - 9,457.0
+     - 20,213
+     - 2,131.0
+     - 11,499
+     - 1,087.4
+     - 92,351
+     - 9,611.3
    * - Scan flops
      - 8,322
      - 3,033.7
-     - 5,673
-     - 2,067.9
-     - 38,961
-     - 14,202.8
+     - 5,716
+     - 2,083.6
+     - 39,004
+     - 14,218.4
    * - Flops off the chains (reset synchronizers)
      - 0
      - 0.0
-     - 4
-     - 1.5
-     - 4
-     - 1.5
+     - 6
+     - 2.3
+     - 6
+     - 2.3
    * - Clock gates
      - 124
      - 32.5
@@ -743,45 +742,45 @@ top's own cells.
      - 20,599
      - 600.7
    * - Clock tree buffers and inverters
-     - 920
-     - 137.3
-     - 583
-     - 96.2
-     - 4,263
-     - 645.4
+     - 787
+     - 130.5
+     - 515
+     - 86.4
+     - 3,663
+     - 608.5
    * - Hold buffers and delay cells
-     - 4,690
-     - 375.2
-     - 5,843
-     - 383.4
-     - 24,603
-     - 1,884.3
+     - 4,523
+     - 363.8
+     - 6,394
+     - 412.8
+     - 24,486
+     - 1,868.1
    * - Port buffers
-     - 1,398
-     - 187.7
-     - 3,345
-     - 649.2
-     - 8,937
-     - 1,400.2
+     - 1,414
+     - 181.4
+     - 3,372
+     - 653.6
+     - 9,028
+     - 1,379.4
    * - Repair buffers
-     - 2,034
-     - 187.2
-     - 6,949
-     - 532.1
-     - 15,085
-     - 1,281.0
+     - 2,021
+     - 181.6
+     - 7,102
+     - 555.2
+     - 15,186
+     - 1,281.4
    * - Total
-     - 39,656
-     - 6,123.4
-     - 44,387
-     - 5,121.7
-     - 203,011
-     - 29,615.1
+     - 39,855
+     - 6,126.0
+     - 45,445
+     - 5,208.3
+     - 204,865
+     - 29,712.2
    * - Fill, not counted above
-     - 282,561
-     - 8,080.9
-     - 2,416,075
-     - 70,233.6
+     - 282,532
+     - 8,078.2
+     - 2,413,111
+     - 70,147.0
      -
      -
 
@@ -803,26 +802,26 @@ same layouts had the cells below.
      - ``paterna_rtu`` with 4 x ``rtu_slice`` cells
      - Area (um2)
    * - Logic (synthesized gates and ties)
-     - 19,715
-     - 2,093.5
-     - 11,183
-     - 1,065.2
-     - 90,043
-     - 9,439.3
+     - 20,221
+     - 2,132.1
+     - 11,565
+     - 1,088.9
+     - 92,449
+     - 9,617.3
    * - Scan flops
      - 8,322
      - 3,033.7
-     - 5,673
-     - 2,067.9
-     - 38,961
-     - 14,202.8
+     - 5,716
+     - 2,083.6
+     - 39,004
+     - 14,218.4
    * - Flops off the chains (reset synchronizers)
      - 0
      - 0.0
-     - 4
-     - 1.5
-     - 4
-     - 1.5
+     - 6
+     - 2.3
+     - 6
+     - 2.3
    * - Clock gates
      - 124
      - 32.5
@@ -838,26 +837,26 @@ same layouts had the cells below.
      - 20,599
      - 600.7
    * - Port buffers
-     - 1,398
-     - 190.9
-     - 3,377
-     - 654.5
-     - 8,969
-     - 1,418.1
+     - 1,414
+     - 192.3
+     - 3,382
+     - 655.6
+     - 9,038
+     - 1,424.8
    * - Repair buffers
-     - 2,055
-     - 182.0
-     - 6,670
-     - 526.3
-     - 14,890
-     - 1,254.4
+     - 2,266
+     - 197.6
+     - 6,917
+     - 550.9
+     - 15,981
+     - 1,341.3
    * - Total
-     - 34,065
-     - 5,604.2
-     - 37,748
-     - 4,642.2
-     - 174,008
-     - 27,058.9
+     - 34,798
+     - 5,659.7
+     - 38,427
+     - 4,708.2
+     - 177,619
+     - 27,347.1
 
 .. end cell_classes.py rtu_slice=build/rtu_slice/7_dplace.def paterna_rtu=build/paterna_rtu/7_dplace.def
 

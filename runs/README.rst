@@ -874,6 +874,54 @@ reached.
      - 
      - ``release_1_0_1.rst``
 
+   * - trial-repairs
+     - two earlier states of the repair on a branch that was not kept
+       (trial clone)
+     - both
+     - routed; sign-off's crossing, structure and slack checks only:
+       the first ring repair failed the crossing check, the second passed
+     - +40.7 slice, +31.9 top (flow)
+     - 0
+     - +8.7 slice, +19.5 top (FF, flow)
+     - none
+     - 0
+     - 
+     - ``signoff_7.rst``
+   * - repairs-1
+     - ``bcb7d1b`` with the bench of ``b25c0ba``, and ``0e563a1``
+     - both
+     - bench: the new cases fail on the RTL of release 1.0.1 and all
+       twelve runs pass on the repaired RTL (signoff-7's bench check)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``repairs_1.rst``
+   * - signoff-7
+     - ``0e563a1`` (clean clone, ``make signoff``)
+     - rtu_slice
+     - whole sign-off: SIGNOFF PASS
+     - +49.3
+     - 0
+     - +8.1 (FF)
+     - none
+     - 0
+     - 52.5% placed, 54.8% routed
+     - ``signoff_7.rst``
+   * - signoff-7
+     - ``0e563a1`` (clean clone, ``make signoff``)
+     - paterna_rtu
+     - whole sign-off: SIGNOFF PASS
+     - +34.3 (flat +35.2)
+     - 0
+     - +19.3 (FF; flat +8.8)
+     - none
+     - 0
+     - 54.1% placed
+     - ``signoff_7.rst``
+
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
 all eleven runs at both levels; the workload gave 1.954 visits per cycle
@@ -891,20 +939,20 @@ A whole sign-off run of the routed slice (run signoff-slice-1 at commit
 equivalence and coverage, and failed structure, parasitics, power, IR,
 electrical and LVS (``signoff_slice_1.rst``).
 
-``signoff.csv`` is written by ``signoff run --record`` (here from runs
-signoff-5 and signoff-6 of both levels, which gave the same figures) and holds the figures that the record check
+``signoff.csv`` is written by ``signoff run --record`` (here from run
+signoff-7 of both levels) and holds the figures that the record check
 compares later runs with.
 
 Run signoff-1 (``make signoff`` from a clean clone) gave SIGNOFF PASS for
 the slice and the first whole run of the top (``signoff_1.rst``). The RTL
 was frozen at ``7a78bb6`` (``rtl_freeze.rst``). Line and branch coverage is
-100% at both levels, judged with the bench in CI. The pictures
-``rtu_slice_routed.png`` and ``paterna_rtu_routed.png`` are the routed
-layouts of runs signoff-3 (slice, commit ``7ce2513``) and signoff-5 (top,
-commit ``18e02a2``); the slice's layout is the same in runs signoff-3 to
-signoff-5. They are
-drawn by ``flow/picture.tcl`` from each level's ``final.def`` and reduced to
-64 colours with ImageMagick before they were committed.
+100% at both levels, judged with the bench in CI. The picture
+``rtu_slice_routed.png`` is the routed slice of run signoff-3 (commit
+``7ce2513``), drawn by ``flow/picture.tcl`` from its ``final.def`` and
+reduced to 64 colours with ImageMagick; the slice was laid out again in
+run signoff-7 and that picture was not redrawn. ``paterna_rtu_routed.png``
+is the top of run signoff-7 (commit ``0e563a1``) after global routing, as
+``make route`` draws it with ``flow/picture.tcl`` from ``9_groute.def``.
 
 The pictures ``rtu_slice_placed.png`` and ``paterna_rtu_placed.png`` are
 from runs place-3 (slice) and place-4 (top), drawn by ``make pnr`` (``flow/picture.tcl``); the slice's
