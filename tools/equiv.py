@@ -54,6 +54,16 @@ with open(out / "ref" / "log.txt", "w") as log:
     if subprocess.run(reference, stdout=log, stderr=subprocess.STDOUT, cwd=root).returncode:
         sys.exit(f"equiv: the reference was not written, see {out / 'ref' / 'log.txt'}")
 
+# The stages instantiate the black boxes without defining them, and eqcheck then leaves the whole ladder of
+# stages out. Without the ladder the top's proof either passed in 15 to 24 s or used up its budget in the
+# search for a register relation, depending on the budget, the threads and the machine. The copies of the
+# stages get the reference's box modules.
+if arguments.box:
+    boxes = (out / "ref" / "ref.v.boxes").read_text()
+    for stage in sorted((out / "stages").glob("*.v")):
+        with open(stage, "a") as text:
+            text.write("\n" + boxes)
+
 subprocess.run([sys.executable, str(root / "scripts" / "drop_port.py"), str(netlist),
                 str(out / "net" / "net.v"), "--top", arguments.level, "--port", "scan_out"], check=True)
 
@@ -104,6 +114,8 @@ if report.is_file():
     facts = json.loads(report.read_text())
     agreed = facts.get("verdict") == "EQUIVALENT" and facts.get("exit_code") == 0
 print(verdict[-1] if verdict else f"equiv: no verdict, see {out / 'run.txt'}")
+if report.is_file():
+    print(f"equiv: hints: {str(facts.get('hints', 'none'))[-120:]}")
 print(f"equiv: {arguments.level} exit {result.returncode} after {seconds:.0f} s")
 (out / "status.txt").write_text(f"{result.returncode} {seconds:.0f}\n")
 if result.returncode == 0 and not agreed:
