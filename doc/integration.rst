@@ -15,7 +15,9 @@ reasons for the floorplan in the Paterna-RTU plan.
 
 Every figure below that comes from a layout is from run signoff-7
 (``make signoff`` from a clean clone of commit ``0e563a1``, with the
-functional repairs), unless it names another run. Both levels were laid
+functional repairs), unless it names another run. Run signoff-8 (commit
+``b67cd0e``, which changes only the equivalence script) gave the same
+layouts and figures, with every own script passing. Both levels were laid
 out again in that run over the same scripts and settings, the top over
 the slice's Liberty views with their margin, and both gave SIGNOFF PASS.
 The figures that name run release-1.0.1 come from the layout of release
@@ -782,7 +784,8 @@ Open
    * - Item
      - State
    * - Sign-off
-     - Nothing: both levels gave SIGNOFF PASS in run signoff-7, and the
+     - Nothing: both levels gave SIGNOFF PASS in runs signoff-7 and
+       signoff-8, every own script passed in run signoff-8, and the
        pending list is empty. ``signoff run --release`` was last run at
        release 1.0.1, not on this layout. The estimates above stay
        estimates.
@@ -792,21 +795,18 @@ Open
        is 22.9 ps at SS against 25 ps, 2.1 ps under its limit. A change
        to either level's placement can use these margins up.
    * - Hand-off views
-     - Built for the layout of run signoff-7, with the top view's margins
-       written again (commit ``87b87fe``); ``views-compare`` and
-       ``views-check`` pass. The slice's view is 1.7 ps optimistic on
+     - Built for this layout in run views-3 (commit ``b67cd0e``), with the
+       top view's margins written again for it (commit ``87b87fe``);
+       ``views-compare`` passes. The slice's view is 1.7 ps optimistic on
        ``box_rsp_valid`` setup at SS (``views-compare-slice`` fails), and
        the figures in this document that name run release-1.0.1 were not
        written again.
-   * - Equivalence of the top's final netlist
-     - The proof ended with no answer in run signoff-7 (listed in
-       ``signoff/pending``).
    * - Equivalence
      - The sign-off's RTL check left 4 register points of the slice
        (``u_stack.pop_child[0..2]``, ``u_stack.pop_mask[0]``) and 4 of the
        top (``u_pages.lane[0..3].addr_q[10]``) to random cycles. The final
        netlists of both levels have since been proved equal to the RTL at
-       every output and box pin (runs equiv-final-1, signoff-6 and signoff-7), with ``scan_en`` at 0
+       every output and box pin (runs equiv-final-1, signoff-6 and signoff-8), with ``scan_en`` at 0
        and the RTL's x taken as any value. As compare points of their own
        the equivalence tool leaves the eight registers undecided, and a
        Yosys proof of their cut next-state cones finds them equal with a

@@ -921,6 +921,55 @@ reached.
      - 0
      - 54.1% placed
      - ``signoff_7.rst``
+   * - equiv-ladder-1
+     - ``5585484`` and ``2a80309``
+     - paterna_rtu
+     - equivalence of the final netlist with the RTL: no answer with a
+       600 s budget, equivalent in 15 to 24 s with 900 s or more; with the
+       stages read, equivalent in 5 to 7 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``equivalence.rst``
+   * - signoff-8
+     - ``b67cd0e`` (clean clone, ``make signoff``)
+     - rtu_slice
+     - whole sign-off: SIGNOFF PASS, layout the same as signoff-7
+     - +49.3
+     - 0
+     - +8.1 (FF)
+     - none
+     - 0
+     - 52.5% placed, 54.8% routed
+     - ``signoff_8.rst``
+   * - signoff-8
+     - ``b67cd0e`` (clean clone, ``make signoff``)
+     - paterna_rtu
+     - whole sign-off: SIGNOFF PASS, every own script passes, layout the
+       same as signoff-7
+     - +34.3 (flat +35.2)
+     - 0
+     - +19.3 (FF; flat +8.8)
+     - none
+     - 0
+     - 54.1% placed
+     - ``signoff_8.rst``
+   * - views-3
+     - ``b67cd0e`` (copy of the signoff-8 build)
+     - both
+     - hand-off views; views-compare at most -0.50 ps (SS) and -0.54 ps
+       (FF) over flat at the top; the slice's view +1.70 ps optimistic on
+       ``box_rsp_valid`` at SS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff_8.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
@@ -940,7 +989,7 @@ equivalence and coverage, and failed structure, parasitics, power, IR,
 electrical and LVS (``signoff_slice_1.rst``).
 
 ``signoff.csv`` is written by ``signoff run --record`` (here from run
-signoff-7 of both levels) and holds the figures that the record check
+signoff-7 of both levels, which run signoff-8 wrote again unchanged) and holds the figures that the record check
 compares later runs with.
 
 Run signoff-1 (``make signoff`` from a clean clone) gave SIGNOFF PASS for

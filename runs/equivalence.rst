@@ -341,6 +341,61 @@ the outputs once on 3 threads with a budget of 600 s, and it ended with no
 answer after 434 s (no relation between the registers was found), where
 run equiv-final-1 passed in 16 s on 4 threads. We left that alone.
 
+The top's stages as hints
+-------------------------
+
+In run signoff-7 the top's proof ended with no answer after 1,298 s on 12
+threads with its budget of 1,800 s, and again after 1,337 s alone on the
+same build. On a faster machine we ran the same job on the final netlist
+laid out from commit ``5585484`` (the same ``final.v`` as run signoff-8)
+with several budgets and thread counts (run equiv-ladder-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stages
+     - Budget
+     - Threads
+     - Verdict
+   * - as synthesis writes them
+     - 600 s
+     - 2, 3, 4, 8, 12
+     - no answer after 435 to 518 s (no relation between the registers)
+   * - as synthesis writes them
+     - 900 to 1,800 s
+     - 3, 4, 6, 8, 12
+     - equivalent in 15 to 24 s
+   * - with the box modules appended
+     - 120 s, 600 s
+     - 3, 12
+     - equivalent in 5 to 7 s
+
+Every job logged ``ladder left out: no stage is read``, because each stage
+of the top's synthesis instantiates ``rtu_slice`` without defining it. The
+tool then searches for the register relation without the stages' guide,
+and how far it gets depends on the share of the budget that it gives that
+search and on the speed of the machine. ``tools/equiv.py`` now appends the
+reference's box modules to its copy of each stage, and the report reads
+``ladder: it served``. The hints are only a guide, and nothing in them is
+believed, so the claim of a pass is unchanged. Two planted gates in the
+top's final netlist gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate changed
+     - Verdict
+   * - ``_28593_``, AND2x2 to OR2x2, behind ``slice[1].far_release.valid_q[0]``
+     - not equivalent (exit 1) at ``slice[1].u_slice.leaf_release_valid``, 39 s
+   * - ``_30788_``, NOR2x1 to NAND2x1, behind ``u_ring.held`` (``ring_clk``)
+     - no answer (exit 2) after 1,792 s: "the designs differ if the clocks do
+       not tick in step at first"
+
+Both fail the script, since only exit 0 passes. The second shows that a
+fault in the ring clock's logic can end without a named difference under
+the top's two clocks, so such a fault is found by the exit code and not
+by a counterexample.
+
 Not checked: the shift mode (``scan_en`` at 1), glitches and crossings at the
 top, and the netlist's values where the RTL gives x. The tool's own log
 lines of these runs are in Tools, section Equivalence.

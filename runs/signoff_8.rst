@@ -1,0 +1,96 @@
+Sign-off with the top's equivalence proof
+=========================================
+
+Run signoff-8 is one ``make signoff THREADS=12 SIGNOFF_RECORD=--record``
+in a fresh clone of commit ``b67cd0e``, with ``build/`` a link to an empty
+folder, on a faster machine than run signoff-7. Since signoff-7 only the
+equivalence script and the pending list changed (run record Equivalence of
+the netlists with their RTL, section The top's stages as hints), so the
+run had to give the same layouts. It took 103 minutes and ended with
+status 0: both levels gave SIGNOFF PASS and every own script passed.
+
+The final netlists and DEF files of both levels are byte for byte those
+of a run of commit ``5585484`` on the same machine, and every figure that
+``--record`` wrote equals that of run signoff-7 (``runs/signoff.csv`` is
+unchanged). The figures of the run record Sign-off of the functional
+repairs therefore hold for this run too.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS paterna_rtu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=171.34 period_ns=1.1429 setup_slack_ns=0.034261 hold_slack_ns=0.01926 ...
+
+The top's mutant check left the same survivors as in run signoff-7
+(``slice[2].u_slice.u_fetch.lru[37]`` among all mutants, and number 105,
+``u_box.advance`` stuck at 1 in slice 2, among the control mutants).
+
+Own scripts
+-----------
+
+.. code-block:: text
+
+   floorplan_check rtu_slice: PASS (0 failed)
+   floorplan_check paterna_rtu: PASS (0 failed)
+   scan shift rtu_slice: PASS, 11 chains, clk 11 (756 x5 non-inverting, 757 x6 inverting), ...
+   scan shift paterna_rtu: PASS, 52 chains, clk 51 (...); ring_clk 1 (145 x1 inverting), ...
+   FOURSTATE rtu_slice PASS: 12 control outputs known in all 1507 cycles from the first reset edge (94 ms)
+   FOURSTATE paterna_rtu PASS: 16 control outputs known in all 2121 clk and 242 ring_clk cycles from reset (249 ms)
+   bad case rtu_slice: failed on box_req_valid as expected
+   bad case paterna_rtu: failed on box0_req_valid as expected
+   flat timing func SS: PASS (setup WNS 35.2 ps, hold WNS 20.9 ps; ...)
+   flat timing func FF: PASS (setup WNS 251.9 ps, hold WNS 8.8 ps; ...)
+   flat timing shift SS: PASS (setup WNS 149.7 ps, hold WNS 20.9 ps; ...)
+   flat timing shift FF: PASS (setup WNS 586.5 ps, hold WNS 8.8 ps; ...)
+   clock skew rtu_slice SS: PASS (sink skew clk 22.9 ps, limit 25 ps; rtu_slice 12_final extracted)
+   clock skew paterna_rtu SS: PASS (sink skew clk 25.5 ps, ring_clk 5.4 ps, limit 35 ps; ...)
+   clock skew paterna_rtu FF: PASS (sink skew clk 27.1 ps, ring_clk 8.2 ps, limit 35 ps; ...)
+   equiv: hints: data only. With them: ladder: it served
+   equiv: rtu_slice exit 0 after 8 s
+   equiv: hints: data only. With them: ladder: it served
+   equiv: paterna_rtu exit 0 after 6 s
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-7 (``0e563a1``)
+     - signoff-8 (``b67cd0e``)
+   * - Proof of the top's final netlist
+     - no answer after 1,298 s
+     - equivalent after 6 s
+   * - Proof of the slice's final netlist
+     - equivalent after 17 s
+     - equivalent after 8 s
+   * - ``make signoff`` status and time
+     - 2, 242 minutes
+     - 0, 103 minutes
+   * - Recorded figures of both levels
+     - ``runs/signoff.csv``
+     - the same
+
+Hand-off views
+--------------
+
+In a copy of this build, at the same commit, ``make views
+VIEWS_RUN=views-3`` wrote the hand-off, and ``make views-compare
+views-compare-slice`` compared the Liberty views with flat timing:
+
+.. code-block:: text
+
+   views: 37 files of 2 levels, run views-3, commit b67cd0e (clean)
+   views compare paterna_rtu SS: PASS (6682 setup and hold checks of budgeted ports, Liberty slack at most -0.50 ps over flat)
+   views compare paterna_rtu FF: PASS (6682 setup and hold checks of budgeted ports, Liberty slack at most -0.54 ps over flat)
+   views compare rtu_slice SS: FAIL (1 budgeted port checks optimistic by more than 0.5 ps, up to +1.70)
+
+The slice's view is 1.7 ps optimistic on ``box_rsp_valid`` setup at SS,
+as in run signoff-7, and passes at FF. Its margin has not been written
+again, because the top is synthesized and laid out over that view.
+
+Not run: ``signoff run --release`` and the views' bad cases.
