@@ -15,13 +15,12 @@ reasons for the floorplan in the Paterna-RTU plan.
 
 Every figure below that comes from a layout is from run signoff-7
 (``make signoff`` from a clean clone of commit ``0e563a1``, with the
-functional repairs), unless it names another run. Run signoff-8 (commit
-``b67cd0e``, which changes only the equivalence script) gave the same
-layouts and figures, with every own script passing. Both levels were laid
+functional repairs), unless it names another run. Both levels were laid
 out again in that run over the same scripts and settings, the top over
 the slice's Liberty views with their margin, and both gave SIGNOFF PASS.
-The figures that name run release-1.0.1 come from the layout of release
-1.0.1. The tables
+Run signoff-8 (commit ``b67cd0e``, which changes only the equivalence
+script) gave the same layouts and figures, with every own script passing,
+and run views-3 built the hand-off views from its build. The tables
 between the ``integration_tables.py`` comments are written by
 ``scripts/integration_tables.py`` from a build folder; after a new run we
 write them again with::
@@ -630,20 +629,22 @@ against a clock. Their path to the synchronizers is held under 500 ps.
 
 The top's Liberty view (``make views``) carries margins by port group, so
 that it is not optimistic on any port that carries a budget. Against flat
-timing of both levels' netlists with extracted parasitics (run
-release-1.0.1, ``make views-compare``), the view's setup and hold slack on every such
-port lies 0.37 ps or more under the flat slack at SS and 0.17 ps or more
-at FF. Without
-the margins it was up to 9.5 ps optimistic on the box response inputs at
-SS, where the slice's own view leaves out a path through a full adder, up
-to 6.7 ps on the latest box outputs at FF, and up to 8.2 ps on the scan
-inputs' hold. The views handed off with release 1.0 have no margins and
-keep those gaps. The slice's own views now carry 8 ps of setup on
-``box_rsp_valid`` for the full adder's path, and the top was laid out
-again on them (run sliceview-1). The top's margins are now 2.5 ps of
-setup on the box inputs, 7.5 ps on the latest box outputs, 6.5 ps of
-hold on the scan inputs and from 1 to 4.5 ps elsewhere (the run record
-The top's Liberty view against flat timing, section The slice's margin).
+timing of both levels' netlists with extracted parasitics (run views-3,
+``make views-compare``), the view's setup and hold slack on every such
+port lies 0.50 ps or more under the flat slack at SS and 0.54 ps or more
+at FF. Without the margins the view of this layout was up to 8.3 ps
+optimistic on the box inputs' setup, where the slice's own view leaves
+out a path through a full adder, 4.5 ps on the latest box outputs and
+6.8 ps on the scan inputs' hold (largest gaps over SS and FF). The views
+handed off with release 1.0 have no margins and keep such gaps. The
+slice's own views carry 8 ps of setup on ``box_rsp_valid`` for the full
+adder's path, and the top was laid out on them (run sliceview-1 and the
+run record The top's Liberty view against flat timing, section The
+slice's margin). On this layout that margin is 1.7 ps short at SS (see
+Open). The top's margins are 9 ps of setup on the box ports, 5 ps on the
+latest box outputs, 7.5 ps of hold on the scan inputs and from 1 to
+4.5 ps elsewhere, as ``make views-margins`` wrote them into
+``flow/paterna_rtu.view_margins.tsv``.
 The chip needs no margin of its
 own for the view, as long as each input is driven at least as strongly as
 by a BUFx4_ASAP7_75t_R, which the budgets assume. A weaker driver on a
@@ -664,14 +665,14 @@ and so on), which read no other file and name only the block's ports, its
 clocks and library cells. They are written from the flow's timing session of that corner,
 so every budget of the table above appears as a delay from the ideal clock
 edge with the arrival of the block's reference register added in. At SS
-that register sees ``clk`` 446.3 ps (early) to 514.3 ps (late) after the
-pin, so the L1 input budget of 400 ps is written as 914.3 ps and its
-minimum of 0 ps as 446.3 ps. An output delay takes the arrival that the
+(run views-3) that register sees ``clk`` 434.2 ps (early) to 505.6 ps (late) after the
+pin, so the L1 input budget of 400 ps is written as 905.6 ps and its
+minimum of 0 ps as 434.2 ps. An output delay takes the arrival that the
 timer uses at that register for the check (the late one for the maximum,
 the early one for the minimum) and the credit for any clock path that its
 launching register shares with the reference register, which is zero at
 both levels here, so the 400 ps budget of ``l1_req_valid`` is written as
--114.3 ps. Because the arrivals differ by corner, the chip must read the
+-105.6 ps. Because the arrivals differ by corner, the chip must read the
 file of the corner that it times. The files also hold the clocks,
 uncertainty, derates, case analysis, port drive and load, the 500 ps bound
 on the resets and the ring crossing bounds, each exception with its reason
@@ -683,7 +684,7 @@ the reports and the views' constraints are timed on it in OpenROAD.
 Timed from the views alone (netlist, SPEF, the slices' Liberty views, the
 SRAM Liberty copies and these files, with the kit's standard cells and
 LEF), every port group of both levels came within 1 ps of the reports at
-SS and FF in both modes (run release-1.0.1, ``make views-check``): within 0.1 ps
+SS and FF in both modes (run views-3, ``make views-check``): within 0.1 ps
 at the slice, and within 1.0 ps at the top, where the timer's path report
 gives slacks above 1 ns to the picosecond only. The TT files are written
 the same way but were not checked. Another timer may compute some cell
@@ -797,10 +798,11 @@ Open
    * - Hand-off views
      - Built for this layout in run views-3 (commit ``b67cd0e``), with the
        top view's margins written again for it (commit ``87b87fe``);
-       ``views-compare`` passes. The slice's view is 1.7 ps optimistic on
-       ``box_rsp_valid`` setup at SS (``views-compare-slice`` fails), and
-       the figures in this document that name run release-1.0.1 were not
-       written again.
+       ``views-compare`` and ``views-check`` pass. The slice's view is 1.7 ps optimistic on
+       ``box_rsp_valid`` setup at SS (``views-compare-slice`` fails).
+       Writing that margin again changes the view that the top is
+       synthesized and laid out over, so it waits for the next layout of
+       the top.
    * - Equivalence
      - The sign-off's RTL check left 4 register points of the slice
        (``u_stack.pop_child[0..2]``, ``u_stack.pop_mask[0]``) and 4 of the

@@ -960,7 +960,8 @@ reached.
    * - views-3
      - ``b67cd0e`` (copy of the signoff-8 build)
      - both
-     - hand-off views; views-compare at most -0.50 ps (SS) and -0.54 ps
+     - hand-off views and reports; views-check within 0.10 ps (slice) and
+       1.00 ps (top); views-compare at most -0.50 ps (SS) and -0.54 ps
        (FF) over flat at the top; the slice's view +1.70 ps optimistic on
        ``box_rsp_valid`` at SS
      - 

@@ -89,6 +89,24 @@ views-compare-slice`` compared the Liberty views with flat timing:
    views compare paterna_rtu FF: PASS (6682 setup and hold checks of budgeted ports, Liberty slack at most -0.54 ps over flat)
    views compare rtu_slice SS: FAIL (1 budgeted port checks optimistic by more than 0.5 ps, up to +1.70)
 
+With ``SIGNOFF_RUNS`` naming this run's sign-off folder, ``make reports
+views-check`` wrote the timing, IR and Vt reports of both levels and timed each level
+from the views alone:
+
+.. code-block:: text
+
+   timing rtu_slice: PASS (sign-off setup 49.3 ps, hold 8.1 ps; here worst setup 49.3 ps, worst hold 8.1 ps)
+   ir rtu_slice: PASS (worst rail 0.69% against 1%, sign-off 0.69%, static, workload power)
+   vt rtu_slice: PASS (SLVT 0; RVT 97.4% of logic cells, at least 30%)
+   timing paterna_rtu: PASS (sign-off setup 34.3 ps, hold 19.3 ps; here worst setup 34.3 ps, worst hold 19.3 ps)
+   ir paterna_rtu: PASS (worst rail 1.49% against 2%, sign-off 1.49%, static, workload power)
+   vt paterna_rtu: PASS (SLVT 0; RVT 97.2%, 96.3% of logic cells, at least 30%)
+   views-check rtu_slice: PASS (largest difference 0.10 ps, tolerance 1 ps, 0 problems)
+   views-check paterna_rtu: PASS (largest difference 1.00 ps, tolerance 1 ps, 0 problems)
+
+In the views' SDC at SS the top's reference register sees ``clk`` 434.2 ps
+(early) to 505.6 ps (late) after the pin.
+
 The slice's view is 1.7 ps optimistic on ``box_rsp_valid`` setup at SS,
 as in run signoff-7, and passes at FF. Its margin has not been written
 again, because the top is synthesized and laid out over that view.
