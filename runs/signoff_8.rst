@@ -111,4 +111,19 @@ The slice's view is 1.7 ps optimistic on ``box_rsp_valid`` setup at SS,
 as in run signoff-7, and passes at FF. Its margin has not been written
 again, because the top is synthesized and laid out over that view.
 
-Not run: ``signoff run --release`` and the views' bad cases.
+The views' bad cases (``make views-compare-cases views-check-cases``) each
+failed as they must:
+
+.. code-block:: text
+
+   case missing_group: PASS, failed as expected: problem: port group ray is missing from the Liberty run
+   case unparsed_line: PASS, failed as expected: problem: unparsed line ...
+   case optimistic_port: PASS, failed as expected: optimistic: l1 l1_req_ready setup flat 1160.97 Liberty 1164.79 gap +3.82
+   case bad_margins: PASS, failed as expected: liberty_margin: unparsed line in ...
+   views-check-cases: no_box_budget failed as expected
+   views-check-cases: sourced failed as expected
+
+Not run: ``signoff run --release``.
+
+CI's landing check (``.ci/run`` with no ``HOME``) passed on a clean clone
+of commit ``2186e4a`` in 12 minutes 51 seconds.
