@@ -786,8 +786,9 @@ Open
      - State
    * - Sign-off
      - Nothing: both levels gave SIGNOFF PASS in runs signoff-7 and
-       signoff-8, every own script passed in run signoff-8, and the
-       pending list is empty. ``signoff run --release`` was last run at
+       signoff-8, and every own script of ``make signoff`` passed in run
+       signoff-8. The pending list holds one own check of the hand-off
+       views (below). ``signoff run --release`` was last run at
        release 1.0.1, not on this layout. The estimates above stay
        estimates.
    * - Flat clock skew
@@ -801,8 +802,8 @@ Open
        ``views-compare`` and ``views-check`` pass. The slice's view is 1.7 ps optimistic on
        ``box_rsp_valid`` setup at SS (``views-compare-slice`` fails).
        Writing that margin again changes the view that the top is
-       synthesized and laid out over, so it waits for the next layout of
-       the top.
+       synthesized and laid out over, so it waits for the next layout and
+       sign-off of the top (listed in ``signoff/pending``).
    * - Equivalence
      - The sign-off's RTL check left 4 register points of the slice
        (``u_stack.pop_child[0..2]``, ``u_stack.pop_mask[0]``) and 4 of the

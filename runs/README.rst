@@ -971,6 +971,18 @@ reached.
      - 
      - 
      - ``signoff_8.rst``
+   * - sliceview-2 (trial)
+     - ``48bb050`` with the slice's margin file written again
+     - paterna_rtu
+     - top laid out over the slice's views with 10.5 ps on
+       ``box_rsp_valid``; slack and electrical checks only
+     - +52.6
+     - 0
+     - +18.9 (FF)
+     - 
+     - 
+     - 
+     - ``signoff_8.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes

@@ -109,7 +109,27 @@ In the views' SDC at SS the top's reference register sees ``clk`` 434.2 ps
 
 The slice's view is 1.7 ps optimistic on ``box_rsp_valid`` setup at SS,
 as in run signoff-7, and passes at FF. Its margin has not been written
-again, because the top is synthesized and laid out over that view.
+again, because the top is synthesized and laid out over that view. The
+miss is listed in ``signoff/pending``.
+
+Trial with the slice's margin written again
+-------------------------------------------
+
+In a copy of this build (run sliceview-2, not committed), ``make
+views-margins-slice`` gave ``box_rsp_valid`` a setup margin of 10.5 ps
+(gap +9.70 ps), and ``make route-paterna_rtu`` laid the top out again over
+the slice's views with that margin. The top's synthesized netlist was the
+same file, and the layout differed from global placement on.
+``signoff run --only slack,electrical`` on it gave:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 987 s
+   PASS  slack        39 of 39 items passed, 987 s
+   figures: period_ns=1.1429 setup_slack_ns=0.052644 hold_slack_ns=0.018881
+
+No whole sign-off, views or own script ran on that layout, so the margin
+stays at 8 ps in the repository.
 
 The views' bad cases (``make views-compare-cases views-check-cases``) each
 failed as they must:
