@@ -698,9 +698,11 @@ Resets
        ``STATUS[0]`` reads 1 and main-clock requests are answered with
        error 2, for at least two ``ring_clk`` cycles. The repeat of an
        access that was under way, or whose result was held, when ``rst_n``
-       fell is answered with error 2 as well, also after the reset has
-       ended. The registers read their reset values afterwards, whatever
-       that access wrote.
+       fell, or whose first request arrived before that third edge, is
+       answered with error 2 from that edge on, also after the reset has
+       ended. A repeat that arrives earlier may still get the result. The
+       registers read their reset values afterwards, whatever that access
+       wrote.
    * - ``rst_n`` high again
      - The main clock logic leaves reset on the second rising edge of
        ``clk``, and the readies may rise from then on. A transfer offered
