@@ -1,19 +1,19 @@
 name,figure,value
 paterna_rtu,bench_cycles,19001
 paterna_rtu,bench_visits_per_cycle,1.991
-paterna_rtu,cell_area_um2,4893.47
+paterna_rtu,cell_area_um2,4825.29
 paterna_rtu,core_area_um2,207736
 paterna_rtu,die_area_um2,211931
 paterna_rtu,excepted_endpoints,654
 paterna_rtu,exceptions,15
-paterna_rtu,hold_slack_ns,0.01926
+paterna_rtu,hold_slack_ns,0.018881
 paterna_rtu,max_delays_ns,6.64286
 paterna_rtu,period_ns,1.14286
-paterna_rtu,power_mw,171.342
-paterna_rtu,setup_slack_ns,0.034261
+paterna_rtu,power_mw,171.39
+paterna_rtu,setup_slack_ns,0.052644
 paterna_rtu,synth_cells,18052
 paterna_rtu,timed_endpoints,34768
-paterna_rtu,wire_length_um,1.14827e+06
+paterna_rtu,wire_length_um,1.14835e+06
 rtu_slice,bench_cycles,19001
 rtu_slice,bench_visits_per_cycle,1.991
 rtu_slice,cell_area_um2,6054.52
