@@ -13,14 +13,15 @@ inner edges of the notch for the L1 port. The main clock ``clk`` runs at
 fields and registers are in the Paterna-RTU interface document, and the
 reasons for the floorplan in the Paterna-RTU plan.
 
-Every figure below that comes from a layout is from run signoff-7
-(``make signoff`` from a clean clone of commit ``0e563a1``, with the
-functional repairs), unless it names another run. Both levels were laid
-out again in that run over the same scripts and settings, the top over
-the slice's Liberty views with their margin, and both gave SIGNOFF PASS.
-Run signoff-8 (commit ``b67cd0e``, which changes only the equivalence
-script) gave the same layouts and figures, with every own script passing,
-and run views-3 built the hand-off views from its build. The tables
+Every figure below that comes from a layout is from run signoff-9
+(``make signoff`` from a clean clone of commit ``83f8820``, with the
+functional repairs), unless it names another run. In that run the slice
+was laid out to the same files as in runs signoff-7 and signoff-8, and the
+top was laid out again over the slice's Liberty views with the margins
+that run sliceview-3 wrote from that slice. Both levels gave SIGNOFF PASS,
+and every own script of ``make signoff`` passed. Run views-4 built the
+hand-off views from a copy of its build at commit ``6c159ce``, which adds
+the top view's margins for this layout. The tables
 between the ``integration_tables.py`` comments are written by
 ``scripts/integration_tables.py`` from a build folder; after a new run we
 write them again with::
@@ -352,7 +353,7 @@ kit's macro views have none: 2 mW per 256x128, 1.2 mW per 256x64 or
 the SRAMs of a slice and 4.8 mW for the page banks. The top's analysis
 draws each slice's recorded sign-off power on the workload, 37.7 mW, at
 its outline. The mean current per rail is the power over 0.7 V, about
-245 mA for the whole unit in run signoff-7 (derived).
+245 mA for the whole unit in run signoff-9 (derived).
 
 .. begin integration_tables.py paterna_rtu supply signoff/paterna_rtu signoff/rtu_slice
 
@@ -366,7 +367,7 @@ its outline. The mean current per rail is the power over 0.7 V, about
      - Drop (mV)
      - Share held to
    * - ``paterna_rtu`` (paterna_rtu)
-     - 171.3
+     - 171.4
      - 165.5
      - 1.49%
      - 10.4
@@ -380,7 +381,7 @@ its outline. The mean current per rail is the power over 0.7 V, about
 
 .. end integration_tables.py paterna_rtu supply signoff/paterna_rtu signoff/rtu_slice
 
-Both rows are from the whole runs of signoff-7. The top's worst node is
+Both rows are from the whole runs of signoff-9. The top's worst node is
 the current point of slice 3, where the analysis feeds in that slice's
 whole current. The M8 and M9 straps stand 10.8 um apart for that reason;
 at 21.6 um the same point dropped 2.11%, over the top's share (run record
@@ -455,19 +456,19 @@ represented by their timing views.
    * - ``clk``
      - SS
      - 38,889
-     - 448.5
-     - 461.2
-     - 474.0
-     - 25.5
-     - 469.9
+     - 407.4
+     - 421.4
+     - 437.6
+     - 30.1
+     - 426.5
    * - ``ring_clk``
      - SS
      - 149
-     - 174.9
-     - 177.9
-     - 180.2
-     - 5.4
      - 178.5
+     - 180.2
+     - 182.3
+     - 3.8
+     - 180.0
    * - ``clk``
      - TT
      -
@@ -475,7 +476,7 @@ represented by their timing views.
      -
      -
      -
-     - 337.0
+     - 321.8
    * - ``ring_clk``
      - TT
      -
@@ -483,23 +484,23 @@ represented by their timing views.
      -
      -
      -
-     - 122.0
+     - 127.4
    * - ``clk``
      - FF
      - 38,889
-     - 242.1
-     - 256.5
-     - 269.2
-     - 27.1
-     - 261.7
+     - 232.7
+     - 245.0
+     - 261.4
+     - 28.6
+     - 262.1
    * - ``ring_clk``
      - FF
      - 149
-     - 84.7
-     - 89.9
-     - 92.9
-     - 8.2
-     - 90.2
+     - 97.0
+     - 98.8
+     - 102.7
+     - 5.8
+     - 98.7
 
 .. end integration_tables.py paterna_rtu clocks
 
@@ -629,22 +630,22 @@ against a clock. Their path to the synchronizers is held under 500 ps.
 
 The top's Liberty view (``make views``) carries margins by port group, so
 that it is not optimistic on any port that carries a budget. Against flat
-timing of both levels' netlists with extracted parasitics (run views-3,
+timing of both levels' netlists with extracted parasitics (run views-4,
 ``make views-compare``), the view's setup and hold slack on every such
-port lies 0.50 ps or more under the flat slack at SS and 0.54 ps or more
-at FF. Without the margins the view of this layout was up to 8.3 ps
-optimistic on the box inputs' setup, where the slice's own view leaves
-out a path through a full adder, 4.5 ps on the latest box outputs and
-6.8 ps on the scan inputs' hold (largest gaps over SS and FF). The views
-handed off with release 1.0 have no margins and keep such gaps. The
-slice's own views carry 8 ps of setup on ``box_rsp_valid`` for the full
-adder's path, and the top was laid out on them (run sliceview-1 and the
-run record The top's Liberty view against flat timing, section The
-slice's margin). On this layout that margin is 1.7 ps short at SS (see
-Open). The top's margins are 9 ps of setup on the box ports, 5 ps on the
-latest box outputs, 7.5 ps of hold on the scan inputs and from 1 to
-4.5 ps elsewhere, as ``make views-margins`` wrote them into
-``flow/paterna_rtu.view_margins.tsv``.
+port lies 0.18 ps or more under the flat slack at SS and 0.01 ps or more
+at FF. Without the margins the view of this layout was up to 11.5 ps
+optimistic on the scan inputs' hold, 7.5 ps on the latest box outputs,
+3.2 ps on the box inputs' setup and 3.1 ps on the ray inputs' hold
+(largest gaps over SS and FF). The views handed off with release 1.0 have
+no margins and keep such gaps. The slice's own views carry 10.5 ps of
+setup on ``box_rsp_valid``, where the slice's abstract leaves out a path
+through a full adder, and the top was laid out on them (run sliceview-3
+and the run record The top's Liberty view against flat timing, section
+The slice's margin); ``make views-compare-slice`` finds the slice's view
+at most 0.04 ps optimistic on any budgeted port. The top's margins are
+4 ps of setup on the box ports, 8 ps on the latest box outputs, 12 ps of
+hold on the scan inputs and from 1 to 4 ps elsewhere, as ``make
+views-margins`` wrote them into ``flow/paterna_rtu.view_margins.tsv``.
 The chip needs no margin of its
 own for the view, as long as each input is driven at least as strongly as
 by a BUFx4_ASAP7_75t_R, which the budgets assume. A weaker driver on a
@@ -665,14 +666,14 @@ and so on), which read no other file and name only the block's ports, its
 clocks and library cells. They are written from the flow's timing session of that corner,
 so every budget of the table above appears as a delay from the ideal clock
 edge with the arrival of the block's reference register added in. At SS
-(run views-3) that register sees ``clk`` 434.2 ps (early) to 505.6 ps (late) after the
-pin, so the L1 input budget of 400 ps is written as 905.6 ps and its
-minimum of 0 ps as 434.2 ps. An output delay takes the arrival that the
+(run views-4) that register sees ``clk`` 394.6 ps (early) to 458.3 ps (late) after the
+pin, so the L1 input budget of 400 ps is written as 858.3 ps and its
+minimum of 0 ps as 394.6 ps. An output delay takes the arrival that the
 timer uses at that register for the check (the late one for the maximum,
 the early one for the minimum) and the credit for any clock path that its
 launching register shares with the reference register, which is zero at
 both levels here, so the 400 ps budget of ``l1_req_valid`` is written as
--105.6 ps. Because the arrivals differ by corner, the chip must read the
+-58.3 ps. Because the arrivals differ by corner, the chip must read the
 file of the corner that it times. The files also hold the clocks,
 uncertainty, derates, case analysis, port drive and load, the 500 ps bound
 on the resets and the ring crossing bounds, each exception with its reason
@@ -684,7 +685,7 @@ the reports and the views' constraints are timed on it in OpenROAD.
 Timed from the views alone (netlist, SPEF, the slices' Liberty views, the
 SRAM Liberty copies and these files, with the kit's standard cells and
 LEF), every port group of both levels came within 1 ps of the reports at
-SS and FF in both modes (run views-3, ``make views-check``): within 0.1 ps
+SS and FF in both modes (run views-4, ``make views-check``): within 0.1 ps
 at the slice, and within 1.0 ps at the top, where the timer's path report
 gives slacks above 1 ns to the picosecond only. The TT files are written
 the same way but were not checked. Another timer may compute some cell
@@ -773,7 +774,7 @@ real parts.
 - The kit has no layout of the SRAMs. They are empty cells in the GDS,
   and DRC takes them as their LEF pins.
 - DRC ran on a sample of windows, 429 of the top's 2,145 and 45 of the
-  slice's 221, drawn by seed (run signoff-7).
+  slice's 221, drawn by seed (run signoff-9).
 
 Open
 ----
@@ -785,31 +786,31 @@ Open
    * - Item
      - State
    * - Sign-off
-     - Nothing: both levels gave SIGNOFF PASS in runs signoff-7 and
-       signoff-8, and every own script of ``make signoff`` passed in run
-       signoff-8. The pending list holds one own check of the hand-off
-       views (below). ``signoff run --release`` was last run at
-       release 1.0.1, not on this layout. The estimates above stay
-       estimates.
+     - Nothing: both levels gave SIGNOFF PASS in run signoff-9, and every
+       own script of ``make signoff`` passed. The pending list is empty.
+       ``signoff run --release`` was last run at release 1.0.1, not on
+       this layout. The estimates above stay estimates.
    * - Flat clock skew
-     - 25.5 ps at SS and 27.1 ps at FF against the plan's 35 ps (run
-       signoff-7), and ``ring_clk`` 5.4 and 8.2 ps. The slice's own skew
+     - 30.1 ps at SS and 28.6 ps at FF against the plan's 35 ps (run
+       signoff-9), and ``ring_clk`` 3.8 and 5.8 ps. The slice's own skew
        is 22.9 ps at SS against 25 ps, 2.1 ps under its limit. A change
        to either level's placement can use these margins up.
    * - Hand-off views
-     - Built for this layout in run views-3 (commit ``b67cd0e``), with the
-       top view's margins written again for it (commit ``87b87fe``);
-       ``views-compare`` and ``views-check`` pass. The slice's view is 1.7 ps optimistic on
-       ``box_rsp_valid`` setup at SS (``views-compare-slice`` fails).
-       Writing that margin again changes the view that the top is
-       synthesized and laid out over, so it waits for the next layout and
-       sign-off of the top (listed in ``signoff/pending``).
+     - Built for this layout in run views-4 (commit ``6c159ce``), with the
+       top view's margins written again for it;
+       ``views-compare``, ``views-compare-slice`` and ``views-check``
+       pass, and their bad cases fail as they must. A new layout of the
+       slice needs ``make views-margins-slice`` and then a new layout of
+       the top, and a new layout of the top needs ``make views-margins``.
    * - Equivalence
-     - The sign-off's RTL check left 4 register points of the slice
-       (``u_stack.pop_child[0..2]``, ``u_stack.pop_mask[0]``) and 4 of the
-       top (``u_pages.lane[0..3].addr_q[10]``) to random cycles. The final
+     - The sign-off's RTL check leaves some of eight register points to
+       random cycles: in run signoff-9 three of the slice
+       (``u_stack.pop_child[0..2]``) and three of the top
+       (``u_pages.lane[0,1,3].addr_q[10]``); earlier runs also left
+       ``u_stack.pop_mask[0]`` and ``u_pages.lane[2].addr_q[10]``. The final
        netlists of both levels have since been proved equal to the RTL at
-       every output and box pin (runs equiv-final-1, signoff-6 and signoff-8), with ``scan_en`` at 0
+       every output and box pin (runs equiv-final-1, signoff-6, signoff-8
+       and signoff-9), with ``scan_en`` at 0
        and the RTL's x taken as any value. As compare points of their own
        the equivalence tool leaves the eight registers undecided, and a
        Yosys proof of their cut next-state cones finds them equal with a

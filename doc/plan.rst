@@ -677,14 +677,14 @@ sees: taps and end caps in every row, the clock trees, hold buffers, port
 buffers and the buffers of slew, load and timing repair. The scan swap
 replaces each flop by its scan twin and adds none. So the planned size of
 the unit is corrected, not its design: a slice places about 39,900 cells,
-28,700 of them from synthesis, and the top about 45,400 of its own, for
-about 205,000 in the whole unit. The sign-off's count of placed cells
+28,700 of them from synthesis, and the top about 44,800 of its own, for
+about 204,200 in the whole unit. The sign-off's count of placed cells
 leaves the taps and end caps out, which gives 37,404 for a slice and
-34,650 for the top.
+33,975 for the top.
 
-The first table counts the cells of the routed layouts of run signoff-7
-(commit ``0e563a1``, both levels laid out from the repaired RTL, the top
-over the slice's views with their margin, as in run sliceview-1) by class, with fill and macros left out. The classes follow the names that
+The first table counts the cells of the routed layouts of run signoff-9
+(commit ``83f8820``, both levels laid out from the repaired RTL, the top
+over the slice's views with the margins of run sliceview-3) by class, with fill and macros left out. The classes follow the names that
 the flow gives. Taps and end caps are ``TAP_*`` and ``PHY_*``, the tree
 builder's cells ``clkbuf_*``, hold buffers ``hold*``, port buffers
 ``input*``, ``output*``, the box ports' ``*port*`` and the scan stitch's
@@ -709,10 +709,10 @@ top's own cells.
    * - Logic (synthesized gates and ties)
      - 20,213
      - 2,131.0
-     - 11,499
-     - 1,087.4
-     - 92,351
-     - 9,611.3
+     - 11,522
+     - 1,083.7
+     - 92,374
+     - 9,607.5
    * - Scan flops
      - 8,322
      - 3,033.7
@@ -744,43 +744,43 @@ top's own cells.
    * - Clock tree buffers and inverters
      - 787
      - 130.5
-     - 515
-     - 86.4
-     - 3,663
-     - 608.5
+     - 566
+     - 87.2
+     - 3,714
+     - 609.2
    * - Hold buffers and delay cells
      - 4,523
      - 363.8
-     - 6,394
-     - 412.8
-     - 24,486
-     - 1,868.1
+     - 5,443
+     - 350.6
+     - 23,535
+     - 1,805.9
    * - Port buffers
      - 1,414
      - 181.4
      - 3,372
-     - 653.6
+     - 652.4
      - 9,028
-     - 1,379.4
+     - 1,378.1
    * - Repair buffers
      - 2,021
      - 181.6
-     - 7,102
-     - 555.2
-     - 15,186
-     - 1,281.4
+     - 7,304
+     - 553.5
+     - 15,388
+     - 1,279.7
    * - Total
      - 39,855
      - 6,126.0
-     - 45,445
-     - 5,208.3
-     - 204,865
-     - 29,712.2
+     - 44,770
+     - 5,140.1
+     - 204,190
+     - 29,644.0
    * - Fill, not counted above
      - 282,532
      - 8,078.2
-     - 2,413,111
-     - 70,147.0
+     - 2,415,446
+     - 70,215.2
      -
      -
 
@@ -804,10 +804,10 @@ same layouts had the cells below.
    * - Logic (synthesized gates and ties)
      - 20,221
      - 2,132.1
-     - 11,565
-     - 1,088.9
-     - 92,449
-     - 9,617.3
+     - 11,560
+     - 1,088.1
+     - 92,444
+     - 9,616.5
    * - Scan flops
      - 8,322
      - 3,033.7
@@ -846,17 +846,17 @@ same layouts had the cells below.
    * - Repair buffers
      - 2,266
      - 197.6
-     - 6,917
-     - 550.9
-     - 15,981
-     - 1,341.3
+     - 7,047
+     - 558.6
+     - 16,111
+     - 1,349.1
    * - Total
      - 34,798
      - 5,659.7
-     - 38,427
-     - 4,708.2
-     - 177,619
-     - 27,347.1
+     - 38,552
+     - 4,715.0
+     - 177,744
+     - 27,353.9
 
 .. end cell_classes.py rtu_slice=build/rtu_slice/7_dplace.def paterna_rtu=build/paterna_rtu/7_dplace.def
 

@@ -983,6 +983,56 @@ reached.
      - 
      - 
      - ``signoff_8.rst``
+   * - sliceview-3
+     - ``4866ca8`` (the signoff-8 slice layout)
+     - rtu_slice
+     - ``make views-margins-slice``: view without margins +9.70 ps
+       optimistic on ``box_rsp_valid`` setup at SS; margin 10.5 ps
+       (``83f8820``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff_9.rst``
+   * - signoff-9
+     - ``83f8820`` (clean clone, ``make signoff``)
+     - rtu_slice
+     - whole sign-off: SIGNOFF PASS, layout the same as signoff-7
+     - +49.3
+     - 0
+     - +8.1 (FF)
+     - none
+     - 0
+     - 52.5% placed, 54.8% routed
+     - ``signoff_9.rst``
+   * - signoff-9
+     - ``83f8820`` (clean clone, ``make signoff``)
+     - paterna_rtu
+     - whole sign-off: SIGNOFF PASS, every own script passes; top laid
+       out again over the slice's views with the new margin
+     - +52.6 (flat +40.7)
+     - 0
+     - +18.9 (FF; flat +8.8)
+     - none
+     - 0
+     - 54.1% placed
+     - ``signoff_9.rst``
+   * - views-4
+     - ``83f8820`` and ``6c159ce`` (copy of the signoff-9 build)
+     - both
+     - hand-off views and reports; top view's margins written again
+       (``6c159ce``); views-check within 0.10 ps (slice) and 1.00 ps
+       (top); views-compare at most -0.18 ps (SS) and -0.01 ps (FF) over
+       flat at the top; views-compare-slice at most +0.04 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``signoff_9.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes
@@ -1002,19 +1052,21 @@ equivalence and coverage, and failed structure, parasitics, power, IR,
 electrical and LVS (``signoff_slice_1.rst``).
 
 ``signoff.csv`` is written by ``signoff run --record`` (here from run
-signoff-7 of both levels, which run signoff-8 wrote again unchanged) and holds the figures that the record check
+signoff-9 of both levels; the slice's rows are those of runs signoff-7 and
+signoff-8) and holds the figures that the record check
 compares later runs with.
 
 Run signoff-1 (``make signoff`` from a clean clone) gave SIGNOFF PASS for
 the slice and the first whole run of the top (``signoff_1.rst``). The RTL
 was frozen at ``7a78bb6`` (``rtl_freeze.rst``). Line and branch coverage is
 100% at both levels, judged with the bench in CI. The picture
-``rtu_slice_routed.png`` is the routed slice of run signoff-3 (commit
-``7ce2513``), drawn by ``flow/picture.tcl`` from its ``final.def`` and
-reduced to 64 colours with ImageMagick; the slice was laid out again in
-run signoff-7 and that picture was not redrawn. ``paterna_rtu_routed.png``
-is the top of run signoff-7 (commit ``0e563a1``) after global routing, as
-``make route`` draws it with ``flow/picture.tcl`` from ``9_groute.def``.
+``rtu_slice_routed.png`` is the slice of run signoff-9 (commit
+``83f8820``, the slice layout of runs signoff-7 and signoff-8) after
+global routing, as ``make route`` draws it with ``flow/picture.tcl`` from
+``9_groute.def``, scaled to 435 pixels wide and reduced to 64 colours with
+ImageMagick. ``paterna_rtu_routed.png`` is the top of run signoff-9 after
+global routing, drawn the same way and committed as drawn; at this size
+it is the same file as the drawing of the signoff-7 top.
 
 The pictures ``rtu_slice_placed.png`` and ``paterna_rtu_placed.png`` are
 from runs place-3 (slice) and place-4 (top), drawn by ``make pnr`` (``flow/picture.tcl``); the slice's

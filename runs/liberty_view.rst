@@ -394,6 +394,11 @@ both stay equal. The table holds one figure for every corner, so the FF
 view is 5.1 ps pessimistic on that port, where 3.5 ps would do, and the TT
 view takes 8 ps as well.
 
+The slice laid out with the functional repairs (runs signoff-7 to
+signoff-9) has a gap of 9.70 ps on that port at SS, so run sliceview-3
+wrote 10.5 ps by the same rule, and the top was laid out again over it
+(run record Sign-off of the top over the slice's corrected views).
+
 The top's layout stamps already hashed the slice's Liberty views of all
 three corners, and every layout stage reads them, so a changed view
 reruns the top from its floorplan, and synthesis reruns on a changed SS
