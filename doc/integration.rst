@@ -788,8 +788,8 @@ Open
    * - Sign-off
      - Nothing: both levels gave SIGNOFF PASS in run signoff-9, and every
        own script of ``make signoff`` passed. The pending list is empty.
-       ``signoff run --release`` was last run at release 1.0.1, not on
-       this layout. The estimates above stay estimates.
+       ``signoff run --release`` gave SIGNOFF PASS at both levels on the
+       build of that run. The estimates above stay estimates.
    * - Flat clock skew
      - 30.1 ps at SS and 28.6 ps at FF against the plan's 35 ps (run
        signoff-9), and ``ring_clk`` 3.8 and 5.8 ps. The slice's own skew

@@ -1033,6 +1033,18 @@ reached.
      - 
      - 
      - ``signoff_9.rst``
+   * - release-check-9
+     - ``c159563`` on the signoff-9 build
+     - both
+     - ``signoff run --release``: SIGNOFF PASS, 29 checks (slice) and
+       30 (top), record checks pass
+     - +49.3 / +52.6
+     - 0
+     - +8.1 / +18.9 (FF)
+     - none
+     - 0
+     - 
+     - ``signoff_9.rst``
 
 Overflow and DRC columns stay empty until the flow routes. The bench
 figures come from ``signoff run --only lock,design,bench``, which passes

@@ -171,4 +171,31 @@ failed as they must:
 The pending row ``views-compare-slice`` is removed, and ``signoff/pending``
 is empty.
 
-Not run: ``signoff run --release``.
+The release bars
+----------------
+
+On this run's build, with the clone moved to commit ``c159563`` (which
+adds the records above, the top view's margins, which only the hand-off
+views read, and the empty pending list, and changes no RTL, constraint,
+layout script or setting since ``83f8820``),
+``signoff run signoff/LEVEL.toml --release -D build=build -j 12``, each
+into a folder of its own, gave:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=37.694 period_ns=1.1429 setup_slack_ns=0.049325 hold_slack_ns=0.008077 ...
+   SIGNOFF PASS rtu_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   (10 minutes 39 seconds)
+
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=171.39 period_ns=1.1429 setup_slack_ns=0.052644 hold_slack_ns=0.018881 ...
+   SIGNOFF PASS paterna_rtu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   (74 minutes 51 seconds)
+
+Their record checks held every figure to ``runs/signoff.csv``. DRC ran on
+the same sample of windows as in ``make signoff`` (45 of 221 and 429 of
+2,145). No release number is given to this commit.
+
+CI's landing check (``.ci/run`` with no ``HOME``) passed on a clean clone
+of commit ``c159563`` in 11 minutes 43 seconds.
